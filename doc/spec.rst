@@ -1,0 +1,157 @@
+Quabbin-RTR specification
+=========================
+
+Quabbin-RTR is a five-port wormhole router for an active interposer. Sixteen copies form a 4x4 mesh, one under each compute chiplet. Four hop ports reach the neighbouring routers through interposer PHYs, and a local port reaches the chiplet above. Every port moves one 128-bit flit per cycle in each direction at 1.0625 GHz, which is 136 Gb/s. Each hop link carries its own reliability layer: a CRC-16 on every word, sequence numbers, cumulative acknowledgements and go-back-N replay. The pins and registers are given in the interface page, and the floorplan and clocking in the plan.
+
+Routing and flow control
+------------------------
+
+Packets are routed dimension order, x first. At node (x, y) a head with destination (dx, dy) leaves east if dx > x, west if dx < x, north if dx = x and dy > y, south if dy < y, and to the local port when both are equal. Routing is computed once, at RX2 of the input port.
+
+Flow control is credit based, per VC, on every port. Each input VC of a hop port holds 32 flits (128 / ``NUM_VCS`` at ``NUM_VCS`` = 4). One slot of every hop input VC is kept free for a poisoned tail (see link restart), so a hop port advertises ``HOP_CREDITS`` = 128 / ``NUM_VCS`` - 1 credits per VC. The local injection buffer has no restart and advertises all ``INJECT_CREDITS`` = 128 / ``NUM_VCS``. A credit is returned when a flit leaves the input VC at SEL.
+
+The VC allocator gives a head an output VC at its output port that no other packet owns. The packet keeps it until its tail has been granted. Output VCs are taken lowest index first among the free ones, and contending heads are served round-robin.
+
+Link layer
+----------
+
+The link layer sits in each hop port. The word format is given in the interface page.
+
+Transmitter. Every flit and every credit is carried in a sequenced word, numbered modulo 64 from 0 after each restart. A sequenced word is written to the replay buffer when it is first sent and stays there until it is acknowledged. At most 63 words are outstanding. In each cycle the transmit choice stage (TX2) sends, in this order:
+
+1. the next word of a running replay,
+2. a new flit from the skid buffer, together with a waiting credit if there is one, when the window has room,
+3. a credit-only word when a credit is waiting and the window has room,
+4. an idle word.
+
+A new flit never waits for a downstream credit at TX2, because the allocator grants a flit only against a credit that the hop port already holds (see allocator). A replayed word keeps its flit and credit code and gets a fresh ``ack``, ``nack`` and CRC. Waiting credits are kept as a count for each VC and sent round-robin over the VCs.
+
+Acknowledgement. Every word that is not INIT carries ``ack`` = the last sequence number accepted in order (63 right after a restart) and ``nack``. A CRC-clean word that is not INIT updates the last acknowledged number when its ``ack`` lies inside the outstanding window, and frees the acknowledged replay slots.
+
+Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts.
+
+Receiver. The receiver expects sequence number 0 after a restart. A clean sequenced word with the expected number is accepted: its flit goes to the VC buffer, its credit to the downstream credit counter, and the expected number moves on. A clean sequenced word with any other number is dropped without comment. A word with a CRC error is dropped, and opens an error episode if none is open. The first error of an episode sets one ``nack`` on the next word that the transmitter sends. The episode ends when a word is accepted. So a duplicate after a replay never draws a nack, and each error episode costs exactly one replay.
+
+The ``ack`` and ``nack`` of every clean word are taken, whether or not its sequence number is the expected one.
+
+INIT and link restart
+---------------------
+
+Each hop port has four link states: RESET, INIT1, INIT2 and RUN.
+
+=========  ===================================  ==========================================================
+State      Sends                                Leaves on
+=========  ===================================  ==========================================================
+RESET      all-zero words                       the second cycle after ``rst_n`` is released, to INIT1
+INIT1      INIT with seen = 0                   any clean INIT, to INIT2
+INIT2      INIT with seen = 1                   a clean INIT with seen = 1, or any clean word that is not
+                                                INIT, to RUN
+RUN        sequenced and idle words             a clean INIT with seen = 0, to INIT2 (a restart)
+=========  ===================================  ==========================================================
+
+In INIT1 and INIT2 every clean word that is not INIT is otherwise ignored, and in RUN a clean INIT with seen = 1 is ignored. A port in INIT2 also leaves on a clean word that is not INIT, because such a word proves that the far end has already reached RUN. Without that rule a single CRC error on the far end's only INIT with seen = 1 leaves the link dead, as the protocol model shows.
+
+Entering INIT1 or INIT2 from RUN or RESET is a restart. At a restart the port:
+
+- sets its next sequence number to 0, its last acknowledged number to 63 and its expected number to 0, and empties the replay buffer,
+- clears every downstream credit counter and every waiting credit,
+- closes every inbound packet that was open on a VC by writing a poisoned tail into that VC (``valid``, ``tail``, ``poison``, the VC, all else 0), into the slot kept free for it,
+- drops the rest of every outbound packet that was cut (see allocator), and every flit that was granted before the restart,
+- pulses ``sw_restart`` to the allocator and toggles its epoch bit.
+
+While in INIT1 and INIT2 the waiting-credit count of each VC is held at the number of its free slots less one (the kept slot), and may be -1 when a poisoned tail has just used the kept slot. From RUN it goes up by one for each flit that leaves the VC. So after every restart the far end learns exactly the free space, and a full VC never overflows.
+
+A flit that arrives with ``poison`` = 1 is forwarded like any other. The chiplet is the one that discards a poisoned packet.
+
+Hop port pipeline
+-----------------
+
+=======  ===========  ==================================================================================
+Stage    Level        Work
+=======  ===========  ==================================================================================
+RX1      hop port     link word registered next to its pin
+RX2      hop port     CRC and sequence check, ack, nack and credit extraction, route computation
+RX3      hop port     VC buffer write, or bypass into an empty VC's staging queue; notice to the allocator
+RX4      hop port     VC buffer read into the staging queue
+SW1      top          VC and switch allocation, grants registered
+SEL      hop port     granted VC's flit taken from its staging queue and registered at the partition output
+SW2      top          crossbar traversal, output VC written into the header, registered
+TX1      hop port     transmit skid buffer
+TX2      hop port     transmit choice, credit accounting, replay buffer write, sequence stamp
+TX3      hop port     CRC stamp, word registered next to its pin
+=======  ===========  ==================================================================================
+
+VC buffer. The two 128x64 macros form one 128 x 128-bit memory, split into one circular region of 128 / ``NUM_VCS`` flits for each VC. Each VC also has a staging queue of three flits in registers, fed by the single read port. A flit that arrives at a VC whose memory region is empty and whose staging queue has room bypasses the memory and is written straight into the staging queue at RX3. The grant selects a VC, and the flit at the front of its staging queue is registered at SEL.
+
+Transmit skid buffer. TX1 is a FIFO of ``SKID_DEPTH`` = 6 flits. It absorbs the flits already granted when TX2 stops for a replay. The allocator holds one skid credit for each free slot.
+
+Replay buffer. The two 64x64 macros hold the flits of the 64 sequence numbers, and a register array holds their 3-bit credit codes.
+
+Allocator
+---------
+
+The allocator is in the top. For every input VC it keeps the count of flits in the VC and, for every flit, its tail bit and, for a head, its route. These come from the notices that the input port registers at RX3. For every output VC it keeps a credit count, which the grant decrements and the registered credit notice from RX2 increments. For every hop output it keeps the skid credit count.
+
+A flit is granted only when its input VC owns an output VC, and that output VC has a credit, and its output port has a skid credit (hop outputs) or an ejection slot (local output). The allocator's credit count lags the hop port's own counter by the notice delay, so it is never larger, and a granted flit always finds its credit at TX2. The flit and credit counts let the same VC be granted in consecutive cycles.
+
+Switch allocation is separable. Each input port picks one eligible VC round-robin, and each output port then picks one requesting input port round-robin. A head wins VC allocation and switch allocation in the same cycle or waits.
+
+On ``sw_restart`` from the hop port of output P the allocator, in the cycle that it sees the pulse:
+
+- clears the credit counts of every output VC of P,
+- releases every output VC of P and marks each input VC that owned one as dropping,
+- toggles its epoch bit for P.
+
+A dropping input VC is granted its remaining flits up to and including the tail without any credit, with ``sw_out_drop`` = 1. Every flit sent to P carries the allocator's epoch bit for P. The hop port discards every flit with ``sw_out_drop`` = 1 or with an epoch that differs from its own, and returns the skid credit. So no flit granted against a credit from before the restart ever spends a credit given after it, and no output VC stays owned.
+
+Local port
+----------
+
+The local port and its four macros sit in the VDD_SW region. The injection side is the same VC input buffer as a hop port's (RX1, RX3, RX4, SEL), fed from ``loc_in_valid`` and ``loc_in_flit`` through an input register. The ejection side takes flits from the crossbar into the ejection buffer, which is the two 64x64 macros split into one circular region of 64 / ``NUM_VCS`` flits for each VC, and sends the oldest flit of a VC that holds a chiplet credit, round-robin, through an output register. An ejection slot is returned to the allocator when its flit leaves the buffer.
+
+Every output of the region passes an AND clamp in always-on logic just outside the fence. A clamp's output is 0 while the isolation enable is asserted.
+
+Local port controller
+---------------------
+
+The controller is always on, in the ``clk`` domain, and is cleared only by ``rst_n``. It owns the isolation enable, the region reset, the region's clock gate and the drop state, and it takes commands from the register port.
+
+=========  =========  ======  ===========  ============  =============================================
+State      Isolation  Region  ``loc_ready``  ``loc_stop_req``  Drops new heads for local
+=========  =========  ======  ===========  ============  =============================================
+OFF        on         reset   0            1             yes
+WAKE       on         run     0            1             yes
+ON         off        run     1            0             no
+DRAIN      off        run     1            1             yes
+ISOLATE    on         run     0            1             yes
+=========  =========  ======  ===========  ============  =============================================
+
+Power-down. A power-down command in ON moves to DRAIN. The allocator then drops every new head bound for the local port, and the rest of its packet, and counts each dropped flit. DRAIN ends when ``loc_stop_ack`` is 1, no local input VC holds a flit or owns an output VC, no local output VC is owned, no flit bound for the local port is between SW1 and the ejection buffer, the injection and ejection buffers and their stages are empty, and every injection credit has been returned on the pins. The controller then moves to ISOLATE for one cycle, which closes the clamps, and to OFF, which holds the region in reset and stops its clock.
+
+Power-up. A power-up command in OFF moves to WAKE. The region leaves reset with the clamps closed and runs for 16 cycles, so every register in it is cleared and its injection buffer starts to count its free slots. The controller then opens the clamps and moves to ON. The region returns ``INJECT_CREDITS`` credits for every VC on ``loc_in_credit``, and its ejection credit counts start at zero and fill from the chiplet's credits. Dropping ends for new heads only, so a packet whose head was dropped is dropped to its tail.
+
+A region reset (OFF) also returns the allocator's state for the local port to reset: every local input VC empty and idle, and the ejection slot count of every local output VC at 64 / ``NUM_VCS``.
+
+After ``rst_n`` the controller is in OFF. ``test_mode`` = 1 opens the clamps in every state.
+
+Clock-domain crossings
+----------------------
+
+The register port crosses into ``clk`` through one request and acknowledge pair of level signals, each through a two-stage synchronizer (four-phase handshake). The request carries the address and, for a command, the write data, held stable while the request is raised. The ``clk`` side takes the request on the rising edge of its synchronized copy, reads or acts, holds the result stable, and raises the acknowledge. After its own reset, the ``clk`` side waits to see the request low before it acts on a new one, and answers a request that was already high without carrying out a command. This is what makes the outcomes in the interface page hold for a reset of one domain alone.
+
+Resets
+------
+
+``rst_n`` and ``fabric_rst_n`` each pass a two-stage reset synchronizer in their own domain. Both synchronizers assert asynchronously and release synchronously. Every other register is reset synchronously by the synchronized reset. The minimum lengths in the interface page cover the synchronizer, the one-cycle fan-out register of each reset, and the 12-cycle handshake of the crossing.
+
+Latency and rate
+----------------
+
+Pin to pin at zero load, a flit crosses a hop-to-hop path in 10 cycles through the bypass, and in 12 when it is written to the VC buffer, against the limit of 12. A path from or to the local port takes no more.
+
+The credit round trip of one hop VC, counted from the cycle a flit leaves SEL until a new flit on the same VC can leave SEL again, is the sum of the credit path through this hop port's transmitter (TX2, TX3), the PHY (8), the neighbour's receiver (RX1, RX2), the notice and allocation there (2), the neighbour's SEL, SW2, TX1, TX2, TX3 (5), the PHY back (8), and this port's RX1 to SEL (5), which is about 32 cycles. With ``HOP_CREDITS`` = 31 one VC alone therefore carries about 31 / 32 of a flit per cycle. Every port carries one flit per cycle when its traffic is spread over two or more VCs.
+
+Models and what they leave out
+------------------------------
+
+The link protocol and the transmit path were checked in Murphi before the RTL was written. The models section of the plan gives their sizes, what they cover and what they leave out.
