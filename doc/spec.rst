@@ -120,7 +120,8 @@ The controller is always on, in the ``clk`` domain, and is cleared only by ``rst
 State      Isolation  Region  ``loc_ready``  ``loc_stop_req``  Drops new heads for local
 =========  =========  ======  ===========  ============  =============================================
 OFF        on         reset   0            1             yes
-WAKE       on         run     0            1             yes
+WAKE       on         reset,   0            1             yes
+                      then run
 ON         off        run     1            0             no
 DRAIN      off        run     1            1             yes
 ISOLATE    on         run     0            1             yes
@@ -128,7 +129,7 @@ ISOLATE    on         run     0            1             yes
 
 Power-down. A power-down command in ON moves to DRAIN. The allocator then drops every new head bound for the local port, and the rest of its packet, and counts each dropped flit. DRAIN ends when ``loc_stop_ack`` is 1, no local input VC holds a flit or owns an output VC, no local output VC is owned, no flit bound for the local port is between SW1 and the ejection buffer, the injection and ejection buffers and their stages are empty, and every injection credit has been returned on the pins. The controller then moves to ISOLATE for one cycle, which closes the clamps, and to OFF, which holds the region in reset and stops its clock.
 
-Power-up. A power-up command in OFF moves to WAKE. The region leaves reset with the clamps closed and runs for 16 cycles, so every register in it is cleared and its injection buffer starts to count its free slots. The controller then opens the clamps and moves to ON. The region returns ``INJECT_CREDITS`` credits for every VC on ``loc_in_credit``, and its ejection credit counts start at zero and fill from the chiplet's credits. Dropping ends for new heads only, so a packet whose head was dropped is dropped to its tail.
+Power-up. A power-up command in OFF moves to WAKE. WAKE starts the region's clock and holds the region reset for ``WAKE_CYCLES`` = 16 cycles, because every register in the region is reset synchronously. It then releases the reset and waits four more cycles with the clamps still closed. The controller then opens the clamps and moves to ON. The region returns ``INJECT_CREDITS`` credits for every VC on ``loc_in_credit``, and its ejection credit counts start at zero and fill from the chiplet's credits. Dropping ends for new heads only, so a packet whose head was dropped is dropped to its tail.
 
 A region reset (OFF) also returns the allocator's state for the local port to reset: every local input VC empty and idle, and the ejection slot count of every local output VC at 64 / ``NUM_VCS``.
 
