@@ -227,7 +227,7 @@ region reset            16 cycles (held by the controller  the local port logic 
                         while OFF and through WAKE)
 ======================  =================================  ======================================  ==================================
 
-``clk`` must run while ``rst_n`` is asserted, and ``fabric_clk`` while ``fabric_rst_n`` is asserted, because every register behind a synchronizer is reset synchronously. While ``rst_n`` is asserted and for the two cycles after it is released, the hop ports transmit all-zero words and ignore their received words, and the local port is OFF. While ``fabric_rst_n`` is asserted the register port takes no transfer and drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. A transfer in the first cycle after a reset ends is accepted.
+``clk`` must run while ``rst_n`` is asserted, and ``fabric_clk`` while ``fabric_rst_n`` is asserted, because every register behind a synchronizer is reset synchronously. While ``rst_n`` is asserted, and until each hop port enters INIT1 (at most 8 cycles after ``rst_n`` is released at the pin), the hop ports transmit all-zero words and ignore their received words. The local port is OFF. While ``fabric_rst_n`` is asserted the register port takes no transfer and drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. A transfer in the first cycle after a reset ends is accepted.
 
 Switch-side ports of the hop port
 ---------------------------------

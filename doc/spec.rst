@@ -42,14 +42,14 @@ Each hop port has four link states: RESET, INIT1, INIT2 and RUN.
 =========  ===================================  ==========================================================
 State      Sends                                Leaves on
 =========  ===================================  ==========================================================
-RESET      all-zero words                       the second cycle after ``rst_n`` is released, to INIT1
+RESET      all-zero words                       the fourth cycle after its reset is released, to INIT1
 INIT1      INIT with seen = 0                   any clean INIT, to INIT2
 INIT2      INIT with seen = 1                   a clean INIT with seen = 1, or any clean word that is not
                                                 INIT, to RUN
 RUN        sequenced and idle words             a clean INIT with seen = 0, to INIT2 (a restart)
 =========  ===================================  ==========================================================
 
-In INIT1 and INIT2 every clean word that is not INIT is otherwise ignored, and in RUN a clean INIT with seen = 1 is ignored. A port in INIT2 also leaves on a clean word that is not INIT, because such a word proves that the far end has already reached RUN. Without that rule a single CRC error on the far end's only INIT with seen = 1 leaves the link dead, as the protocol model shows.
+In INIT1 and INIT2 every clean word that is not INIT is otherwise ignored, including the word that ends INIT2, whose flit or credit the far end replays after its timeout. In RUN a clean INIT with seen = 1 is ignored. INIT is recognised by the credit field alone, and a credit code above ``NUM_VCS`` is ignored. CRC errors open error episodes only in RUN. A port in INIT2 also leaves on a clean word that is not INIT, because such a word proves that the far end has already reached RUN. Without that rule a single CRC error on the far end's only INIT with seen = 1 leaves the link dead, as the protocol model shows.
 
 Entering INIT1 or INIT2 from RUN or RESET is a restart. At a restart the port:
 
@@ -61,7 +61,7 @@ Entering INIT1 or INIT2 from RUN or RESET is a restart. At a restart the port:
 
 While in INIT1 and INIT2 the waiting-credit count of each VC is held at the number of its free slots less one (the kept slot), and may be -1 when a poisoned tail has just used the kept slot. From RUN it goes up by one for each flit that leaves the VC. So after every restart the far end learns exactly the free space, and a full VC never overflows.
 
-A flit that arrives with ``poison`` = 1 is forwarded like any other. The chiplet is the one that discards a poisoned packet.
+Poisoned tails are written one per cycle, lowest VC first, through the RX2 register, so they enter their VCs in the first cycles after the restart. A flit that arrives with ``poison`` = 1 is forwarded like any other. The chiplet is the one that discards a poisoned packet.
 
 Hop port pipeline
 -----------------
@@ -81,9 +81,9 @@ TX2      hop port     transmit choice, credit accounting, replay buffer write, s
 TX3      hop port     CRC stamp, word registered next to its pin
 =======  ===========  ==================================================================================
 
-VC buffer. The two 128x64 macros form one 128 x 128-bit memory, split into one circular region of 128 / ``NUM_VCS`` flits for each VC. Each VC also has a staging queue of three flits in registers, fed by the single read port. A flit that arrives at a VC whose memory region is empty and whose staging queue has room bypasses the memory and is written straight into the staging queue at RX3. The grant selects a VC, and the flit at the front of its staging queue is registered at SEL.
+VC buffer. The two 128x64 macros form one 128 x 128-bit memory, split into one circular region of 128 / ``NUM_VCS`` flits for each VC. Each VC also has a staging queue of three flits in registers, fed by the single read port, which serves one VC a cycle. The buffer registers the grant itself, and the granted flit appears at the SEL register two cycles after the grant is at the buffer's input. A VC's memory region is never read at the address written in the same cycle. A flit that arrives at a VC whose memory region is empty and whose staging queue has room bypasses the memory and is written straight into the staging queue at RX3. The grant selects a VC, and the flit at the front of its staging queue is registered at SEL.
 
-Transmit skid buffer. TX1 is a FIFO of ``SKID_DEPTH`` = 6 flits. It absorbs the flits already granted when TX2 stops for a replay. The allocator holds one skid credit for each free slot.
+Transmit skid buffer. TX1 is a FIFO of ``SKID_DEPTH`` = 6 flits. It absorbs the flits already granted when TX2 stops for a replay. The allocator holds one skid credit for each free slot. A flit to be discarded (drop bit set, or an old epoch) still enters the skid buffer and leaves it at TX2 without being sent, one per cycle, so the hop port never returns more than one skid credit in a cycle. New flits wait while a replay runs. The epoch bit toggles one cycle after the link state changes.
 
 Replay buffer. The two 64x64 macros hold the flits of the 64 sequence numbers, and a register array holds their 3-bit credit codes.
 

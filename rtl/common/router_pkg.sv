@@ -11,6 +11,8 @@ package router_pkg;
   localparam int EJECT_DEPTH = 64 / NUM_VCS;
   localparam int SKID_DEPTH = 6;
   localparam int REPLAY_TIMEOUT = 96;
+  localparam int OCC_BITS = $clog2(VC_DEPTH + 1);
+  localparam int STAGE_DEPTH = 3;
 
   // Flit header fields
   localparam int FLIT_BITS = 128;
@@ -45,6 +47,12 @@ package router_pkg;
   localparam logic [2:0] ROUTE_WEST = 3'd3;
   localparam logic [2:0] ROUTE_LOCAL = 3'd4;
   localparam int NUM_PORTS = 5;
+
+  // Link states
+  localparam logic [1:0] LINK_RESET = 2'd0;
+  localparam logic [1:0] LINK_INIT1 = 2'd1;
+  localparam logic [1:0] LINK_INIT2 = 2'd2;
+  localparam logic [1:0] LINK_RUN = 2'd3;
 
   // Local port controller states
   localparam logic [2:0] LOC_OFF = 3'd0;

@@ -1,0 +1,26 @@
+// 128x64 two-port SRAM
+
+module sram_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // Read data is valid the cycle after read_enable, and holds until the next read.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
