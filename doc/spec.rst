@@ -10,7 +10,7 @@ Packets are routed dimension order, x first. At node (x, y) a head with destinat
 
 Flow control is credit based, per VC, on every port. Each input VC of a hop port holds 32 flits (128 / ``NUM_VCS`` at ``NUM_VCS`` = 4). One slot of every hop input VC is kept free for a poisoned tail (see link restart), so a hop port advertises ``HOP_CREDITS`` = 128 / ``NUM_VCS`` - 1 credits per VC. The local injection buffer has no restart and advertises all ``INJECT_CREDITS`` = 128 / ``NUM_VCS``. A credit is returned when a flit leaves the input VC at SEL.
 
-The VC allocator gives a head an output VC at its output port that no other packet owns. The packet keeps it until its tail has been granted. Output VCs are taken lowest index first among the free ones, and contending heads are served round-robin.
+The VC allocator gives a head an output VC at its output port that no other packet owns. The packet keeps it until its tail has been granted. A head takes the lowest-index output VC that is free and holds a credit, and contending heads are served round-robin.
 
 Link layer
 ----------
@@ -148,9 +148,27 @@ Resets
 Latency and rate
 ----------------
 
-Pin to pin at zero load, a flit crosses a hop-to-hop path in 10 cycles through the bypass, and in 12 when it is written to the VC buffer, against the limit of 12. A path from or to the local port takes no more.
+Pin to pin at zero load, a flit crosses the router in 11 cycles on every path (hop to hop, hop to local and local to hop), against the limit of 12. The allocator registers every notice from the ports before it uses it, which costs one cycle and keeps the allocation path inside the period. A flit written to the VC memory because its staging queue is full is waiting behind other flits of its VC, which is contention.
 
-The credit round trip of one hop VC, counted from the cycle a flit leaves SEL until a new flit on the same VC can leave SEL again, is the sum of the credit path through this hop port's transmitter (TX2, TX3), the PHY (8), the neighbour's receiver (RX1, RX2), the notice and allocation there (2), the neighbour's SEL, SW2, TX1, TX2, TX3 (5), the PHY back (8), and this port's RX1 to SEL (5), which is about 32 cycles. With ``HOP_CREDITS`` = 31 one VC alone therefore carries about 31 / 32 of a flit per cycle. Every port carries one flit per cycle when its traffic is spread over two or more VCs.
+The credit round trip of one hop VC runs from the cycle in which a flit leaves SEL to the cycle in which the next flit of the same VC, sent against the credit that the first one freed, leaves SEL.
+
+============================================================  ======
+Segment                                                       Cycles
+============================================================  ======
+credit into a word at TX2, CRC at TX3, on the pin              2
+PHY to the neighbour                                          8
+neighbour's RX1, RX2 (credit notice)                          2
+neighbour's top: notice register, SW1 grant                   2
+neighbour's grant register, SEL                               2
+neighbour's SW2, TX1, TX2, TX3                                4
+PHY back                                                      8
+RX1, RX2, RX3 (flit notice)                                   3
+top: notice register, SW1 grant                               2
+grant register, SEL                                           2
+total                                                         35
+============================================================  ======
+
+One VC alone therefore carries ``HOP_CREDITS`` / 35 of a flit per cycle, which is 886 flits per 1000 cycles at ``NUM_VCS`` = 4. Every port carries one flit per cycle when its traffic is spread over two or more VCs.
 
 Models and what they leave out
 ------------------------------

@@ -1,0 +1,231 @@
+// Allocator state of one input port
+
+module alloc_input
+  import router_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                clear,
+
+  // Notice of a flit written to an input VC
+  input  logic                                notice_valid,
+  input  logic [2:0]                          notice_vc,
+  input  logic                                notice_head,
+  input  logic                                notice_tail,
+  input  logic [2:0]                          notice_route,
+
+  // Output side state
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]   body_ok,
+  input  logic [NUM_PORTS-1:0]                head_ok,
+  input  logic [NUM_PORTS-1:0]                drop_ok,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]   free_vc,
+  input  logic [NUM_PORTS-1:0]                restart,
+  input  logic                                drop_local,
+
+  // Request to the output arbiters and their answer
+  output logic [NUM_PORTS-1:0]                request_port,
+  output logic                                request_head,
+  output logic                                request_tail,
+  output logic                                request_drop,
+  output logic [NUM_VCS-1:0]                  request_vc,
+  input  logic                                granted,
+
+  // Grant to the input port
+  output logic                                grant_valid,
+  output logic [2:0]                          grant_vc,
+
+  output logic                                idle
+);
+
+  logic [NUM_VCS-1:0]                available;
+  logic [NUM_VCS-1:0]                front_tail;
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0] front_route;
+  logic [NUM_VCS-1:0]                nonzero;
+  logic [NUM_VCS-1:0]                push;
+  logic                              notice_head_q;
+  logic                              notice_tail_q;
+  logic [2:0]                        notice_route_q;
+  logic [NUM_PORTS-1:0]              notice_route_hot;
+  logic [NUM_VCS-1:0]                pop;
+
+  logic [NUM_VCS-1:0]                active;
+  logic [NUM_VCS-1:0]                dropping;
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0] out_port;
+  logic [NUM_VCS-1:0][NUM_VCS-1:0]   out_vc;
+
+  logic [NUM_VCS-1:0]                is_head;
+  logic [NUM_VCS-1:0]                head_drop;
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0] target;
+  logic [NUM_VCS-1:0]                ready;
+  logic [NUM_VCS-1:0]                pick;
+  logic [NUM_VCS-1:0][NUM_VCS-1:0]   head_vc;
+
+  // Register the notice, decoded, to keep the partition wire out of the allocation path
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      push <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        push[v] <= notice_valid && (notice_vc == 3'(v));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_head_q <= notice_head;
+    notice_tail_q <= notice_tail;
+    notice_route_q <= notice_route;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      notice_route_hot[p] <= (notice_route == 3'(p));
+    end
+  end
+
+  // Record queues
+  for (genvar q = 0; q < NUM_VCS; q++) begin : g_queue
+    flit_record_queue #(
+      .DEPTH(VC_DEPTH)
+    ) u_queue (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .clear         (clear),
+      .push          (push[q]),
+      .push_tail     (notice_tail_q),
+      .push_route    (notice_route_q),
+      .push_route_hot(notice_route_hot),
+      .pop           (pop[q]),
+      .available     (available[q]),
+      .front_tail    (front_tail[q]),
+      .front_route   (front_route[q]),
+      .nonzero       (nonzero[q])
+    );
+  end
+
+  // Build one request per VC, with the output VC that a head would take
+  for (genvar r = 0; r < NUM_VCS; r++) begin : g_request
+    logic               body_go;
+    logic               head_go;
+    logic               drop_go;
+    logic [NUM_VCS-1:0] take_vc;
+
+    assign is_head[r] = ~active[r] & ~dropping[r];
+    assign head_drop[r] = is_head[r] & front_route[r][ROUTE_LOCAL] & drop_local;
+    assign target[r] = is_head[r] ? front_route[r] : out_port[r];
+
+    always_comb begin
+      body_go = 1'b0;
+      head_go = 1'b0;
+      drop_go = 1'b0;
+      take_vc = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        body_go = body_go | (out_port[r][p] & |(out_vc[r] & body_ok[p]));
+        head_go = head_go | (front_route[r][p] & head_ok[p]);
+        drop_go = drop_go | (out_port[r][p] & drop_ok[p]);
+        take_vc = take_vc | (free_vc[p] & {NUM_VCS{front_route[r][p]}});
+      end
+    end
+
+    assign head_vc[r] = take_vc;
+    assign ready[r] = available[r] & ((active[r] & body_go) | (dropping[r] & drop_go) | (is_head[r] & head_go));
+  end
+
+  rr_arbiter #(
+    .WIDTH(NUM_VCS)
+  ) u_vc_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(ready),
+    .advance(granted),
+    .grant  (pick)
+  );
+
+  // Present the picked VC to the output arbiters
+  always_comb begin
+    request_port = '0;
+    request_head = 1'b0;
+    request_tail = 1'b0;
+    request_drop = 1'b0;
+    request_vc = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      request_port = request_port | (target[v] & {NUM_PORTS{pick[v]}});
+      request_head = request_head | (pick[v] & is_head[v]);
+      request_tail = request_tail | (pick[v] & front_tail[v]);
+      request_drop = request_drop | (pick[v] & (dropping[v] | head_drop[v]));
+      request_vc = request_vc | (out_vc[v] & {NUM_VCS{pick[v]}});
+    end
+  end
+
+  assign pop = pick & {NUM_VCS{granted}};
+
+  // Update packet state
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      active <= '0;
+      dropping <= '0;
+      out_port <= '0;
+      out_vc <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic next_active;
+        logic next_dropping;
+        logic [NUM_PORTS-1:0] next_port;
+        next_active = active[v];
+        next_dropping = dropping[v];
+        next_port = out_port[v];
+        if (pop[v]) begin
+          if (front_tail[v]) begin
+            next_active = 1'b0;
+            next_dropping = 1'b0;
+          end else if (head_drop[v]) begin
+            next_dropping = 1'b1;
+            next_port = front_route[v];
+          end else if (is_head[v]) begin
+            next_active = 1'b1;
+            next_port = front_route[v];
+            out_vc[v] <= head_vc[v];
+          end
+        end
+        // A restart of the output cuts the packet, so send the rest as drops
+        if (next_active && |(next_port & restart)) begin
+          next_active = 1'b0;
+          next_dropping = 1'b1;
+        end
+        active[v] <= next_active;
+        dropping[v] <= next_dropping;
+        out_port[v] <= next_port;
+      end
+    end
+  end
+
+  // Register the grant for the input port
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      grant_valid <= 1'b0;
+      grant_vc <= '0;
+    end else begin
+      grant_valid <= granted;
+      grant_vc <= '0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (pick[v]) begin
+          grant_vc <= 3'(v);
+        end
+      end
+    end
+  end
+
+  assign idle = ~|(push | nonzero | active | dropping);
+
+  // Check grants
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!granted || |pick)
+        else $error("alloc_input: grant without a request");
+      assert ((pick & (pick - 1'b1)) == '0)
+        else $error("alloc_input: more than one VC picked");
+      for (int v = 0; v < NUM_VCS; v++) begin
+        assert (!(push[v] && !nonzero[v] && notice_head_q != is_head[v]))
+          else $error("alloc_input: VC %0d head flag disagrees with its packet state", v);
+      end
+    end
+  end
+
+endmodule

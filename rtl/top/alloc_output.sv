@@ -1,0 +1,205 @@
+// Allocator state of one output port
+
+module alloc_output
+  import router_pkg::*;
+#(
+  parameter bit IS_LOCAL = 1'b0
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                clear,
+
+  // Credits, skid credits and restart from the output's port
+  input  logic                                credit_valid,
+  input  logic [2:0]                          credit_vc,
+  input  logic                                skid_credit,
+  input  logic                                restart,
+  input  logic                                drop_heads,
+
+  // State seen by the input ports
+  output logic [NUM_VCS-1:0]                  body_ok,
+  output logic                                head_ok,
+  output logic                                drop_ok,
+  output logic [NUM_VCS-1:0]                  free_vc,
+
+  // Requests from the input ports
+  input  logic [NUM_PORTS-1:0]                request,
+  input  logic [NUM_PORTS-1:0]                request_head,
+  input  logic [NUM_PORTS-1:0]                request_tail,
+  input  logic [NUM_PORTS-1:0]                request_drop,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]   request_vc,
+  output logic [NUM_PORTS-1:0]                grant,
+
+  // Crossbar control, registered at the grant
+  output logic [NUM_PORTS-1:0]                xbar_select,
+  output logic [2:0]                          xbar_vc,
+  output logic                                xbar_drop,
+  output logic                                xbar_epoch,
+
+  output logic                                owned_any,
+  output logic                                drop_grant
+);
+
+  localparam int COUNT_MAX = IS_LOCAL ? EJECT_DEPTH : HOP_CREDITS;
+  localparam int COUNT_INIT = IS_LOCAL ? EJECT_DEPTH : 0;
+
+  logic [NUM_VCS-1:0] credit_nonzero;
+  logic [NUM_VCS-1:0] take;
+  logic [NUM_VCS-1:0] owned;
+  logic [NUM_VCS-1:0] free_credit;
+  logic               skid_nonzero;
+  logic               skid_ok;
+  logic               any_grant;
+  logic               win_head;
+  logic               win_tail;
+  logic               win_drop;
+  logic [NUM_VCS-1:0] win_vc;
+  logic [NUM_VCS-1:0] use_vc;
+  logic               epoch;
+
+  // Count downstream credits, or ejection slots at the local port
+  for (genvar c = 0; c < NUM_VCS; c++) begin : g_credit
+    credit_counter #(
+      .MAX (COUNT_MAX),
+      .INIT(COUNT_INIT)
+    ) u_credit (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (IS_LOCAL ? clear : restart),
+      .inc    (credit_valid && (credit_vc == 3'(c))),
+      .dec    (take[c]),
+      .nonzero(credit_nonzero[c])
+    );
+  end
+
+  // Count free skid slots of a hop output
+  if (IS_LOCAL) begin : g_no_skid
+    assign skid_nonzero = 1'b1;
+  end else begin : g_skid
+    credit_counter #(
+      .MAX (SKID_DEPTH),
+      .INIT(SKID_DEPTH)
+    ) u_skid (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (1'b0),
+      .inc    (skid_credit),
+      .dec    (any_grant),
+      .nonzero(skid_nonzero)
+    );
+  end
+
+  // Pick the lowest free output VC that holds a credit
+  assign free_credit = ~owned & credit_nonzero;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int o = 0; o < NUM_VCS; o++) begin
+      free_vc[o] = free_credit[o] & ~seen;
+      seen = seen | free_credit[o];
+    end
+  end
+
+  // A skid credit is out for seven cycles, one more than SKID_DEPTH, so use a returning one at once.
+  assign skid_ok = skid_nonzero | (!IS_LOCAL && skid_credit);
+
+  assign body_ok = credit_nonzero & {NUM_VCS{skid_ok}};
+  assign drop_ok = skid_ok;
+  assign head_ok = IS_LOCAL ? (drop_heads | |free_credit) : (skid_ok & |free_credit);
+
+  // Arbitrate among the input ports
+  rr_arbiter #(
+    .WIDTH(NUM_PORTS)
+  ) u_port_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(request),
+    .advance(any_grant),
+    .grant  (grant)
+  );
+
+  assign any_grant = |request;
+
+  // Take the winner's packet state
+  always_comb begin
+    win_head = 1'b0;
+    win_tail = 1'b0;
+    win_drop = 1'b0;
+    win_vc = '0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      win_head = win_head | (grant[i] & request_head[i]);
+      win_tail = win_tail | (grant[i] & request_tail[i]);
+      win_drop = win_drop | (grant[i] & request_drop[i]);
+      win_vc = win_vc | (request_vc[i] & {NUM_VCS{grant[i]}});
+    end
+  end
+
+  assign use_vc = win_head ? free_vc : win_vc;
+  assign take = use_vc & {NUM_VCS{any_grant & ~win_drop}};
+
+  // Track output VC ownership
+  always_ff @(posedge clk) begin
+    if (!rst_n || (!IS_LOCAL && restart)) begin
+      owned <= '0;
+    end else if (any_grant && !win_drop) begin
+      if (win_head && !win_tail) begin
+        owned <= owned | free_vc;
+      end else if (!win_head && win_tail) begin
+        owned <= owned & ~win_vc;
+      end
+    end
+  end
+
+  // Toggle the epoch on every restart of the hop port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= 1'b0;
+    end else if (!IS_LOCAL && restart) begin
+      epoch <= ~epoch;
+    end
+  end
+
+  // Register crossbar control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_select <= '0;
+      xbar_vc <= '0;
+      xbar_drop <= 1'b0;
+      xbar_epoch <= 1'b0;
+      drop_grant <= 1'b0;
+    end else begin
+      xbar_select <= grant;
+      xbar_drop <= any_grant & win_drop;
+      xbar_epoch <= epoch;
+      drop_grant <= IS_LOCAL & any_grant & win_drop;
+      xbar_vc <= '0;
+      for (int o = 0; o < NUM_VCS; o++) begin
+        if (use_vc[o]) begin
+          xbar_vc <= 3'(o);
+        end
+      end
+    end
+  end
+
+  assign owned_any = |owned;
+
+  // Check grants against credits and ownership
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(any_grant && !win_drop && !(|(use_vc & credit_nonzero))))
+        else $error("alloc_output: grant without a credit");
+      assert (!(any_grant && !skid_ok))
+        else $error("alloc_output: grant without a skid credit");
+      assert (!(any_grant && !win_drop && win_head && !win_tail && |(owned & free_vc)))
+        else $error("alloc_output: output VC owned twice");
+      assert (!(any_grant && !win_drop && !win_head && !(|(owned & win_vc))))
+        else $error("alloc_output: body flit on a free output VC");
+      assert ((grant & (grant - 1'b1)) == '0)
+        else $error("alloc_output: more than one input granted");
+      assert (!IS_LOCAL || !restart)
+        else $error("alloc_output: restart at the local output");
+    end
+  end
+
+endmodule

@@ -1,0 +1,140 @@
+// VC and switch allocator
+
+module allocator
+  import router_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  local_reset,
+  input  logic                                  drop_local,
+
+  // Notices from the input ports
+  input  logic [NUM_PORTS-1:0]                  notice_valid,
+  input  logic [NUM_PORTS-1:0][2:0]             notice_vc,
+  input  logic [NUM_PORTS-1:0]                  notice_head,
+  input  logic [NUM_PORTS-1:0]                  notice_tail,
+  input  logic [NUM_PORTS-1:0][2:0]             notice_route,
+
+  // Credits of the output ports, ejection slots at the local port
+  input  logic [NUM_PORTS-1:0]                  credit_valid,
+  input  logic [NUM_PORTS-1:0][2:0]             credit_vc,
+  input  logic [NUM_PORTS-2:0]                  skid_credit,
+  input  logic [NUM_PORTS-2:0]                  restart,
+
+  // Grants to the input ports
+  output logic [NUM_PORTS-1:0]                  grant_valid,
+  output logic [NUM_PORTS-1:0][2:0]             grant_vc,
+
+  // Crossbar control for each output port
+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   xbar_select,
+  output logic [NUM_PORTS-1:0][2:0]             xbar_vc,
+  output logic [NUM_PORTS-1:0]                  xbar_drop,
+  output logic [NUM_PORTS-1:0]                  xbar_epoch,
+
+  output logic                                  local_idle,
+  output logic                                  drop_grant
+);
+
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                 body_ok;
+  logic [NUM_PORTS-1:0]                              head_ok;
+  logic [NUM_PORTS-1:0]                              drop_ok;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                 free_vc;
+  logic [NUM_PORTS-1:0]                              restart_port;
+
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]               request_port;
+  logic [NUM_PORTS-1:0]                              request_head;
+  logic [NUM_PORTS-1:0]                              request_tail;
+  logic [NUM_PORTS-1:0]                              request_drop;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                 request_vc;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]               port_request;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]               port_grant;
+  logic [NUM_PORTS-1:0]                              input_granted;
+  logic [NUM_PORTS-1:0]                              input_idle;
+  logic [NUM_PORTS-1:0]                              owned_any;
+  logic [NUM_PORTS-1:0]                              drop_grant_port;
+
+  assign restart_port = {1'b0, restart};
+
+  // Input ports
+  for (genvar n = 0; n < NUM_PORTS; n++) begin : g_input
+    localparam bit IS_LOCAL = (n == ROUTE_LOCAL);
+
+    alloc_input u_input (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .clear        (IS_LOCAL && local_reset),
+      .notice_valid (notice_valid[n]),
+      .notice_vc    (notice_vc[n]),
+      .notice_head  (notice_head[n]),
+      .notice_tail  (notice_tail[n]),
+      .notice_route (notice_route[n]),
+      .body_ok      (body_ok),
+      .head_ok      (head_ok),
+      .drop_ok      (drop_ok),
+      .free_vc      (free_vc),
+      .restart      (restart_port),
+      .drop_local   (drop_local),
+      .request_port (request_port[n]),
+      .request_head (request_head[n]),
+      .request_tail (request_tail[n]),
+      .request_drop (request_drop[n]),
+      .request_vc   (request_vc[n]),
+      .granted      (input_granted[n]),
+      .grant_valid  (grant_valid[n]),
+      .grant_vc     (grant_vc[n]),
+      .idle         (input_idle[n])
+    );
+  end
+
+  // Turn requests around to each output port
+  for (genvar to = 0; to < NUM_PORTS; to++) begin : g_turn
+    for (genvar from = 0; from < NUM_PORTS; from++) begin : g_from
+      assign port_request[to][from] = request_port[from][to];
+    end
+  end
+
+  always_comb begin
+    input_granted = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      input_granted = input_granted | port_grant[p];
+    end
+  end
+
+  // Output ports
+  for (genvar m = 0; m < NUM_PORTS; m++) begin : g_output
+    localparam bit IS_LOCAL = (m == ROUTE_LOCAL);
+
+    alloc_output #(
+      .IS_LOCAL(IS_LOCAL)
+    ) u_output (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .clear        (IS_LOCAL && local_reset),
+      .credit_valid (credit_valid[m]),
+      .credit_vc    (credit_vc[m]),
+      .skid_credit  (IS_LOCAL ? 1'b0 : skid_credit[m % (NUM_PORTS - 1)]),
+      .restart      (restart_port[m]),
+      .drop_heads   (IS_LOCAL && drop_local),
+      .body_ok      (body_ok[m]),
+      .head_ok      (head_ok[m]),
+      .drop_ok      (drop_ok[m]),
+      .free_vc      (free_vc[m]),
+      .request      (port_request[m]),
+      .request_head (request_head),
+      .request_tail (request_tail),
+      .request_drop (request_drop),
+      .request_vc   (request_vc),
+      .grant        (port_grant[m]),
+      .xbar_select  (xbar_select[m]),
+      .xbar_vc      (xbar_vc[m]),
+      .xbar_drop    (xbar_drop[m]),
+      .xbar_epoch   (xbar_epoch[m]),
+      .owned_any    (owned_any[m]),
+      .drop_grant   (drop_grant_port[m])
+    );
+  end
+
+  assign local_idle = input_idle[ROUTE_LOCAL] & ~owned_any[ROUTE_LOCAL];
+  assign drop_grant = drop_grant_port[ROUTE_LOCAL];
+
+endmodule

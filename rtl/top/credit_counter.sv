@@ -1,0 +1,47 @@
+// Credit counter with registered nonzero flag
+
+module credit_counter #(
+  parameter int MAX = 32,
+  parameter int INIT = 0,
+  localparam int BITS = $clog2(MAX + 1)
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            clear,
+  input  logic            inc,
+  input  logic            dec,
+  output logic            nonzero
+);
+
+  logic [BITS-1:0] count;
+  logic [BITS-1:0] count_keep;
+  logic [BITS-1:0] count_take;
+
+  // Precompute both outcomes so that dec only drives the final mux
+  assign count_keep = count + BITS'(inc);
+  assign count_take = count_keep - BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      count <= BITS'(INIT);
+      nonzero <= (INIT != 0);
+    end else if (dec) begin
+      count <= count_take;
+      nonzero <= (count_take != '0);
+    end else begin
+      count <= count_keep;
+      nonzero <= (count_keep != '0);
+    end
+  end
+
+  // Check count range
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!(dec && !inc && count == '0))
+        else $error("credit_counter: underflow");
+      assert (!(inc && !dec && count == BITS'(MAX)))
+        else $error("credit_counter: overflow");
+    end
+  end
+
+endmodule
