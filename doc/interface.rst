@@ -227,7 +227,7 @@ region reset            16 cycles (held by the controller  the local port logic 
                         while OFF and through WAKE)
 ======================  =================================  ======================================  ==================================
 
-``clk`` must run while ``rst_n`` is asserted, and ``fabric_clk`` while ``fabric_rst_n`` is asserted, because every register behind a synchronizer is reset synchronously. While ``rst_n`` is asserted, and until each hop port enters INIT1 (at most 8 cycles after ``rst_n`` is released at the pin), the hop ports transmit all-zero words and ignore their received words. The local port is OFF. While ``fabric_rst_n`` is asserted the register port takes no transfer and drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. Its reset ends on the fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, because the reset passes a two-stage synchronizer and a fan-out register. A transfer whose address phase is sampled on that edge or later is accepted, so the first cycle after the reset ends can carry a transfer. An AHB-Lite master on the same reset must leave it through a synchronizer of at least the same depth. The router side ends its reset the same way, on the fourth rising edge of ``clk`` after ``rst_n`` rises.
+``clk`` must run while ``rst_n`` is asserted, and ``fabric_clk`` while ``fabric_rst_n`` is asserted, because every register behind a synchronizer is reset synchronously. While ``rst_n`` is asserted, and until each hop port enters INIT1 (48 cycles after the router side ends its reset), the hop ports transmit all-zero words and ignore their received words. The local port is OFF. While ``fabric_rst_n`` is asserted the register port takes no transfer and drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. Its reset ends on the fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, because the reset passes a two-stage synchronizer and a fan-out register. A transfer whose address phase is sampled on that edge or later is accepted, so the first cycle after the reset ends can carry a transfer. An AHB-Lite master on the same reset must leave it through a synchronizer of at least the same depth. The router side ends its reset the same way, on the fourth rising edge of ``clk`` after ``rst_n`` rises.
 
 Switch-side ports of the hop port
 ---------------------------------

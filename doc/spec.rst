@@ -28,7 +28,7 @@ A new flit never waits for a downstream credit at TX2, because the allocator gra
 
 Acknowledgement. Every word that is not INIT carries ``ack`` = the last sequence number accepted in order (63 right after a restart) and ``nack``. A CRC-clean word that is not INIT updates the last acknowledged number when its ``ack`` lies inside the outstanding window, and frees the acknowledged replay slots.
 
-Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts.
+Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. When an ``ack`` passes the replay pointer, the replay continues from the oldest word not yet acknowledged, and a replay with no word left ends. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts.
 
 Receiver. The receiver expects sequence number 0 after a restart. A clean sequenced word with the expected number is accepted: its flit goes to the VC buffer, its credit to the downstream credit counter, and the expected number moves on. A clean sequenced word with any other number is dropped without comment. A word with a CRC error is dropped, and opens an error episode if none is open. The first error of an episode sets one ``nack`` on the next word that the transmitter sends. The episode ends when a word is accepted. So a duplicate after a replay never draws a nack, and each error episode costs exactly one replay.
 
@@ -42,14 +42,16 @@ Each hop port has four link states: RESET, INIT1, INIT2 and RUN.
 =========  ===================================  ==========================================================
 State      Sends                                Leaves on
 =========  ===================================  ==========================================================
-RESET      all-zero words                       the fourth cycle after its reset is released, to INIT1
+RESET      all-zero words                       ``RESET_CYCLES`` = 48 cycles after its reset is released, to INIT1
 INIT1      INIT with seen = 0                   any clean INIT, to INIT2
 INIT2      INIT with seen = 1                   a clean INIT with seen = 1, or any clean word that is not
                                                 INIT, to RUN
 RUN        sequenced and idle words             a clean INIT with seen = 0, to INIT2 (a restart)
 =========  ===================================  ==========================================================
 
-In INIT1 and INIT2 every clean word that is not INIT is otherwise ignored, including the word that ends INIT2, whose flit or credit the far end replays after its timeout. In RUN a clean INIT with seen = 1 is ignored. INIT is recognised by the credit field alone, and a credit code above ``NUM_VCS`` is ignored. CRC errors open error episodes only in RUN. A port in INIT2 also leaves on a clean word that is not INIT, because such a word proves that the far end has already reached RUN. Without that rule a single CRC error on the far end's only INIT with seen = 1 leaves the link dead, as the protocol model shows.
+In INIT1 every clean word that is not INIT is ignored. The clean word that is not INIT and ends INIT2 is taken as in RUN: its ``ack``, ``nack``, sequence number, flit and credit. In INIT2 a clean INIT with seen = 0 is ignored, and in RUN a clean INIT with seen = 1 is ignored. INIT is recognised by the credit field alone, and a credit code above ``NUM_VCS`` is ignored. CRC errors open error episodes only in RUN, and a restart closes any open episode and drops a pending nack.
+
+RESET lasts longer than a link round trip (about 26 cycles with the PHYs' 8 each way). So every word that the neighbour sent to this port's older generation has arrived and been ignored before INIT1 starts. With a shorter RESET, the protocol model shows a stale INIT with seen = 1 and a stale credit word being taken after a minimum-length ``rst_n``, and the VC then overflows. A port in INIT2 also leaves on a clean word that is not INIT, because such a word proves that the far end has already reached RUN. Without that rule a single CRC error on the far end's only INIT with seen = 1 leaves the link dead, as the protocol model shows.
 
 Entering INIT1 or INIT2 from RUN or RESET is a restart. At a restart the port:
 
@@ -96,13 +98,13 @@ A flit is granted only when its input VC owns an output VC, and that output VC h
 
 Switch allocation is separable. Each input port picks one eligible VC round-robin, and each output port then picks one requesting input port round-robin. A head wins VC allocation and switch allocation in the same cycle or waits.
 
-On ``sw_restart`` from the hop port of output P the allocator, in the cycle that it sees the pulse:
+``sw_restart`` and the credit notice reach the allocator through the same number of registers, so no credit notice of the old link arrives with or after the pulse. On ``sw_restart`` from the hop port of output P the allocator, in the cycle that it sees the pulse, grants nothing to P and:
 
 - clears the credit counts of every output VC of P,
 - releases every output VC of P and marks each input VC that owned one as dropping,
 - toggles its epoch bit for P.
 
-A dropping input VC is granted its remaining flits up to and including the tail without any credit, with ``sw_out_drop`` = 1. Every flit sent to P carries the allocator's epoch bit for P. The hop port discards every flit with ``sw_out_drop`` = 1 or with an epoch that differs from its own, and returns the skid credit. So no flit granted against a credit from before the restart ever spends a credit given after it, and no output VC stays owned.
+A dropping input VC is granted its remaining flits up to and including the tail without any downstream credit, with ``sw_out_drop`` = 1. Each still needs a skid credit. Every flit sent to P carries the allocator's epoch bit for P. The hop port discards every flit with ``sw_out_drop`` = 1 or with an epoch that differs from its own when it reaches the head of the skid buffer, in any cycle and any link state, and returns the skid credit. A one-bit epoch is enough because two restarts of one link are always more than ``SKID_DEPTH`` + 4 cycles apart, which the INIT handshake and the length of RESET guarantee. Granting nothing to P in the pulse cycle matters: the protocol model shows that a tail granted in that cycle marks its input VC as dropping after the packet has ended, so the next packet is lost, and a head granted then loses its head flit to the epoch check while its tail goes through. So no flit granted against a credit from before the restart ever spends a credit given after it, and no output VC stays owned.
 
 Local port
 ----------
