@@ -1,6 +1,9 @@
 include = "signoff/router_top.limits.toml"
 design = "designs/router_top.json"
 
+[vars]
+views = "build/router_top/views"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
@@ -8,3 +11,106 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Hop port partitions, from their placed databases
+[[macro]]
+name = "hop_port_ns"
+lef = "$views/hop_port_ns.lef"
+lib = { slow = "$views/hop_port_ns_slow.lib", typical = "$views/hop_port_ns_typical.lib", fast = "$views/hop_port_ns_fast.lib" }
+
+[[macro]]
+name = "hop_port_ew"
+lef = "$views/hop_port_ew.lef"
+lib = { slow = "$views/hop_port_ew_slow.lib", typical = "$views/hop_port_ew_typical.lib", fast = "$views/hop_port_ew_fast.lib" }
+
+# Ports that the specification's table leaves to the implementation
+# The controller's own pins stay on VDD while the port is off, so they keep the local port budget in func_off.
+[[timing.port]]
+name = "loc_stop_ack"
+modes = ["func_off"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "loc_ready"
+modes = ["func_off"]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "loc_stop_req"
+modes = ["func_off"]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# The clamped and unclocked local port pins carry no budget in func_off
+[[timing.port]]
+name = "loc_*"
+modes = ["func_off"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Straps, test and scan pins get half a router cycle outside shift
+[[timing.port]]
+name = "node_*"
+modes = ["func", "func_off"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_off"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "func_off"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Clocks and resets carry no port delay
+[[timing.port]]
+name = "*clk"
+modes = ["func", "func_off"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "func_off"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[files]
+synth = "build/router_top/synth.v"
+odb = "build/router_top/place.odb"
+
+# Functional mode, local port on
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/router_top.sdc"]
+
+# Functional mode, local port off and isolated
+[[mode]]
+name = "func_off"
+sdc = ["flow/sdc/router_top.sdc"]
+
+# Scan shift, every clock at 10 ns
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/router_top.sdc"]
+
+# Scan flops and chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after synthesis and the chains are stitched at layout"

@@ -1,0 +1,83 @@
+Router top floorplan and power
+==============================
+
+The top is a near-square die with the four hop port partitions in a pinwheel around a centre that holds the allocators, the crossbar, the register port and the fenced VDD_SW region. The scripts in ``flow/router_top`` derive every size below from the partition outlines and the synthesized netlist, so the figures follow the design when either changes. Each figure names the run that produced it (see the run table in ``runs``).
+
+Die and partitions
+------------------
+
+The partition outlines are read from the partition LEF views, which are written from the partitions' own databases. At run ``top-fp-1`` they were 153.36 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
+
+Each partition is flush with its die edge, so its link pins face the PHY directly:
+
+=========  ===========  ===========  ===============  ======================
+Instance   Partition    Orientation  Corner (um)      Flush with
+=========  ===========  ===========  ===============  ======================
+u_hop_n    hop_port_ns  R0           (0, 165.24)      north and west edges
+u_hop_e    hop_port_ew  R0           (165.348, 61.56) east and north edges
+u_hop_s    hop_port_ns  R180         (61.668, 0)      south and east edges
+u_hop_w    hop_port_ew  R180         (0, 6.48)        west edge, on the strip
+=========  ===========  ===========  ===============  ======================
+
+The die width is the width of one north-south partition, the depth of one east-west partition and one channel, rounded down to the site grid. The height is found the same way and rounded down to the row grid. With a 12 um channel this gives 215.028 x 214.92 um at ``top-fp-1``. Rounding down keeps every channel at most 12 um:
+
+=======  ===========  ========================================================
+Channel  Width (um)   Use
+=======  ===========  ========================================================
+W-S      11.99        local port, AHB-Lite and clock nets from the pin strip
+N-E      11.99        free, top-level cells and the M7 straps
+E-S      11.88        free
+W-N      5.40         free; the other 6.48 um under W is the pin strip
+=======  ===========  ========================================================
+
+The centre, bounded by the inner edges of the four partitions, is 115.67 x 115.56 um. The crossbar is given no placement constraint, because its buses run to the switch-side pin segments on all four inner edges and pull it to the centre.
+
+Pin strip and clock entry
+-------------------------
+
+The strip is 6.48 um (24 rows) tall and runs along the south edge from the west corner to S. It holds 386 pins on M5 at a minimum spacing of 0.144 um, which is every ``loc_``, ``ahb_``, reset, strap, test and scan pin. ``clk`` is placed at (0.54, 0) at the south-west corner, where the package clock bump lands. The link pins of the top take the positions of the partition pins that they feed, on the same layer, so each link net is a straight stub through the die edge (1,280 pins at ``top-fp-1``).
+
+The clock trunk runs from the corner along the strip and up the W-S channel into the centre, and branches there to the four partition clock pins on their inner edges and to the top's own registers. The fence is never crossed by an always-on buffer. The region's registers and macros hang below their own always-on clock gate ``u_region_clock_gate``, which lies outside the fence.
+
+The insertion-delay budget from the ``clk`` pin is 595 ps at the slow corner to every register and macro in the hierarchy. The longest branch, to the north partition's clock pin on its inner edge, is about 260 um of Manhattan distance from the pin. The budget is split into 300 ps for the top (trunk and branch to each partition clock pin, and the top's own leaves) and 295 ps for the tree inside each partition. The split is checked once the partitions have their trees, because only flat timing measures the sum.
+
+VDD_SW region
+-------------
+
+The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%. It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
+
+=============================================  ==================  ==========
+Item                                           Value               Run
+=============================================  ==================  ==========
+``u_local`` cells and macros                   1,703 um2           top-fp-1
+Fence at 60%                                   2,839 um2           top-fp-1
+Fence placed                                   66.10 x 43.20 um    top-fp-1
+Fence utilization                              59.6%               top-fp-1
+Fence corner                                   (51.84, 51.84)      top-fp-1
+=============================================  ==================  ==========
+
+The fence sits in the south-west corner of the centre, next to the mouth of the W-S channel, 2.16 um inside the centre so that the clamps can stand in a band between the fence and the partitions. Its four macros stand in a row on the fence floor, pins facing west, each with a 6.48 um gap on its pin side for hold buffers and an M5 strap.
+
+Rows that cross the fence are cut with a gap of four sites on each side, so that the VDD and VDD_SW rails never touch. The fence starts and ends on an even row boundary, which carries VSS and is common to the rows beyond.
+
+Bumps and feed points
+---------------------
+
+Each rail has its own bump grid at a 50 um pitch, and the VSS grid is offset from the VDD grid by 25 um in x and y. The VDD grid is placed so that two of its sites fall 25 um either side of the fence centre, and those two carry VDD_SW. A site is used when its centre lies at least a quarter pad (4 um) inside the die.
+
+======  =====  ==========
+Rail    Sites  Run
+======  =====  ==========
+VDD     18     top-fp-1
+VDD_SW  2      top-fp-1
+VSS     16     top-fp-1
+======  =====  ==========
+
+M8 and M9 carry power only, in 1.6 um straps at a 10 um pitch for each rail, with the two rails 5 um apart. The M9 strap of a rail runs through every one of its bump columns. A site feeds its rail at nine points, 2 um apart, along that M9 strap under a 16 um pad. The pdn step writes the feed points for the sign-off ``[power]`` table and the site list (``bump_sources.toml`` and ``bump_sites.csv`` in the build folder).
+
+Below M8 the grid is the kit's: rails on M1 and M2, M5 straps at 5.4 um, M6 straps at 5.4 um, and 0.544 um M7 straps at 10.8 um. The M7 straps run over the partitions and reach their M6 supply pins. The region has its own grid of the same pattern inside the fence. Its VSS straps on M9 are joined to the core's VSS straps in line with them, because pdngen leaves the two VSS meshes apart (12 bridges at ``top-fp-1``). All three nets pass ``check_power_grid`` at ``top-fp-1``.
+
+IR budget
+---------
+
+The specification's limit is 3% per rail at 1.25 times peak power, which is 2.4% at the peak workload. It is split as 0.5% inside a partition and 1.9% at the top, for VDD, VSS and VDD_SW, and for VDD alone with the region off. The top's 1.9% is the ``ir_drop_pct`` limit in its sign-off configuration, and the feed points above are what the sign-off IR check must be given.

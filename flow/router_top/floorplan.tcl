@@ -1,0 +1,236 @@
+# Router top floorplan
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+proc snap {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-6) * $grid * 1000) / 1000.0}]
+}
+proc snap_down {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
+}
+
+# Read partition outlines
+foreach {name info} $partitions {
+  set master [$db findMaster [lindex $info 0]]
+  dict set outline [lindex $info 0] [list \
+    [ord::dbu_to_microns [$master getWidth]] \
+    [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [dict get $outline hop_port_ns] ns_width ns_height
+lassign [dict get $outline hop_port_ew] ew_width ew_height
+puts "flow: hop_port_ns $ns_width x $ns_height um, hop_port_ew $ew_width x $ew_height um"
+
+# Size the die from the pinwheel
+# Each channel between partitions is at most channel_um wide, so the die is rounded down to the site grid. The W-N channel gives up strip_um to the pin strip under W.
+set die_width [snap_down [expr {$ns_width + $ew_width + $channel_um}] 0.054]
+set die_height [snap_down [expr {$ns_height + $ew_height + $channel_um}] 0.27]
+puts "flow: die $die_width x $die_height um"
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place partitions in a pinwheel
+set corner_of [dict create \
+  north [list 0 [expr {$die_height - $ns_height}]] \
+  east [list [expr {$die_width - $ew_width}] [expr {$die_height - $ew_height}]] \
+  south [list [expr {$die_width - $ns_width}] 0] \
+  west [list 0 $strip_um]]
+foreach {name info} $partitions {
+  lassign $info master orient side
+  lassign [dict get $corner_of $side] x y
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "flow: $name $master $orient at $x $y"
+}
+
+# Centre between the partitions
+set centre [list $ew_width $ns_height [expr {$die_width - $ew_width}] [expr {$die_height - $ns_height}]]
+lassign $centre centre_x1 centre_y1 centre_x2 centre_y2
+puts "flow: centre [expr {$centre_x2 - $centre_x1}] x [expr {$centre_y2 - $centre_y1}] um"
+
+# Measure the local port
+set logic_area 0.0
+set region_macros {}
+foreach inst [$block getInsts] {
+  if {![regexp "^${region_scope}\[./\]" [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend region_macros $inst
+  }
+  set logic_area [expr {$logic_area + $area}]
+}
+set region_area [expr {$logic_area / $region_util}]
+puts [format "flow: %s holds %.0f um2 with %d macros, fence of %.0f um2 at %.0f%%" \
+  $region_scope $logic_area [llength $region_macros] $region_area [expr {100 * $region_util}]]
+
+# Size the fence to span two bump sites
+# The pads at both VDD_SW sites lie wholly inside it, so it is at least one bump pitch and one pad wide.
+set region_width [snap [expr {max($bump_pitch_um + $pad_um, sqrt($region_area))}] 0.216]
+set tallest 0.0
+foreach inst $region_macros {
+  set tallest [expr {max($tallest, [ord::dbu_to_microns [[$inst getMaster] getHeight]])}]
+}
+set region_height [snap [expr {max($pad_um, $region_area / $region_width, $tallest + 4.32 + 1.62)}] 0.54]
+set region_x1 [snap [expr {$centre_x1 + $clamp_band_um}] 0.216]
+set region_y1 [snap [expr {$centre_y1 + $clamp_band_um}] 0.54]
+set region_x2 [expr {$region_x1 + $region_width}]
+set region_y2 [expr {$region_y1 + $region_height}]
+if {$region_x2 > $centre_x2 - $clamp_band_um || $region_y2 > $centre_y2 - $clamp_band_um} {
+  error "floorplan: fence $region_width x $region_height um does not fit the centre"
+}
+puts "flow: fence $region_width x $region_height um at $region_x1 $region_y1"
+
+# Drop the rows on the die edges
+# Their outer rails lie half outside the die, where pdngen drops the vias (PDN-0195).
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == [um $die_height]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Split the rows at the fence
+# Rows that cross the fence are cut with a gap of four sites on each side, so that the VDD and VDD_SW rails never touch. The fence starts and ends on a VSS rail (an even row boundary), which is common to the rows beyond.
+set gap [um 0.216]
+set fence_dbu [list [um $region_x1] [um $region_y1] [um $region_x2] [um $region_y2]]
+set split 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [lindex $fence_dbu 1] || [$box yMax] > [lindex $fence_dbu 3]} {
+    continue
+  }
+  if {[$box xMax] <= [lindex $fence_dbu 0] || [$box xMin] >= [lindex $fence_dbu 2]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set pieces [list \
+    [list [$box xMin] [expr {[lindex $fence_dbu 0] - $gap}] _west] \
+    [list [lindex $fence_dbu 0] [lindex $fence_dbu 2] _fence] \
+    [list [expr {[lindex $fence_dbu 2] + $gap}] [$box xMax] _east]]
+  odb::dbRow_destroy $row
+  foreach piece $pieces {
+    lassign $piece x1 x2 suffix
+    set x1 [expr {max($x1, [$box xMin])}]
+    set x2 [expr {min($x2, [$box xMax])}]
+    set sites [expr {($x2 - $x1) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block $name$suffix $site $x1 $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+  incr split
+}
+puts "flow: $split rows split at the fence"
+
+# Fence the local port
+set region [odb::dbRegion_create $block $region_name]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [um $region_x1] [um $region_y1] [um $region_x2] [um $region_y2]
+odb::dbGroup_create $region $region_name
+
+# Stand the region macros in a row along the fence floor
+# Their pins are on the west edge, so each keeps a gap on that side for hold buffers.
+set x [expr {$region_x1 + $macro_gap_um}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $region_macros] {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.216] [snap [expr {$region_y1 + 2.16}] 0.27]] -orientation R0
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + $macro_gap_um}]
+}
+if {$x > $region_x2} {
+  error "floorplan: region macros need [expr {$x - $region_x1}] um, fence is $region_width um wide"
+}
+
+# Hold the clamps in a band round the fence
+# They sit on VDD between the fence and the partitions, so the band is an inclusive region of its own.
+set clamp_region [odb::dbRegion_create $block clamp_band]
+$clamp_region setRegionType INCLUSIVE
+set band_x1 $centre_x1
+set band_y1 $centre_y1
+set band_x2 [expr {$region_x2 + $clamp_band_um}]
+set band_y2 [expr {$region_y2 + $clamp_band_um}]
+odb::dbBox_create $clamp_region [um $band_x1] [um $band_y1] [um $band_x2] [um $region_y1]
+odb::dbBox_create $clamp_region [um $band_x1] [um $region_y1] [um $region_x1] [um $band_y2]
+odb::dbBox_create $clamp_region [um $region_x2] [um $region_y1] [um $band_x2] [um $band_y2]
+odb::dbBox_create $clamp_region [um $region_x1] [um $region_y2] [um $region_x2] [um $band_y2]
+odb::dbGroup_create $clamp_region clamp_band
+
+# Place link pins over their partition pins
+# Every hop port runs straight to the partition pin on the die edge, so the top port takes that pin's position.
+set placed_ports {}
+foreach {name info} $partitions {
+  set side [lindex $info 2]
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+      if {![string match "hop_*" $port]} {
+        continue
+      }
+      set tech_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      set layer [$tech_layer getName]
+      set wire [ord::dbu_to_microns [$tech_layer getWidth]]
+      set box [$iterm getBBox]
+      set cx [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set cy [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      switch $side {
+        north { set location [list $cx $die_height] }
+        south { set location [list $cx 0] }
+        east { set location [list $die_width $cy] }
+        west { set location [list 0 $cy] }
+      }
+      if {$side in {north south}} {
+        set size [list $wire 0.192]
+      } else {
+        set size [list 0.192 $wire]
+      }
+      place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+      lappend placed_ports $port
+    }
+  }
+}
+puts "flow: [llength $placed_ports] link pins placed over the partitions"
+
+# Put the clock pin at the south-west corner
+place_pin -pin_name clk -layer M5 -location {0.516 0} -pin_size {0.024 0.192} -force_to_die_boundary
+
+# Keep the other pins to the strip west of S
+set strip_x1 1.5
+set strip_x2 [expr {$die_width - $ns_width - 0.5}]
+set strip_ports {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$port ni $placed_ports && $port ne "clk"} {
+    lappend strip_ports $port
+  }
+}
+set_io_pin_constraint -pin_names $strip_ports -region bottom:$strip_x1-$strip_x2
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+puts "flow: [llength $strip_ports] pins in the strip from $strip_x1 to $strip_x2 um"
+
+# Record the floorplan for the grid and the checks
+set fp [open $build/floorplan_shapes.tcl w]
+puts $fp "set die {0 0 $die_width $die_height}"
+puts $fp "set centre {$centre}"
+puts $fp "set fence {$region_x1 $region_y1 $region_x2 $region_y2}"
+puts $fp "set band {$band_x1 $band_y1 $band_x2 $band_y2}"
+close $fp
+

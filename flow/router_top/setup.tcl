@@ -1,0 +1,93 @@
+# Router top settings
+
+set top router_top
+set sdc_file $root/flow/sdc/router_top.sdc
+if {[info exists ::env(TOP_BUILD)]} {
+  set build $::env(TOP_BUILD)
+}
+
+# Partitions and their views
+set partitions {
+  u_hop_n {hop_port_ns R0 north}
+  u_hop_e {hop_port_ew R0 east}
+  u_hop_s {hop_port_ns R180 south}
+  u_hop_w {hop_port_ew R180 west}
+}
+set partition_names {hop_port_ns hop_port_ew}
+set views $root/build/router_top/views
+if {[info exists ::env(TOP_VIEWS)]} {
+  set views $::env(TOP_VIEWS)
+}
+proc partition_lefs {} {
+  global views partition_names
+  set lefs {}
+  foreach name $partition_names {
+    lappend lefs $views/$name.lef
+  }
+  return $lefs
+}
+proc partition_libs {corner} {
+  global views partition_names
+  set libs {}
+  foreach name $partition_names {
+    lappend libs $views/${name}_$corner.lib
+  }
+  return $libs
+}
+
+# Partition views join the kit's in every OpenROAD stage
+# Liberty follows the corner, so the kit's corner_libs is wrapped. Synthesis reads the slow view on its own below.
+if {[info commands yosys] eq ""} {
+  lappend macro_lefs {*}[partition_lefs]
+  if {[info commands kit_corner_libs] eq ""} {
+    rename corner_libs kit_corner_libs
+    proc corner_libs {corner} {
+      return [concat [kit_corner_libs $corner] [partition_libs $corner]]
+    }
+  }
+}
+
+# Synthesis
+# The partitions enter as black boxes from their slow views. Before they are placed, the interface stubs written from their RTL stand in.
+set abc_delay_ps 760
+set abc_load_ff 2
+if {[info commands yosys] ne ""} {
+  foreach lib [partition_libs slow] name $partition_names {
+    if {[file exists $lib]} {
+      yosys read_liberty -lib $lib
+    } else {
+      puts "setup: no view of $name, using its interface stub"
+      yosys read_verilog -lib $build/stubs/$name.v
+    }
+  }
+}
+
+# Floorplan
+set channel_um 12.0
+set strip_um 6.48
+set region_util 0.60
+set region_name local_region
+set region_scope u_local
+set clamp_pattern {^u_iso_}
+set clamp_band_um 2.16
+set macro_gap_um 6.48
+set macro_halo_um 1.08
+
+# Power grid
+set bump_pitch_um 50.0
+set pad_um 16.0
+set strap_pitch_um 10.0
+
+# Placement
+set place_density 0.60
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# Routing layers
+# The top routes signals up to M7, over the partitions, and keeps M8 and M9 for power.
+set max_signal_layer M7
+
+# Scan
+# The top's chains 8 to 10 each hold one clock domain and are stitched by the top's own step, so the library's stitching by count is left out.
+set scan_chains 0
+set scan_exceptions {}

@@ -1,0 +1,200 @@
+# Router top constraints
+
+# Mode
+# Sign-off names the mode in SIGNOFF_MODE. The flow sets flow_mode and leaves scan_en and test_mode free, so that repair also sees the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::flow_mode]} {
+  set mode $::flow_mode
+} else {
+  set mode func
+}
+set scan_free [expr {![info exists ::env(SIGNOFF_MODE)] && [info exists ::flow_mode]}]
+if {$mode ni {func func_off shift}} {
+  error "router_top.sdc: unknown mode $mode"
+}
+
+# Router clock
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 941
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Fabric clock
+if {$mode eq "shift"} {
+  set fabric_period 10000
+} else {
+  set fabric_period 2500
+}
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+
+# Uncertainty and propagation
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Functional modes hold scan_en and test_mode at 0, shift holds both at 1, so the clamps open and the region clock gate follows scan_en.
+if {!$scan_free} {
+  set test_value [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_value [get_ports scan_en]
+  set_case_analysis $test_value [get_ports test_mode]
+}
+
+# Output pin of a local port controller register, and the value that it has when the register holds value
+proc controller_pin {register value} {
+  set cells [get_cells "u_ctrl.${register}*"]
+  if {[llength $cells] != 1} {
+    error "router_top.sdc: expected one register u_ctrl.$register, found [llength $cells]"
+  }
+  set pin [get_pins -of_objects $cells -filter "direction == output"]
+  if {[get_property $pin lib_pin_name] eq "QN"} {
+    set value [expr {1 - $value}]
+  }
+  return [list $value $pin]
+}
+
+# Local port off
+# In func_off the controller sits in OFF, where these three registers are constant until a power-up command. The values are those of the OFF row in the specification's controller table.
+if {$mode eq "func_off"} {
+  # Isolation enable on: every clamp output is 0
+  lassign [controller_pin isolated 1] value pin
+  set_case_analysis $value $pin
+
+  # Region clock stopped: the region's clock gate passes no edge
+  lassign [controller_pin region_clk_en 0] value pin
+  set_case_analysis $value $pin
+
+  # Region held in reset
+  lassign [controller_pin region_rst_n 0] value pin
+  set_case_analysis $value $pin
+}
+
+# Ports by interface
+set hop_inputs [get_ports {hop_n_rx_word* hop_e_rx_word* hop_s_rx_word* hop_w_rx_word*}]
+set hop_outputs [get_ports {hop_n_tx_word* hop_e_tx_word* hop_s_tx_word* hop_w_tx_word*}]
+set local_inputs [get_ports {loc_in_valid loc_in_flit* loc_out_credit loc_out_credit_vc*}]
+set local_outputs [get_ports {loc_in_credit loc_in_credit_vc* loc_out_valid loc_out_flit*}]
+set controller_inputs [get_ports loc_stop_ack]
+set controller_outputs [get_ports {loc_ready loc_stop_req}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set strap_inputs [get_ports {node_x* node_y*}]
+set test_inputs [get_ports {scan_en test_mode}]
+set router_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set router_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set fabric_scan_inputs [get_ports {scan_in[10]}]
+set fabric_scan_outputs [get_ports {scan_out[10]}]
+set resets [get_ports {rst_n fabric_rst_n}]
+
+# Drivers and loads
+# Hop pins face a PHY's port buffer. Every other pin, and every pin in shift, sees a BUFx2 and 8 fF.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+if {$mode ne "shift"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $hop_inputs
+  set_load 4 $hop_outputs
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Register files
+# Their Liberty is a typical view only, so their delays carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set router_outside [at_mean_arrival clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Hop links
+# The PHYs abut the block and take 376 ps of the cycle in each direction.
+if {$mode eq "shift"} {
+  set hop_delay 3000
+} else {
+  set hop_delay 376
+}
+set_input_delay {*}$router_outside -max $hop_delay $hop_inputs
+set_input_delay {*}$router_outside -min 0 $hop_inputs
+set_output_delay {*}$router_outside -max $hop_delay $hop_outputs
+set_output_delay {*}$router_outside -min 0 $hop_outputs
+
+# Local port
+# Its data pins are timed only while the region is powered. The controller's own pins stay on VDD and keep the same budget in func_off.
+if {$mode eq "shift"} {
+  set local_delay 3000
+} else {
+  set local_delay 470
+}
+if {$mode ne "func_off"} {
+  set_input_delay {*}$router_outside -max $local_delay $local_inputs
+  set_input_delay {*}$router_outside -min 0 $local_inputs
+  set_output_delay {*}$router_outside -max $local_delay $local_outputs
+  set_output_delay {*}$router_outside -min 0 $local_outputs
+}
+set_input_delay {*}$router_outside -max $local_delay $controller_inputs
+set_input_delay {*}$router_outside -min 0 $controller_inputs
+set_output_delay {*}$router_outside -max $local_delay $controller_outputs
+set_output_delay {*}$router_outside -min 0 $controller_outputs
+
+# AHB-Lite register port
+if {$mode eq "shift"} {
+  set ahb_delay 3000
+} else {
+  set ahb_delay 1200
+}
+set_input_delay {*}$fabric_outside -max $ahb_delay $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max $ahb_delay $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# Straps and test pins
+# node_x and node_y change only in reset, and scan_en and test_mode are static outside shift. Each gets half a router cycle.
+if {$mode eq "shift"} {
+  set static_delay 3000
+} else {
+  set static_delay 470
+}
+set_input_delay {*}$router_outside -max $static_delay [concat $strap_inputs $test_inputs]
+set_input_delay {*}$router_outside -min 0 [concat $strap_inputs $test_inputs]
+
+# Scan chains
+# Chain 10 holds the fabric_clk registers and every other chain the clk registers, so no chain pin changes clock.
+if {$mode eq "shift"} {
+  set scan_delay 3000
+} else {
+  set scan_delay 470
+}
+set_input_delay {*}$router_outside -max $scan_delay $router_scan_inputs
+set_input_delay {*}$router_outside -min 0 $router_scan_inputs
+set_output_delay {*}$router_outside -max $scan_delay $router_scan_outputs
+set_output_delay {*}$router_outside -min 0 $router_scan_outputs
+set_input_delay {*}$fabric_outside -max $scan_delay $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -max $scan_delay $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
+
+# Resets
+# rst_n and fabric_rst_n assert asynchronously into their reset synchronizers. The bound of one own-clock period keeps the assertion inside a cycle, and hold is void because the release is resampled by the synchronizer.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# Register port crossing
+# The request, with its address and data held stable while it is raised, crosses into clk through a two-stage synchronizer. The data must settle within one clk period, long before the synchronized request lets the clk side read it, and hold is void because the data does not change while it is read.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
+
+# The acknowledge and its read data cross back the same way and must settle within one fabric_clk period.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
