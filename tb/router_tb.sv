@@ -1,0 +1,1696 @@
+// Router top-level testbench
+
+`timescale 1ns / 1ps
+
+module router_tb;
+  import router_pkg::*;
+  import router_model_pkg::*;
+  import router_tb_pkg::*;
+
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int RST_CYCLES = 16;
+  localparam int FABRIC_RST_CYCLES = 8;
+
+  // Credit round trip of one hop VC as the specification derives it
+  localparam int ROUND_TRIP = 32;
+
+  real period_ns = 0.941;
+  string test_name = "workload";
+  int seed = 1;
+  longint max_cycles = 60000;
+
+  logic clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic [1:0] node_x_pin;
+  logic [1:0] node_y_pin;
+
+  logic [159:0] hop_rx [4];
+  logic [159:0] hop_tx [4];
+
+  logic loc_in_valid;
+  logic [127:0] loc_in_flit;
+  logic loc_in_credit;
+  logic [2:0] loc_in_credit_vc;
+  logic loc_out_valid;
+  logic [127:0] loc_out_flit;
+  logic loc_out_credit;
+  logic [2:0] loc_out_credit_vc;
+  logic loc_ready;
+  logic loc_stop_req;
+  logic loc_stop_ack;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  logic scan_en = 1'b0;
+  logic [10:0] scan_in = 11'd0;
+  logic [10:0] scan_out;
+
+  assign node_x_pin = 2'(node_x);
+  assign node_y_pin = 2'(node_y);
+
+  router_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fabric_clk       (fabric_clk),
+    .fabric_rst_n     (fabric_rst_n),
+    .test_mode        (test_mode),
+    .node_x           (node_x_pin),
+    .node_y           (node_y_pin),
+    .hop_n_rx_word    (hop_rx[0]),
+    .hop_n_tx_word    (hop_tx[0]),
+    .hop_e_rx_word    (hop_rx[1]),
+    .hop_e_tx_word    (hop_tx[1]),
+    .hop_s_rx_word    (hop_rx[2]),
+    .hop_s_tx_word    (hop_tx[2]),
+    .hop_w_rx_word    (hop_rx[3]),
+    .hop_w_tx_word    (hop_tx[3]),
+    .loc_in_valid     (loc_in_valid),
+    .loc_in_flit      (loc_in_flit),
+    .loc_in_credit    (loc_in_credit),
+    .loc_in_credit_vc (loc_in_credit_vc),
+    .loc_out_valid    (loc_out_valid),
+    .loc_out_flit     (loc_out_flit),
+    .loc_out_credit   (loc_out_credit),
+    .loc_out_credit_vc(loc_out_credit_vc),
+    .loc_ready        (loc_ready),
+    .loc_stop_req     (loc_stop_req),
+    .loc_stop_ack     (loc_stop_ack),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Neighbours, chiplet, bus master and pin rules
+  for (genvar p = 0; p < 4; p++) begin : g_neighbour
+    router_tb_neighbour u_neighbour (
+      .clk        (clk),
+      .port_index (3'(p)),
+      .dut_tx_word(hop_tx[p]),
+      .dut_rx_word(hop_rx[p])
+    );
+  end
+
+  router_tb_chiplet u_chiplet (
+    .clk              (clk),
+    .loc_in_valid     (loc_in_valid),
+    .loc_in_flit      (loc_in_flit),
+    .loc_in_credit    (loc_in_credit),
+    .loc_in_credit_vc (loc_in_credit_vc),
+    .loc_out_valid    (loc_out_valid),
+    .loc_out_flit     (loc_out_flit),
+    .loc_out_credit   (loc_out_credit),
+    .loc_out_credit_vc(loc_out_credit_vc),
+    .loc_ready        (loc_ready),
+    .loc_stop_req     (loc_stop_req),
+    .loc_stop_ack     (loc_stop_ack)
+  );
+
+  router_tb_ahb_master u_ahb (
+    .hclk     (fabric_clk),
+    .hresetn  (fabric_rst_n),
+    .hsel     (ahb_hsel),
+    .haddr    (ahb_haddr),
+    .htrans   (ahb_htrans),
+    .hwrite   (ahb_hwrite),
+    .hsize    (ahb_hsize),
+    .hwdata   (ahb_hwdata),
+    .hrdata   (ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp    (ahb_hresp)
+  );
+
+  router_tb_checks u_checks (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .hop_n_tx_word(hop_tx[0]),
+    .hop_e_tx_word(hop_tx[1]),
+    .hop_s_tx_word(hop_tx[2]),
+    .hop_w_tx_word(hop_tx[3]),
+    .loc_ready    (loc_ready),
+    .loc_stop_req (loc_stop_req),
+    .loc_stop_ack (loc_stop_ack),
+    .loc_out_valid(loc_out_valid),
+    .loc_in_credit(loc_in_credit),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp    (ahb_hresp)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Cycle count and watchdog
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, max_cycles));
+    end
+  end
+
+  // Helpers
+
+  task automatic tick(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic fabric_tick(input int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  // Start a list of transfers and return at once
+  task automatic ahb_begin(input int count);
+    ahb_count = count;
+    ahb_aborted = 1'b0;
+    ahb_start = 1'b1;
+    @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_finish();
+    int waited;
+    waited = 0;
+    while (ahb_start || ahb_busy) begin
+      @(posedge fabric_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("register port list did not finish");
+      end
+    end
+  endtask
+
+  function automatic void ahb_set(input int index, input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                  input logic [2:0] size = 3'd2, input int gap = 0);
+    ahb_write[index] = write;
+    ahb_addr[index] = addr;
+    ahb_wdata[index] = data;
+    ahb_size[index] = size;
+    ahb_gap[index] = gap;
+    ahb_unselected[index] = 1'b0;
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit resp, output int waits);
+    ahb_set(0, write, addr, wdata);
+    ahb_begin(1);
+    ahb_finish();
+    if (ahb_aborted || !ahb_done[0]) begin
+      fail($sformatf("register access to 0x%03h did not complete", addr));
+    end
+    rdata = ahb_rdata[0];
+    resp = ahb_resp[0];
+    waits = ahb_waits[0];
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit resp;
+    int waits;
+    reg_access(1'b0, addr, 32'd0, data, resp, waits);
+    if (resp) begin
+      fail($sformatf("read of 0x%03h got ERROR", addr));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit resp;
+    int waits;
+    reg_access(1'b1, addr, data, unused, resp, waits);
+    if (resp) begin
+      fail($sformatf("write of 0x%03h got ERROR", addr));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data != expected) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic read_state(output int state);
+    logic [31:0] data;
+    reg_read(ADDR_LOC_STATUS, data);
+    state = int'(data[2:0]);
+    if (state > 4) begin
+      fail($sformatf("LOC_STATUS state code %0d does not exist", state));
+    end
+  endtask
+
+  task automatic wait_state(input int target, input int timeout, input string what);
+    int state;
+    longint start;
+    start = cycle;
+    read_state(state);
+    while (state != target) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: local port state %0d, expected %0d within %0d cycles", what, state, target, timeout));
+      end
+      read_state(state);
+    end
+  endtask
+
+  // Links in RUN, each after the restart that a reset asked for
+  int restart_base [4];
+
+  function automatic void expect_relink(input int p);
+    restart_base[p] = nb_restarts[p] + 1;
+  endfunction
+
+  task automatic wait_links(input int timeout, input string what);
+    longint start;
+    bit up;
+    start = cycle;
+    do begin
+      tick(1);
+      up = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (nb_state[p] != 3 || nb_restarts[p] < restart_base[p]) begin
+          up = 1'b0;
+        end
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: links not up after %0d cycles (states %0d %0d %0d %0d)", what, timeout, nb_state[0], nb_state[1],
+                       nb_state[2], nb_state[3]));
+      end
+    end while (!up);
+  endtask
+
+  task automatic wait_injection_credits(input int timeout);
+    longint start;
+    bit full;
+    start = cycle;
+    do begin
+      tick(1);
+      full = 1'b1;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (chip_icred[v] != INJECT_CREDITS) begin
+          full = 1'b0;
+        end
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("local port: chiplet holds %0d injection credits on VC 0 after %0d cycles, expected %0d", chip_icred[0],
+                       timeout, INJECT_CREDITS));
+      end
+    end while (!full);
+  endtask
+
+  task automatic local_up(input string what);
+    note($sformatf("%s: local port power-up", what));
+    reg_write(ADDR_LOC_CMD, 32'd2);
+    wait_state(LOC_ON, 600, what);
+    if (!loc_ready) begin
+      tick(2);
+    end
+    if (!loc_ready) begin
+      fail($sformatf("%s: LOC_STATUS is ON but loc_ready is 0", what));
+    end
+    local_dropping = 1'b0;
+    chip_hold = 1'b1;
+    wait_injection_credits(400);
+    chip_hold = 1'b0;
+  endtask
+
+  task automatic local_down(input string what);
+    note($sformatf("%s: local port power-down", what));
+    start_local_drop();
+    reg_write(ADDR_LOC_CMD, 32'd1);
+    wait_state(LOC_OFF, 4000, what);
+  endtask
+
+  // Reset pins, asserted away from the clock edge
+  task automatic pulse_rst(input int cycles);
+    expect_restart = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      expect_relink(p);
+    end
+    mark_all();
+    start_local_drop();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    note($sformatf("rst_n asserted for %0d cycles", cycles));
+    #(period_ns * cycles);
+    rst_n = 1'b1;
+    note("rst_n released");
+  endtask
+
+  task automatic pulse_fabric_rst(input int cycles);
+    #(FABRIC_PERIOD_NS * 0.4);
+    fabric_rst_n = 1'b0;
+    note($sformatf("fabric_rst_n asserted for %0d fabric cycles", cycles));
+    #(FABRIC_PERIOD_NS * (cycles - 1));
+    ahb_drive_in_reset = 1'b0;
+    #(FABRIC_PERIOD_NS);
+    fabric_rst_n = 1'b1;
+    note("fabric_rst_n released");
+  endtask
+
+  // Hop credits back at their full count, injection credits too when the port is up
+  task automatic check_credits(input string what);
+    for (int p = 0; p < 4; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (nb_state[p] == 3 && nb_dcredit[p][v] != HOP_CREDITS) begin
+          fail($sformatf("%s: %s neighbour holds %0d credits on VC %0d when idle, expected %0d", what, port_name(p),
+                         nb_dcredit[p][v], v, HOP_CREDITS));
+        end
+      end
+    end
+    if (loc_ready) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (chip_icred[v] != INJECT_CREDITS) begin
+          fail($sformatf("%s: chiplet holds %0d injection credits on VC %0d when idle, expected %0d", what, chip_icred[v], v,
+                         INJECT_CREDITS));
+        end
+      end
+    end
+  endtask
+
+  // Stop the sources and wait until every packet is out
+  task automatic drain(input string what, input int timeout);
+    longint start;
+    bit busy;
+    traffic_off();
+    start = cycle;
+    do begin
+      tick(16);
+      busy = 1'b0;
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        if (src_queued[s] != 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy && packets_open() != 0) begin
+        busy = 1'b1;
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: traffic did not drain in %0d cycles (%0d packets open, first %s; queued %0d %0d %0d %0d %0d)", what,
+                       timeout, packets_open(), first_open(), src_queued[0], src_queued[1], src_queued[2], src_queued[3],
+                       src_queued[4]));
+      end
+    end while (busy);
+    while (cycle - last_delivery < 200) begin
+      tick(16);
+    end
+    final_check(what);
+    check_credits(what);
+  endtask
+
+  function automatic void errors_off();
+    for (int p = 0; p < 4; p++) begin
+      err_in_mask[p] = 0;
+      err_in_left[p] = 0;
+      err_in_rate[p] = 0;
+      err_out_mask[p] = 0;
+      err_out_left[p] = 0;
+      err_out_rate[p] = 0;
+    end
+  endfunction
+
+  function automatic void sinks_normal();
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      sink_hold_mask[s] = 0;
+      sink_single_mask[s] = 0;
+      sink_gap[s] = 0;
+    end
+  endfunction
+
+  // Rates over a window, flits per thousand cycles, in and out of each port
+  longint rate_start;
+  longint rate_src [NUM_SOURCES];
+  longint rate_sink [NUM_SOURCES];
+
+  task automatic rate_begin();
+    rate_start = cycle;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      rate_src[s] = src_flits[s];
+      rate_sink[s] = sink_flits[s];
+    end
+  endtask
+
+  task automatic rate_end(input string what, output int lowest);
+    longint span;
+    int rate_in;
+    int rate_out;
+    span = cycle - rate_start;
+    lowest = 1000000;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      rate_in = int'((src_flits[s] - rate_src[s]) * 1000 / span);
+      rate_out = int'((sink_flits[s] - rate_sink[s]) * 1000 / span);
+      note($sformatf("%s: port %s in %0d out %0d flits per 1000 cycles", what, port_name(s), rate_in, rate_out));
+      if (rate_in < lowest) begin
+        lowest = rate_in;
+      end
+      if (rate_out < lowest) begin
+        lowest = rate_out;
+      end
+    end
+  endtask
+
+  // One flit per cycle on every port, no two inputs sharing an output
+  task automatic permutation(input int pattern, input int vc_mask, input int len_min, input int len_max);
+    int outs [NUM_SOURCES];
+    case (pattern)
+      0: outs = '{ROUTE_SOUTH, ROUTE_WEST, PORT_LOCAL, ROUTE_NORTH, ROUTE_EAST};
+      1: outs = '{ROUTE_SOUTH, ROUTE_WEST, ROUTE_NORTH, ROUTE_EAST, PORT_LOCAL};
+      2: outs = '{PORT_LOCAL, ROUTE_WEST, ROUTE_NORTH, ROUTE_EAST, ROUTE_SOUTH};
+      default: outs = '{ROUTE_SOUTH, ROUTE_NORTH, PORT_LOCAL, ROUTE_EAST, ROUTE_WEST};
+    endcase
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      traffic(s, 0, outs[s], vc_mask, len_min, len_max, 1000);
+    end
+  endtask
+
+  task automatic start_up(input bit local_on);
+    note($sformatf("%s: reset, node (%0d,%0d), %0d VCs", test_name, node_x, node_y, NUM_VCS));
+    for (int p = 0; p < 4; p++) begin
+      nb_reset[p] = 1'b1;
+    end
+    sinks_normal();
+    errors_off();
+    traffic_off();
+    local_dropping = 1'b1;
+    tick(6);
+    judge = 1'b1;
+    tick(10);
+    #(FABRIC_PERIOD_NS * 0.3);
+    fabric_rst_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      nb_reset[p] = 1'b0;
+    end
+    tick(8);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_links(400, "start");
+    note("all four links up");
+    if (local_on) begin
+      local_up("start");
+    end
+  endtask
+
+  function automatic int link_addr(input int p);
+    return int'(ADDR_LINK_N) + 4 * p;
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    int lowest;
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    int in_before [4];
+    int out_before [4];
+    int crc_seen;
+    int replays;
+    max_cycles = 14000;
+    start_up(1'b1);
+
+    note("workload: permutation at line rate, packets over all VCs");
+    permutation(0, all_vcs(), 1, 12);
+    tick(600);
+    rate_begin();
+    tick(2000);
+    rate_end("workload", lowest);
+    $display("FIGURE flits_per_kcycle %0d", lowest);
+    if (lowest < 1000) begin
+      note($sformatf("workload: lowest rate %0d is below one flit per cycle", lowest));
+    end
+
+    note("workload: other permutations");
+    for (int pattern = 1; pattern < 4; pattern++) begin
+      permutation(pattern, all_vcs(), 1, 12);
+      tick(500);
+    end
+    drain("workload before errors", 3000);
+
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), earlier[p]);
+      in_before[p] = err_in_done[p];
+      out_before[p] = err_out_done[p];
+    end
+
+    note("workload: CRC errors on every hop link, both ways");
+    permutation(0, all_vcs(), 1, 12);
+    tick(300);
+    for (int p = 0; p < 4; p++) begin
+      err_in_rate[p] = 40;
+      err_out_rate[p] = 40;
+    end
+    $display("FIGURE power_window_start_ns %0d", int'($realtime));
+    tick(2000);
+    $display("FIGURE power_window_end_ns %0d", int'($realtime));
+    errors_off();
+    drain("workload with errors", 4000);
+
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), later[p]);
+      crc_seen = int'(16'(later[p][15:0] - earlier[p][15:0]));
+      replays = int'(16'(later[p][31:16] - earlier[p][31:16]));
+      note($sformatf("workload: %s link %0d errors in, %0d out, counted %0d CRC errors and %0d replays", port_name(p),
+                     err_in_done[p] - in_before[p], err_out_done[p] - out_before[p], crc_seen, replays));
+      if (crc_seen != err_in_done[p] - in_before[p]) begin
+        fail($sformatf("workload: LINK_%s counts %0d CRC errors, %0d were injected", port_name(p), crc_seen,
+                       err_in_done[p] - in_before[p]));
+      end
+      if (err_out_done[p] - out_before[p] > 0 && (replays < 1 || replays > err_out_done[p] - out_before[p] + err_in_done[p] - in_before[p])) begin
+        fail($sformatf("workload: LINK_%s counts %0d replays for %0d errors out and %0d in", port_name(p), replays,
+                       err_out_done[p] - out_before[p], err_in_done[p] - in_before[p]));
+      end
+    end
+  endtask
+
+  task automatic run_zero_load();
+    int count;
+    max_cycles = 8000;
+    start_up(1'b1);
+    check_lowest_vc = 1'b1;
+    count = 0;
+    for (int src = 0; src < NUM_SOURCES; src++) begin
+      for (int out_port = 0; out_port < NUM_SOURCES; out_port++) begin
+        if (allowed(src, out_port)) begin
+          for (int vc = 0; vc < NUM_VCS; vc += NUM_VCS - 1) begin
+            longint earlier;
+            earlier = sink_flits[out_port];
+            traffic(src, 0, out_port, 1 << vc, 1, 1, 1000);
+            gen_left[src] = 1;
+            while (sink_flits[out_port] == earlier) begin
+              tick(1);
+            end
+            gen_on[src] = 1'b0;
+            tick(30);
+            count++;
+          end
+        end
+      end
+    end
+    note($sformatf("zero_load: %0d single flits, largest latency %0d cycles", count, max_latency));
+    $display("FIGURE zero_load_latency_cycles %0d", max_latency);
+    check_lowest_vc = 1'b0;
+    drain("zero_load", 1000);
+    if (max_latency > 12) begin
+      fail($sformatf("zero_load: pin-to-pin latency %0d cycles, above the 12 of the specification", max_latency));
+    end
+  endtask
+
+  task automatic run_random();
+    max_cycles = 16000;
+    node_x = 1 + (seed % 2);
+    node_y = 1 + ((seed / 2) % 2);
+    start_up(1'b1);
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      traffic(s, 1, 0, all_vcs(), 1, 24, rnd_range(300, 1000));
+    end
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        send_rate[s] = rnd_range(200, 1000);
+        sink_gap[s] = rnd(3);
+        sink_hold_mask[s] = rnd(4) == 0 ? (1 << rnd(NUM_VCS)) : 0;
+      end
+      note($sformatf("random: phase %0d", phase));
+      tick(500);
+    end
+    sinks_normal();
+    drain("random", 6000);
+  endtask
+
+  // One error of a kind on every link, then count what followed
+  task automatic crc_episode(input string kind, input int in_mask, input int out_mask, input int settle);
+    crc_episode_links(kind, '{in_mask, in_mask, in_mask, in_mask}, '{out_mask, out_mask, out_mask, out_mask}, settle);
+  endtask
+
+  task automatic crc_episode_links(input string kind, input int in_mask [4], input int out_mask [4], input int settle);
+    for (int p = 0; p < 4; p++) begin
+      err_in_mask[p] = in_mask[p];
+      err_in_left[p] = in_mask[p] != 0 ? 1 : 0;
+      err_out_mask[p] = out_mask[p];
+      err_out_left[p] = out_mask[p] != 0 ? 1 : 0;
+    end
+    tick(settle);
+    for (int p = 0; p < 4; p++) begin
+      if (err_in_left[p] != 0 || err_out_left[p] != 0) begin
+        fail($sformatf("crc_errors: no %s word passed on the %s link to corrupt", kind, port_name(p)));
+      end
+    end
+    note($sformatf("crc_errors: %s errors done", kind));
+  endtask
+
+  task automatic run_crc_errors();
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    int base_in [4];
+    int base_out [4];
+    int base_mon_nacks [4];
+    int base_mon_replays [4];
+    int base_nb_nacks [4];
+    int base_nb_replays [4];
+    int errors_in;
+    int errors_out;
+    max_cycles = 20000;
+    start_up(1'b0);
+
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), earlier[p]);
+      base_in[p] = err_in_done[p];
+      base_out[p] = err_out_done[p];
+      base_mon_nacks[p] = mon_nacks[p];
+      base_mon_replays[p] = mon_replays[p];
+      base_nb_nacks[p] = nb_nacks_sent[p];
+      base_nb_replays[p] = nb_replays[p];
+    end
+
+    // Both ways loaded, so data, idle and ack-carrying words pass
+    note("crc_errors: traffic both ways on every link");
+    traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, all_vcs(), 1, 8, 600);
+    traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 1, 8, 600);
+    traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 8, 600);
+    traffic(ROUTE_WEST, 0, ROUTE_EAST, all_vcs(), 1, 8, 600);
+    tick(200);
+    crc_episode("data in", E_DATA, 0, 300);
+    crc_episode("data out", 0, E_DATA, 300);
+    crc_episode("idle in", E_IDLE, 0, 300);
+    crc_episode("idle out", 0, E_IDLE, 300);
+    crc_episode("ack in", E_ACK, 0, 300);
+    crc_episode("ack out", 0, E_ACK, 300);
+
+    // One way only, so the other way carries credit-only words
+    note("crc_errors: north to south and east to west only");
+    traffic_off();
+    traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, all_vcs(), 1, 8, 1000);
+    traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 8, 1000);
+    tick(200);
+    crc_episode_links("credit-only", '{0, 0, E_CREDIT, E_CREDIT}, '{E_CREDIT, E_CREDIT, 0, 0}, 300);
+    crc_episode("nack from the router", E_DATA | E_CREDIT, E_NACK, 400);
+    crc_episode("nack to the router", E_NACK, E_DATA | E_CREDIT, 400);
+    traffic_off();
+    traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 1, 8, 1000);
+    traffic(ROUTE_WEST, 0, ROUTE_EAST, all_vcs(), 1, 8, 1000);
+    tick(200);
+    crc_episode_links("credit-only", '{E_CREDIT, E_CREDIT, 0, 0}, '{0, 0, E_CREDIT, E_CREDIT}, 300);
+    crc_episode("nack from the router", E_DATA | E_CREDIT, E_NACK, 400);
+    crc_episode("nack to the router", E_NACK, E_DATA | E_CREDIT, 400);
+    errors_off();
+    drain("crc_errors running", 3000);
+
+    // Count one replay and one nack for each error
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), later[p]);
+      errors_in = err_in_done[p] - base_in[p];
+      errors_out = err_out_done[p] - base_out[p];
+      note($sformatf("crc_errors: %s link %0d errors in: %0d nacks, %0d neighbour replays (%0d by timeout); %0d errors out: %0d nacks, %0d router replays; LINK_%s 0x%08h",
+                     port_name(p), errors_in, mon_nacks[p] - base_mon_nacks[p], nb_replays[p] - base_nb_replays[p],
+                     nb_timeouts[p], errors_out, nb_nacks_sent[p] - base_nb_nacks[p], mon_replays[p] - base_mon_replays[p],
+                     port_name(p), later[p]));
+      if (mon_nacks[p] - base_mon_nacks[p] != errors_in) begin
+        fail($sformatf("crc_errors: router sent %0d nacks on the %s link for %0d error episodes", mon_nacks[p] - base_mon_nacks[p],
+                       port_name(p), errors_in));
+      end
+      if (nb_replays[p] - base_nb_replays[p] != errors_in) begin
+        fail($sformatf("crc_errors: %s neighbour replayed %0d times for %0d error episodes", port_name(p),
+                       nb_replays[p] - base_nb_replays[p], errors_in));
+      end
+      if (mon_replays[p] - base_mon_replays[p] != errors_out) begin
+        fail($sformatf("crc_errors: router replayed %0d times on the %s link for %0d error episodes",
+                       mon_replays[p] - base_mon_replays[p], port_name(p), errors_out));
+      end
+      if (int'(16'(later[p][15:0] - earlier[p][15:0])) != errors_in) begin
+        fail($sformatf("crc_errors: LINK_%s counts %0d CRC errors, %0d were injected", port_name(p),
+                       int'(16'(later[p][15:0] - earlier[p][15:0])), errors_in));
+      end
+      if (int'(16'(later[p][31:16] - earlier[p][31:16])) != errors_out) begin
+        fail($sformatf("crc_errors: LINK_%s counts %0d replays for %0d error episodes", port_name(p),
+                       int'(16'(later[p][31:16] - earlier[p][31:16])), errors_out));
+      end
+    end
+
+    // INIT words
+    note("crc_errors: router reset alone, every INIT with seen set from the router corrupted");
+    for (int p = 0; p < 4; p++) begin
+      err_out_mask[p] = E_INIT1;
+      err_out_left[p] = 1000;
+    end
+    pulse_rst(RST_CYCLES);
+    wait_links(800, "crc_errors INIT with seen set from the router");
+    errors_off();
+    expect_restart = 1'b0;
+    crc_init_traffic("after router reset");
+
+    note("crc_errors: neighbours reset alone, every INIT with seen set from the neighbours corrupted");
+    for (int p = 0; p < 4; p++) begin
+      err_in_mask[p] = E_INIT1;
+      err_in_left[p] = 1000;
+      nb_reset[p] = 1'b1;
+    end
+    tick(RST_CYCLES);
+    for (int p = 0; p < 4; p++) begin
+      nb_reset[p] = 1'b0;
+    end
+    wait_links(800, "crc_errors INIT with seen set from the neighbours");
+    tick(200);
+    reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, "crc_errors link status after neighbour INIT errors");
+    errors_off();
+    crc_init_traffic("after neighbour reset");
+
+    note("crc_errors: single errors on the first INIT of each phase");
+    for (int p = 0; p < 4; p++) begin
+      err_out_mask[p] = E_INIT0;
+      err_out_left[p] = 1;
+      err_in_mask[p] = E_INIT1;
+      err_in_left[p] = 1;
+    end
+    pulse_rst(RST_CYCLES);
+    wait_links(800, "crc_errors single INIT errors after router reset");
+    errors_off();
+    expect_restart = 1'b0;
+    crc_init_traffic("after single errors, router reset");
+    for (int p = 0; p < 4; p++) begin
+      err_in_mask[p] = E_INIT0;
+      err_in_left[p] = 1;
+      err_out_mask[p] = E_INIT1;
+      err_out_left[p] = 1;
+      nb_reset[p] = 1'b1;
+    end
+    tick(RST_CYCLES);
+    for (int p = 0; p < 4; p++) begin
+      nb_reset[p] = 1'b0;
+    end
+    wait_links(800, "crc_errors single INIT errors after neighbour reset");
+    errors_off();
+    crc_init_traffic("after single errors, neighbour reset");
+  endtask
+
+  task automatic crc_init_traffic(input string what);
+    tick(200);
+    reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, {"crc_errors link status ", what});
+    traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, all_vcs(), 1, 8, 1000);
+    traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 1, 8, 1000);
+    traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 8, 1000);
+    traffic(ROUTE_WEST, 0, ROUTE_EAST, all_vcs(), 1, 8, 1000);
+    tick(400);
+    drain({"crc_errors ", what}, 3000);
+  endtask
+
+  task automatic run_router_reset();
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    longint released;
+    int low;
+    int high;
+    max_cycles = 12000;
+    start_up(1'b1);
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      traffic(s, 1, 0, all_vcs(), 1, 16, 800);
+    end
+    tick(800);
+    reg_write(ADDR_SCRATCH, 32'h0bad_cafe);
+
+    fork
+      pulse_rst(RST_CYCLES);
+      begin
+        // The register port keeps working through rst_n
+        fabric_tick(1);
+        reg_access(1'b1, ADDR_SCRATCH, 32'h5a5a_0001, data, resp, waits);
+        if (resp || waits != 0) begin
+          fail($sformatf("router_reset: SCRATCH write during rst_n got resp %0d after %0d wait states", resp, waits));
+        end
+        reg_access(1'b0, ADDR_ID, 32'd0, data, resp, waits);
+        if (resp || waits != 0 || data != ID_VALUE) begin
+          fail($sformatf("router_reset: ID read during rst_n gave 0x%08h, resp %0d, %0d wait states", data, resp, waits));
+        end
+      end
+    join
+    released = cycle;
+
+    // Power-up written in the first fabric cycle after the reset ends
+    @(posedge fabric_clk);
+    note("router_reset: LOC_CMD power-up in the first cycle after rst_n");
+    reg_write(ADDR_LOC_CMD, 32'd2);
+    wait_links(600, "router_reset");
+    expect_restart = 1'b0;
+    wait_state(LOC_ON, 800, "router_reset power-up written in the first cycle after rst_n");
+    local_dropping = 1'b0;
+    chip_hold = 1'b1;
+    wait_injection_credits(400);
+    chip_hold = 1'b0;
+    reg_expect(ADDR_SCRATCH, 32'h5a5a_0001, "router_reset SCRATCH kept through rst_n");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(12'(link_addr(p)), 32'd0, "router_reset link counters cleared by rst_n");
+    end
+    reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, "router_reset link status");
+    tick(1000);
+    drain("router_reset", 4000);
+    expected_drops(released, low, high);
+    reg_read(ADDR_LOC_DROPS, data);
+    note($sformatf("router_reset: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    if (int'(data) < low || int'(data) > high) begin
+      fail($sformatf("router_reset: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    end
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] data;
+    logic [31:0] links [4];
+    max_cycles = 10000;
+    start_up(1'b1);
+    hold_loc_ready = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), links[p]);
+    end
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      traffic(s, 1, 0, all_vcs(), 1, 16, 800);
+    end
+    tick(600);
+    reg_write(ADDR_SCRATCH, 32'h1234_5678);
+
+    // Reset alone while the bus tries to write
+    ahb_drive_in_reset = 1'b1;
+    pulse_fabric_rst(FABRIC_RST_CYCLES);
+    note("fabric_reset: ID read in the first cycle after fabric_rst_n");
+    first_access_check(ADDR_ID, ID_VALUE, "fabric_reset ID read");
+    reg_expect(ADDR_SCRATCH, 32'd0, "fabric_reset SCRATCH cleared, write during reset ignored");
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_ON), "fabric_reset local port state kept");
+    tick(300);
+
+    // Reset in the middle of a sync read, then a sync read in the first cycle after
+    note("fabric_reset: reset during a sync read");
+    ahb_set(0, 1'b0, 12'(link_addr(ROUTE_SOUTH)), 32'd0);
+    ahb_begin(1);
+    fabric_tick(3);
+    pulse_fabric_rst(FABRIC_RST_CYCLES);
+    ahb_finish();
+    if (!ahb_aborted) begin
+      note("fabric_reset: the read finished before the reset");
+    end
+    first_access_check(ADDR_LINK_STATUS, 32'h0000_000f, "fabric_reset LINK_STATUS read");
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_ON), "fabric_reset local port state kept");
+    tick(500);
+    drain("fabric_reset", 4000);
+    reg_expect(ADDR_LOC_DROPS, 32'd0, "fabric_reset LOC_DROPS unchanged");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(12'(link_addr(p)), links[p], "fabric_reset link counters unchanged");
+    end
+    hold_loc_ready = 1'b0;
+  endtask
+
+  // A read whose address phase is in the first fabric cycle after fabric_rst_n ends
+  task automatic first_access_check(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    reg_access(1'b0, addr, 32'd0, data, resp, waits);
+    if (resp || data != expected) begin
+      fail($sformatf("%s in the first cycle after fabric_rst_n: 0x%08h, %s after %0d wait states, expected 0x%08h", what, data,
+                     resp ? "ERROR" : "OKAY", waits, expected));
+    end
+  endtask
+
+  task automatic settle_state(output int state);
+    longint start;
+    start = cycle;
+    read_state(state);
+    while (state != LOC_OFF && state != LOC_ON) begin
+      if (cycle - start > 3000) begin
+        fail($sformatf("resets: local port stuck in state %0d", state));
+      end
+      read_state(state);
+    end
+  endtask
+
+  task automatic run_resets();
+    int state;
+    int earlier;
+    int expected_state;
+    logic [31:0] data;
+    longint asserted;
+    max_cycles = 40000;
+    start_up(1'b0);
+    for (int s = 0; s < 4; s++) begin
+      traffic(s, 2, 0, all_vcs(), 1, 10, 300);
+    end
+
+    // rst_n in each cycle of a LOC_CMD write
+    for (int k = 0; k <= 14; k++) begin
+      ahb_set(0, 1'b1, ADDR_LOC_CMD, 32'd2);
+      ahb_begin(1);
+      fabric_tick(k);
+      pulse_rst(RST_CYCLES);
+      ahb_finish();
+      if (ahb_aborted || !ahb_done[0] || ahb_resp[0]) begin
+        fail($sformatf("resets: LOC_CMD write with rst_n at cycle %0d did not complete with OKAY", k));
+      end
+      wait_links(600, "resets after rst_n");
+      expect_restart = 1'b0;
+      read_state(state);
+      tick(100);
+      read_state(earlier);
+      if (state != LOC_OFF || earlier != LOC_OFF) begin
+        fail($sformatf("resets: rst_n at cycle %0d of a power-up write left the port in state %0d then %0d, expected OFF",
+                       k, state, earlier));
+      end
+    end
+    note("resets: rst_n in each cycle of a LOC_CMD write done");
+
+    // rst_n in each cycle of a sync read
+    for (int k = 0; k <= 14; k++) begin
+      ahb_set(0, 1'b0, ADDR_LOC_STATUS, 32'd0);
+      ahb_begin(1);
+      fabric_tick(k);
+      pulse_rst(RST_CYCLES);
+      ahb_finish();
+      if (ahb_aborted || !ahb_done[0] || ahb_resp[0] || ahb_rdata[0][2:0] > 3'd4) begin
+        fail($sformatf("resets: LOC_STATUS read with rst_n at cycle %0d gave 0x%08h, resp %0d", k, ahb_rdata[0], ahb_resp[0]));
+      end
+      wait_links(600, "resets after rst_n");
+      expect_restart = 1'b0;
+    end
+    note("resets: rst_n in each cycle of a sync read done");
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "resets port after rst_n");
+
+    // fabric_rst_n in each cycle of a LOC_CMD write
+    settle_state(state);
+    for (int k = 0; k <= 16; k++) begin
+      int cmd;
+      int reset_at;
+      reset_at = k == 16 ? 30 : k;
+      cmd = state == LOC_OFF ? 2 : 1;
+      if (cmd == 1) begin
+        start_local_drop();
+      end
+      ahb_set(0, 1'b1, ADDR_LOC_CMD, 32'(cmd));
+      ahb_begin(1);
+      fabric_tick(reset_at);
+      asserted = fabric_cycle;
+      pulse_fabric_rst(FABRIC_RST_CYCLES);
+      ahb_finish();
+
+      // Keep clear of the first cycle after the reset, which the sync read sweep checks
+      fabric_tick(4);
+      earlier = state;
+      settle_state(state);
+      expected_state = cmd == 2 ? LOC_ON : LOC_OFF;
+      note($sformatf("resets: fabric_rst_n at cycle %0d of a %s command: port %s", reset_at, cmd == 2 ? "power-up" : "power-down",
+                     state == expected_state ? "changed" : "unchanged"));
+      if (ahb_done[0] && !ahb_resp[0] && asserted - ahb_end_cycle[0] > 12 && state != expected_state) begin
+        fail($sformatf("resets: command written %0d fabric cycles before fabric_rst_n was not carried out",
+                       asserted - ahb_end_cycle[0]));
+      end
+      if (state == LOC_ON) begin
+        local_dropping = 1'b0;
+        wait_injection_credits(400);
+      end
+
+      // The next command is carried out exactly once
+      if (state == earlier) begin
+        if (cmd == 1) begin
+          start_local_drop();
+        end
+        reg_write(ADDR_LOC_CMD, 32'(cmd));
+        settle_state(state);
+        if (state != expected_state) begin
+          fail($sformatf("resets: command after fabric_rst_n at cycle %0d was not carried out", reset_at));
+        end
+        if (state == LOC_ON) begin
+          local_dropping = 1'b0;
+          wait_injection_credits(400);
+        end
+      end
+    end
+    note("resets: fabric_rst_n in each cycle of a LOC_CMD write done");
+
+    // fabric_rst_n in each cycle of a sync read
+    for (int k = 0; k <= 12; k++) begin
+      ahb_set(0, 1'b0, ADDR_LINK_STATUS, 32'd0);
+      ahb_begin(1);
+      fabric_tick(k);
+      pulse_fabric_rst(FABRIC_RST_CYCLES);
+      ahb_finish();
+      first_access_check(ADDR_LINK_STATUS, 32'h0000_000f, "resets LINK_STATUS read");
+    end
+    note("resets: fabric_rst_n in each cycle of a sync read done");
+
+    // Random start states, resets alone and together
+    for (int episode = 0; episode < 6; episode++) begin
+      int which;
+      logic [31:0] scratch;
+      settle_state(state);
+      scratch = 32'(rnd(1 << 30));
+      reg_write(ADDR_SCRATCH, scratch);
+      for (int s = 0; s < 4; s++) begin
+        traffic(s, 2, 0, all_vcs(), 1, 12, rnd_range(200, 1000));
+      end
+      tick(rnd_range(100, 600));
+      which = rnd(3);
+      note($sformatf("resets: random start, %s", which == 0 ? "rst_n alone" : which == 1 ? "fabric_rst_n alone" : "both together"));
+      case (which)
+        0: pulse_rst(RST_CYCLES);
+        1: pulse_fabric_rst(FABRIC_RST_CYCLES);
+        default: begin
+          fork
+            pulse_rst(RST_CYCLES);
+            begin
+              #(period_ns * rnd(12));
+              pulse_fabric_rst(FABRIC_RST_CYCLES);
+            end
+          join
+        end
+      endcase
+      reg_expect(ADDR_ID, ID_VALUE, "resets ID in the first cycle after");
+      reg_expect(ADDR_SCRATCH, which == 0 ? scratch : 32'd0, "resets SCRATCH");
+      if (which != 1) begin
+        wait_links(600, "resets random start");
+        expect_restart = 1'b0;
+        reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "resets port OFF after rst_n");
+        for (int p = 0; p < 4; p++) begin
+          reg_expect(12'(link_addr(p)), 32'd0, "resets link counters cleared by rst_n");
+        end
+        reg_expect(ADDR_LOC_DROPS, 32'd0, "resets LOC_DROPS cleared by rst_n");
+      end else begin
+        reg_expect(ADDR_LOC_STATUS, 32'(state), "resets port kept through fabric_rst_n");
+      end
+      if (rnd(2) == 0) begin
+        settle_state(state);
+        if (state == LOC_OFF) begin
+          local_up("resets random start");
+        end
+      end
+    end
+    drain("resets", 4000);
+  endtask
+
+  task automatic run_neighbour_reset();
+    int cut_in;
+    int cut_out;
+    int poisoned;
+    int rate;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int zeros;
+    longint window;
+    longint vc_before [8];
+    max_cycles = 16000;
+    start_up(1'b1);
+
+    // A 50-flit packet each way on the north link
+    reg_read(ADDR_LINK_N, earlier);
+    note("neighbour_reset: 50-flit packets into and out of the north link");
+    traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 8, 800);
+    traffic(PORT_LOCAL, 1, 0, all_vcs(), 1, 8, 500);
+    traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, 1, 50, 50, 300);
+    gen_left[ROUTE_NORTH] = 1;
+    find_packet(ROUTE_NORTH, ROUTE_SOUTH, 50, 3, cut_in);
+    traffic(ROUTE_WEST, 0, ROUTE_NORTH, 1, 50, 50, 1000);
+    gen_left[ROUTE_WEST] = 1;
+    find_packet(ROUTE_WEST, ROUTE_NORTH, 50, 10, cut_out);
+    zeros = nb_zero_words[ROUTE_NORTH];
+    poisoned = poisoned_closes;
+    note($sformatf("neighbour_reset: north neighbour reset with packet %0d out (%0d flits in) and packet %0d in (%0d flits out)",
+                   cut_out, p_rcvd[cut_out], cut_in, p_rcvd[cut_in]));
+    nb_reset[ROUTE_NORTH] = 1'b1;
+    tick(20);
+    nb_reset[ROUTE_NORTH] = 1'b0;
+    wait_links(600, "neighbour_reset");
+    tick(200);
+    drain("neighbour_reset cut", 4000);
+    if ((p_flags[cut_in] & F_CLOSED) == 0 || poisoned_closes == poisoned) begin
+      fail($sformatf("neighbour_reset: inbound packet %0d cut by the restart was not closed by a poisoned tail", cut_in));
+    end
+    if ((p_flags[cut_out] & F_CLOSED) == 0 || p_rcvd[cut_out] >= 50) begin
+      fail($sformatf("neighbour_reset: outbound packet %0d was not cut", cut_out));
+    end
+    reg_read(ADDR_LINK_N, later);
+    zeros = nb_zero_words[ROUTE_NORTH] - zeros;
+    note($sformatf("neighbour_reset: LINK_N counts %0d CRC errors for %0d all-zero words", int'(16'(later[15:0] - earlier[15:0])), zeros));
+    if (int'(16'(later[15:0] - earlier[15:0])) != zeros) begin
+      fail($sformatf("neighbour_reset: LINK_N counts %0d CRC errors, the neighbour sent %0d all-zero words while in reset",
+                     int'(16'(later[15:0] - earlier[15:0])), zeros));
+    end
+
+    // Every VC of the north output fills to its full credit count
+    fill_check(ROUTE_NORTH, "neighbour_reset");
+
+    // Full rate on the north output again, over every VC
+    note("neighbour_reset: full rate into the north output");
+    traffic(ROUTE_WEST, 0, ROUTE_NORTH, all_vcs(), 4, 16, 1000);
+    traffic(ROUTE_EAST, 0, ROUTE_NORTH, all_vcs(), 4, 16, 1000);
+    traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 4, 16, 1000);
+    traffic(PORT_LOCAL, 0, ROUTE_NORTH, all_vcs(), 4, 16, 1000);
+    tick(300);
+    window = sink_flits[ROUTE_NORTH];
+    for (int v = 0; v < NUM_VCS; v++) begin
+      vc_before[v] = sink_vc_flits[ROUTE_NORTH][v];
+    end
+    tick(1000);
+    rate = int'(sink_flits[ROUTE_NORTH] - window);
+    note($sformatf("neighbour_reset: north output %0d flits per 1000 cycles", rate));
+    if (rate < 990) begin
+      fail($sformatf("neighbour_reset: north output carries %0d flits per 1000 cycles after the restart", rate));
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (sink_vc_flits[ROUTE_NORTH][v] == vc_before[v]) begin
+        fail($sformatf("neighbour_reset: north output VC %0d carried nothing after the restart", v));
+      end
+    end
+    drain("neighbour_reset full rate", 4000);
+
+    // The east neighbour reset in the middle of random traffic
+    note("neighbour_reset: east neighbour reset in random traffic");
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      traffic(s, 1, 0, all_vcs(), 1, 30, 900);
+    end
+    tick(700);
+    nb_reset[ROUTE_EAST] = 1'b1;
+    tick(20);
+    nb_reset[ROUTE_EAST] = 1'b0;
+    wait_links(600, "neighbour_reset east");
+    tick(600);
+    drain("neighbour_reset east", 5000);
+    fill_check(ROUTE_EAST, "neighbour_reset east");
+  endtask
+
+  // Wait until a packet of this length on this path has delivered enough flits
+  task automatic find_packet(input int src, input int out_port, input int len, input int flits, output int found);
+    found = 0;
+    while (found == 0) begin
+      tick(1);
+      for (int id = 1; id < next_id; id++) begin
+        if (p_src[id] == src && p_dst[id] == out_port && p_len[id] == len && p_rcvd[id] >= flits && (p_flags[id] & F_DONE) == 0) begin
+          found = id;
+        end
+      end
+    end
+  endtask
+
+  // Hold a sink and offer enough long packets to own every output VC
+  task automatic fill_check(input int out_port, input string what);
+    note($sformatf("%s: fill every VC of the %s output", what, port_name(out_port)));
+    sink_hold_mask[out_port] = all_vcs();
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      if (s != out_port && allowed(s, out_port)) begin
+        traffic(s, 0, out_port, all_vcs(), 40, 40, 1000);
+        gen_left[s] = 2;
+      end
+    end
+    tick(600);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (sink_occ[out_port][v] != HOP_CREDITS) begin
+        fail($sformatf("%s: %s output VC %0d filled %0d slots, expected all %0d credits", what, port_name(out_port), v,
+                       sink_occ[out_port][v], HOP_CREDITS));
+      end
+    end
+    sink_hold_mask[out_port] = 0;
+    drain({what, " fill"}, 4000);
+  endtask
+
+  task automatic run_power();
+    logic [31:0] data;
+    int state;
+    int low;
+    int high;
+    int id;
+    max_cycles = 24000;
+    start_up(1'b1);
+    powerdown_credit_check = 1'b1;
+
+    // Power-down while the west port streams to the local port
+    note("power: power-down and power-up while the west port streams to the local port");
+    traffic(ROUTE_WEST, 0, PORT_LOCAL, all_vcs(), 1, 10, 1000);
+    traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, all_vcs(), 1, 10, 900);
+    traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 1, 10, 900);
+    traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 10, 900);
+    traffic(PORT_LOCAL, 0, ROUTE_EAST, all_vcs(), 1, 10, 700);
+    tick(400);
+    local_down("power streaming");
+    tick(300);
+    note("power: power-up in mid-stream");
+    local_up("power streaming");
+    tick(500);
+    drain("power streaming", 4000);
+    expected_drops(0, low, high);
+    reg_read(ADDR_LOC_DROPS, data);
+    note($sformatf("power: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    if (int'(data) < low || int'(data) > high) begin
+      fail($sformatf("power: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    end
+
+    // Whole packets buffered both ways and a chiplet slow to free slots
+    note("power: power-down with whole packets buffered and a slow chiplet");
+    sink_hold_mask[PORT_LOCAL] = all_vcs();
+    sink_hold_mask[ROUTE_EAST] = all_vcs();
+    traffic(ROUTE_WEST, 0, PORT_LOCAL, all_vcs(), 4, 4, 1000);
+    gen_left[ROUTE_WEST] = 40;
+    traffic(PORT_LOCAL, 0, ROUTE_EAST, all_vcs(), 6, 6, 1000);
+    gen_left[PORT_LOCAL] = 30;
+    while (gen_left[PORT_LOCAL] != 0 || src_queued[PORT_LOCAL] != 0) begin
+      tick(8);
+    end
+    tick(300);
+    note($sformatf("power: chiplet holds %0d %0d %0d %0d ejected flits, west source has %0d packets queued", sink_occ[PORT_LOCAL][0],
+                   sink_occ[PORT_LOCAL][1], sink_occ[PORT_LOCAL][2], sink_occ[PORT_LOCAL][3], src_queued[ROUTE_WEST]));
+    start_local_drop();
+    reg_write(ADDR_LOC_CMD, 32'd1);
+    tick(400);
+    read_state(state);
+    if (state != LOC_DRAIN) begin
+      fail($sformatf("power: port in state %0d with whole packets still buffered, expected DRAIN", state));
+    end
+    note("power: release the east sink, chiplet frees a slot every 7 cycles");
+    sink_hold_mask[ROUTE_EAST] = 0;
+    sink_gap[PORT_LOCAL] = 6;
+    sink_hold_mask[PORT_LOCAL] = 0;
+    wait_state(LOC_OFF, 8000, "power slow chiplet");
+    sink_gap[PORT_LOCAL] = 0;
+    drain("power slow chiplet", 3000);
+    expected_drops(0, low, high);
+    reg_read(ADDR_LOC_DROPS, data);
+    note($sformatf("power: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    if (int'(data) < low || int'(data) > high) begin
+      fail($sformatf("power: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    end
+
+    // Stop request with a packet half sent
+    local_up("power half packet");
+    note("power: stop request with 5 of 12 flits sent");
+    chip_pause_at = 5;
+    id = next_id;
+    traffic(PORT_LOCAL, 0, ROUTE_EAST, 2, 12, 12, 1000);
+    gen_left[PORT_LOCAL] = 1;
+    while (id >= next_id || p_sent[id] < 5) begin
+      tick(1);
+    end
+    tick(20);
+    if (p_sent[id] != 5) begin
+      fail($sformatf("power: chiplet sent %0d flits of the held packet", p_sent[id]));
+    end
+    start_local_drop();
+    reg_write(ADDR_LOC_CMD, 32'd1);
+    while (!loc_stop_req) begin
+      tick(1);
+    end
+    tick(300);
+    read_state(state);
+    if (state != LOC_DRAIN || !loc_ready) begin
+      fail($sformatf("power: port in state %0d with a chiplet packet half sent, expected DRAIN", state));
+    end
+    chip_pause_at = 0;
+    wait_state(LOC_OFF, 2000, "power half packet");
+    if ((p_flags[id] & F_DONE) == 0) begin
+      fail($sformatf("power: half-sent packet %0d has %0d of 12 flits out after the power-down", id, p_rcvd[id]));
+    end
+    drain("power half packet", 2000);
+
+    // rst_n with the chiplet running and the injection buffer holding 30 flits
+    local_up("power injection buffer");
+    note("power: rst_n with 30 flits in the injection buffer");
+    sink_hold_mask[ROUTE_EAST] = all_vcs();
+    traffic(PORT_LOCAL, 0, ROUTE_EAST, 1, 61, 61, 1000);
+    gen_left[PORT_LOCAL] = 1;
+    while (src_queued[PORT_LOCAL] != 0) begin
+      tick(4);
+    end
+    tick(100);
+    traffic(PORT_LOCAL, 0, ROUTE_EAST, all_vcs(), 1, 8, 1000);
+    powerdown_credit_check = 1'b0;
+    pulse_rst(RST_CYCLES);
+    sink_hold_mask[ROUTE_EAST] = 0;
+    tick(3);
+    if (loc_ready) begin
+      fail("power: loc_ready still 1 after rst_n");
+    end
+    wait_links(600, "power after rst_n");
+    expect_restart = 1'b0;
+    powerdown_credit_check = 1'b1;
+    local_up("power after rst_n");
+    tick(800);
+    drain("power after rst_n", 4000);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    int n;
+    logic [11:0] addrs [12];
+    logic [11:0] read_only [9];
+    logic [31:0] scratch;
+    max_cycles = 20000;
+    start_up(1'b0);
+
+    // Reset values
+    note("registers: values after reset");
+    reg_expect(ADDR_ID, ID_VALUE, "registers ID");
+    reg_expect(ADDR_NODE, node_value(node_x, node_y), "registers NODE");
+    reg_expect(ADDR_SCRATCH, 32'd0, "registers SCRATCH");
+    reg_expect(ADDR_LOC_CMD, 32'd0, "registers LOC_CMD");
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "registers LOC_STATUS");
+    reg_expect(ADDR_LOC_DROPS, 32'd0, "registers LOC_DROPS");
+    reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, "registers LINK_STATUS");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(12'(link_addr(p)), 32'd0, "registers LINK counters");
+    end
+
+    // Wait states: none on plain registers, some on the crossing
+    reg_access(1'b0, ADDR_SCRATCH, 32'd0, data, resp, waits);
+    if (waits != 0) begin
+      fail($sformatf("registers: SCRATCH read took %0d wait states", waits));
+    end
+    reg_access(1'b1, ADDR_SCRATCH, 32'h0000_0001, data, resp, waits);
+    if (waits != 0) begin
+      fail($sformatf("registers: SCRATCH write took %0d wait states", waits));
+    end
+    reg_access(1'b0, ADDR_LOC_DROPS, 32'd0, data, resp, waits);
+    note($sformatf("registers: sync read took %0d wait states", waits));
+    if (waits < 1) begin
+      fail("registers: sync read completed without a wait state");
+    end
+
+    // Read-only registers ignore writes
+    note("registers: writes to read-only registers");
+    read_only = '{ADDR_ID, ADDR_NODE, ADDR_LOC_STATUS, ADDR_LOC_DROPS, ADDR_LINK_STATUS, 12'h020, 12'h024, 12'h028, 12'h02C};
+    for (int i = 0; i < 9; i++) begin
+      reg_access(1'b1, read_only[i], 32'hffff_ffff, data, resp, waits);
+      if (resp || waits != 0) begin
+        fail($sformatf("registers: write to read-only 0x%03h got resp %0d after %0d wait states", read_only[i], resp, waits));
+      end
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "registers ID after write");
+    reg_expect(ADDR_NODE, node_value(node_x, node_y), "registers NODE after write");
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "registers LOC_STATUS after write");
+    reg_expect(ADDR_LOC_DROPS, 32'd0, "registers LOC_DROPS after write");
+    reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, "registers LINK_STATUS after write");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(12'(link_addr(p)), 32'd0, "registers LINK counters after write");
+    end
+
+    // ERROR for bad size and bad address, with no effect
+    note("registers: ERROR responses");
+    reg_write(ADDR_SCRATCH, 32'h0000_5555);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_set(0, 1'b1, ADDR_SCRATCH, 32'h0000_aaaa, 3'(size));
+        ahb_begin(1);
+        ahb_finish();
+        if (!ahb_resp[0]) begin
+          fail($sformatf("registers: SCRATCH write of size %0d got OKAY", size));
+        end
+        ahb_set(0, 1'b0, ADDR_LOC_STATUS, 32'd0, 3'(size));
+        ahb_begin(1);
+        ahb_finish();
+        if (!ahb_resp[0]) begin
+          fail($sformatf("registers: LOC_STATUS read of size %0d got OKAY", size));
+        end
+        reg_write(ADDR_SCRATCH, 32'h0000_5555);
+      end
+    end
+    ahb_set(0, 1'b1, ADDR_SCRATCH, 32'h0000_aaaa, 3'd1);
+    ahb_begin(1);
+    ahb_finish();
+    reg_expect(ADDR_SCRATCH, 32'h0000_5555, "registers SCRATCH after a write of bad size");
+    addrs = '{12'h01C, 12'h030, 12'h034, 12'h100, 12'h800, 12'hFFC, 12'h009, 12'h00A, 12'h00B, 12'h021, 12'h03C, 12'h040};
+    for (int i = 0; i < 12; i++) begin
+      for (int write = 0; write < 2; write++) begin
+        ahb_set(0, write[0], addrs[i], 32'h0000_aaaa);
+        ahb_begin(1);
+        ahb_finish();
+        if (!ahb_resp[0]) begin
+          fail($sformatf("registers: %s of 0x%03h got OKAY", write ? "write" : "read", addrs[i]));
+        end
+      end
+    end
+    reg_expect(ADDR_SCRATCH, 32'h0000_5555, "registers SCRATCH after writes to bad addresses");
+    ahb_set(0, 1'b1, ADDR_LOC_CMD, 32'd2, 3'd0);
+    ahb_begin(1);
+    ahb_finish();
+    tick(200);
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "registers LOC_CMD write of bad size has no effect");
+
+    // Unselected transfers have no effect
+    ahb_set(0, 1'b1, ADDR_SCRATCH, 32'h0000_7777);
+    ahb_unselected[0] = 1'b1;
+    ahb_begin(1);
+    ahb_finish();
+    reg_expect(ADDR_SCRATCH, 32'h0000_5555, "registers SCRATCH after an unselected write");
+
+    // Back-to-back in every pair of kinds: plain, crossing, error; read and write
+    note("registers: back-to-back pairs");
+    scratch = 32'h0000_5555;
+    n = 0;
+    for (int first = 0; first < 6; first++) begin
+      for (int second = 0; second < 6; second++) begin
+        for (int which = 0; which < 2; which++) begin
+          int kind;
+          kind = which == 0 ? first : second;
+          case (kind)
+            0: ahb_set(n, 1'b0, ADDR_SCRATCH, 32'd0);
+            1: ahb_set(n, 1'b1, ADDR_SCRATCH, 32'(n * 32'h0101_0101));
+            2: ahb_set(n, 1'b0, ADDR_LINK_STATUS, 32'd0);
+            3: ahb_set(n, 1'b1, ADDR_LOC_CMD, 32'd3);
+            4: ahb_set(n, 1'b0, 12'h01C, 32'd0);
+            default: ahb_set(n, 1'b1, 12'h030, 32'd0);
+          endcase
+          n++;
+        end
+        if (n >= 60) begin
+          registers_check_list(n, scratch);
+          n = 0;
+        end
+      end
+    end
+    if (n > 0) begin
+      registers_check_list(n, scratch);
+    end
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "registers LOC_CMD with both bits ignored");
+
+    // Random lists with gaps
+    for (int round = 0; round < 4; round++) begin
+      n = 40;
+      for (int i = 0; i < n; i++) begin
+        case (rnd(6))
+          0: ahb_set(i, 1'b0, ADDR_SCRATCH, 32'd0, 3'd2, rnd(3));
+          1: ahb_set(i, 1'b1, ADDR_SCRATCH, 32'(rnd(1 << 30)), 3'd2, rnd(3));
+          2: ahb_set(i, 1'b0, 12'(link_addr(rnd(4))), 32'd0, 3'd2, rnd(3));
+          3: ahb_set(i, 1'b0, ADDR_NODE, 32'd0, 3'd2, rnd(2));
+          4: ahb_set(i, 1'b0, ADDR_LOC_DROPS, 32'd0, 3'd2, rnd(2));
+          default: ahb_set(i, rnd(2) == 1, 12'h01C, 32'd0, 3'(rnd(4)), rnd(2));
+        endcase
+      end
+      registers_check_list(n, scratch);
+    end
+
+    // LOC_CMD rules
+    note("registers: LOC_CMD rules");
+    reg_write(ADDR_LOC_CMD, 32'd0);
+    reg_write(ADDR_LOC_CMD, 32'd3);
+    reg_write(ADDR_LOC_CMD, 32'd1);
+    tick(200);
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_OFF), "registers commands that OFF ignores");
+    local_up("registers");
+    reg_write(ADDR_LOC_CMD, 32'd2);
+    reg_write(ADDR_LOC_CMD, 32'd3);
+    tick(200);
+    reg_expect(ADDR_LOC_STATUS, 32'(LOC_ON), "registers commands that ON ignores");
+    local_down("registers");
+
+    // Counters with distinct values on each link
+    note("registers: link counters and LOC_DROPS");
+    err_spacing = 300;
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 2, 0, all_vcs(), 1, 6, 500);
+    end
+    tick(100);
+    for (int p = 0; p < 4; p++) begin
+      err_in_mask[p] = E_DATA | E_CREDIT;
+      err_in_left[p] = p + 1;
+    end
+    tick(1200);
+    for (int p = 0; p < 4; p++) begin
+      err_out_mask[p] = E_DATA | E_CREDIT;
+      err_out_left[p] = 4 - p;
+    end
+    tick(1600);
+    errors_off();
+    drain("registers counters", 3000);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(12'(link_addr(p)), {16'(4 - p), 16'(p + 1)}, "registers link counters after errors");
+    end
+    traffic(ROUTE_NORTH, 0, PORT_LOCAL, all_vcs(), 3, 3, 1000);
+    gen_left[ROUTE_NORTH] = 7;
+    tick(400);
+    drain("registers drops", 2000);
+    reg_expect(ADDR_LOC_DROPS, 32'd21, "registers LOC_DROPS after 7 packets of 3 flits to a dark port");
+  endtask
+
+  // Run a list of transfers and check each against the register model
+  task automatic registers_check_list(input int n, inout logic [31:0] scratch);
+    logic [31:0] expected;
+    bit error_expected;
+    ahb_begin(n);
+    ahb_finish();
+    for (int i = 0; i < n; i++) begin
+      error_expected = reg_kind(ahb_addr[i]) == 0 || ahb_size[i] != 3'd2;
+      if (!ahb_done[i]) begin
+        fail($sformatf("registers: transfer %0d to 0x%03h did not complete", i, ahb_addr[i]));
+      end
+      if (ahb_resp[i] != error_expected) begin
+        fail($sformatf("registers: transfer %0d %s 0x%03h got %s", i, ahb_write[i] ? "write" : "read", ahb_addr[i],
+                       ahb_resp[i] ? "ERROR" : "OKAY"));
+      end
+      if (!error_expected && reg_kind(ahb_addr[i]) == 1 && ahb_waits[i] != 0) begin
+        fail($sformatf("registers: transfer %0d to 0x%03h took %0d wait states", i, ahb_addr[i], ahb_waits[i]));
+      end
+      if (!error_expected && !ahb_write[i]) begin
+        case (ahb_addr[i])
+          ADDR_SCRATCH: expected = scratch;
+          ADDR_NODE: expected = node_value(node_x, node_y);
+          ADDR_LINK_STATUS: expected = 32'h0000_000f;
+          ADDR_LOC_DROPS: expected = ahb_rdata[i];
+          default: expected = ahb_rdata[i];
+        endcase
+        if (ahb_rdata[i] != expected) begin
+          fail($sformatf("registers: transfer %0d read 0x%03h gave 0x%08h, expected 0x%08h", i, ahb_addr[i], ahb_rdata[i], expected));
+        end
+      end
+      if (!error_expected && ahb_write[i] && ahb_addr[i] == ADDR_SCRATCH) begin
+        scratch = ahb_wdata[i];
+      end
+    end
+  endtask
+
+  task automatic run_single_credit();
+    longint vc_before [8];
+    longint span;
+    int others;
+    max_cycles = 12000;
+    start_up(1'b1);
+    note("single_credit: north VC 0 held at one credit, replays on the north link");
+    sink_single_mask[ROUTE_NORTH] = 1;
+    traffic(ROUTE_WEST, 0, ROUTE_NORTH, all_vcs(), 8, 24, 1000);
+    traffic(ROUTE_EAST, 0, ROUTE_NORTH, all_vcs(), 8, 24, 1000);
+    traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 8, 24, 1000);
+    traffic(PORT_LOCAL, 0, ROUTE_NORTH, all_vcs(), 8, 24, 1000);
+    tick(400);
+    err_in_rate[ROUTE_NORTH] = 30;
+    err_out_rate[ROUTE_NORTH] = 30;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      vc_before[v] = sink_vc_flits[ROUTE_NORTH][v];
+    end
+    span = cycle;
+    tick(3000);
+    span = cycle - span;
+    errors_off();
+    others = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      note($sformatf("single_credit: north output VC %0d carried %0d flits", v, sink_vc_flits[ROUTE_NORTH][v] - vc_before[v]));
+      if (v > 0) begin
+        others += int'(sink_vc_flits[ROUTE_NORTH][v] - vc_before[v]);
+        if (sink_vc_flits[ROUTE_NORTH][v] - vc_before[v] < 100) begin
+          fail($sformatf("single_credit: north output VC %0d stalled behind VC 0", v));
+        end
+      end
+    end
+    if (sink_vc_flits[ROUTE_NORTH][0] == vc_before[0]) begin
+      fail("single_credit: north output VC 0 never moved on its single credit");
+    end
+    note($sformatf("single_credit: other VCs %0d flits per 1000 cycles, %0d replays by the router", int'(others * 1000 / span),
+                   mon_replays[ROUTE_NORTH]));
+    if (others * 1000 / span < 500) begin
+      fail($sformatf("single_credit: other VCs carried only %0d flits per 1000 cycles", int'(others * 1000 / span)));
+    end
+    if (mon_replays[ROUTE_NORTH] == 0) begin
+      fail("single_credit: no replay ran on the north link");
+    end
+    sinks_normal();
+    drain("single_credit", 5000);
+  endtask
+
+  task automatic run_single_vc();
+    int lowest;
+    int derived;
+    max_cycles = 8000;
+    start_up(1'b1);
+    derived = 1000 * HOP_CREDITS / ROUND_TRIP;
+    note($sformatf("single_vc: one stream per port on VC 0, derived rate %0d flits per 1000 cycles", derived));
+    permutation(0, 1, 16, 16);
+    tick(600);
+    rate_begin();
+    tick(2000);
+    rate_end("single_vc", lowest);
+    $display("FIGURE single_vc_flits_per_kcycle %0d", lowest);
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("single_vc: %s port returns a credit %0d to %0d cycles after its flit, pin to pin (7 in the derivation)",
+                     port_name(p), credit_latency_min[p], credit_latency_max[p]));
+    end
+    drain("single_vc", 3000);
+    if (lowest * 100 < derived * 99) begin
+      fail($sformatf("single_vc: lowest rate %0d, below the derived %0d less 1%%", lowest, derived));
+    end
+  endtask
+
+  // Dispatch
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    for (int p = 0; p < 4; p++) begin
+      nb_reset[p] = 1'b1;
+    end
+    $display("[0] router_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "zero_load": run_zero_load();
+      "random": run_random();
+      "crc_errors": run_crc_errors();
+      "router_reset": run_router_reset();
+      "fabric_reset": run_fabric_reset();
+      "resets": run_resets();
+      "neighbour_reset": run_neighbour_reset();
+      "power": run_power();
+      "registers": run_registers();
+      "single_credit": run_single_credit();
+      "single_vc": run_single_vc();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
