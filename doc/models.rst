@@ -110,9 +110,9 @@ Writing the models needed the choices below. The models pass with them, and the 
 =====  ===========================================================================================
 No.    Decision
 =====  ===========================================================================================
-1      RESET lasts at least one link round trip from the assertion of ``rst_n``. Holding RESET for
-       32 cycles after ``rst_n`` is released covers the round trip of about 25 cycles for any
-       ``rst_n`` length. The interface page's two cycles of all-zero words change to match.
+1      RESET lasts at least one link round trip from the assertion of ``rst_n``. Any hold of more
+       than the round trip of about 25 cycles after ``rst_n`` is released serves for any ``rst_n``
+       length. The specification holds RESET for ``RESET_CYCLES`` = 48 cycles.
 2      A clean word that is not INIT and moves a port from INIT2 to RUN is then handled as in RUN,
        so its ack, nack, sequence number, flit and credit are taken.
 3      In INIT1 and INIT2 a word with a CRC error is dropped and opens no error episode. A restart

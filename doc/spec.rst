@@ -28,7 +28,7 @@ A new flit never waits for a downstream credit at TX2, because the allocator gra
 
 Acknowledgement. Every word that is not INIT carries ``ack`` = the last sequence number accepted in order (63 right after a restart) and ``nack``. A CRC-clean word that is not INIT updates the last acknowledged number when its ``ack`` lies inside the outstanding window, and frees the acknowledged replay slots.
 
-Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. When an ``ack`` passes the replay pointer, the replay continues from the oldest word not yet acknowledged, and a replay with no word left ends. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts.
+Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. When an ``ack`` passes the replay pointer, the replay continues from the oldest word not yet acknowledged, and a replay with no word left ends. The word already being read from the replay buffer when such an ``ack`` arrives is still sent once, and the far end drops it as a duplicate. This keeps the ``ack`` compare off the replay buffer's read port. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts.
 
 Receiver. The receiver expects sequence number 0 after a restart. A clean sequenced word with the expected number is accepted: its flit goes to the VC buffer, its credit to the downstream credit counter, and the expected number moves on. A clean sequenced word with any other number is dropped without comment. A word with a CRC error is dropped, and opens an error episode if none is open. The first error of an episode sets one ``nack`` on the next word that the transmitter sends. The episode ends when a word is accepted. So a duplicate after a replay never draws a nack, and each error episode costs exactly one replay.
 
@@ -85,7 +85,7 @@ TX3      hop port     CRC stamp, word registered next to its pin
 
 VC buffer. The two 128x64 macros form one 128 x 128-bit memory, split into one circular region of 128 / ``NUM_VCS`` flits for each VC. Each VC also has a staging queue of three flits in registers, fed by the single read port, which serves one VC a cycle. The buffer registers the grant itself, and the granted flit appears at the SEL register two cycles after the grant is at the buffer's input. A VC's memory region is never read at the address written in the same cycle. A flit that arrives at a VC whose memory region is empty and whose staging queue has room bypasses the memory and is written straight into the staging queue at RX3. The grant selects a VC, and the flit at the front of its staging queue is registered at SEL.
 
-Transmit skid buffer. TX1 is a FIFO of ``SKID_DEPTH`` = 6 flits. It absorbs the flits already granted when TX2 stops for a replay. The allocator holds one skid credit for each free slot. A flit to be discarded (drop bit set, or an old epoch) still enters the skid buffer and leaves it at TX2 without being sent, one per cycle, so the hop port never returns more than one skid credit in a cycle. New flits wait while a replay runs. The epoch bit toggles one cycle after the link state changes.
+Transmit skid buffer. TX1 is a FIFO of ``SKID_DEPTH`` = 7 flits, because a skid credit passes a register in the allocator and can be granted again seven cycles after the grant that took it. It absorbs the flits already granted when TX2 stops for a replay. The allocator holds one skid credit for each free slot. A flit to be discarded (drop bit set, or an old epoch) still enters the skid buffer and leaves it at TX2 without being sent, one per cycle, so the hop port never returns more than one skid credit in a cycle. New flits wait while a replay runs. The epoch bit toggles one cycle after the link state changes.
 
 Replay buffer. The two 64x64 macros hold the flits of the 64 sequence numbers, and a register array holds their 3-bit credit codes.
 

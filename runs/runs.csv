@@ -8,3 +8,11 @@ top-gp-1,router_top,global placement,,,,,,,session ended without a message in th
 top-gp-2,router_top,global placement,-806,,,,,,ideal clocks and no repair; east-west partition view a stand-in
 top-place-1,router_top,repair,,,,,,,DPL-0036: 320 link port buffers with no row under them
 top-place-2,router_top,repair,-607,-2216032,,,,,DPL-0033: 24 cells outside the fence after repair; east-west partition view a stand-in
+hp-1,hop_port_ns,placement (check_placement failed),-86.7,-83833,,,,,scan_en timed at the functional period; hold keep-outs as hard blockages
+hp-2,hop_port_ns,global placement,,,,0.100,,,ci-flow: new cells off the supplies; grid checked on unlegalized cells
+hp-3,hop_port_ns,placement,5.5,0,9.9,0.100,,3610,flops without names; early run failed sdc for want of port entries
+hp-3,hop_port_ew,placement,13.0,0,6.1,0.100,,3613,flops without names
+hp-4,hop_port_ns,placement,9.8,0,9.7,0.099,,3641,link pins bunched in the middle of the outer edge
+hp-4,hop_port_ew,placement,10.5,0,6.6,0.100,,3650,link pins bunched in the middle of the outer edge
+hp-5,hop_port_ns,placement,13.2,0,9.7,0.098,,3697,RTL with 3671 flops; link pins spread; early SIGNOFF PARTIAL
+hp-5,hop_port_ew,placement,11.4,0,6.2,0.099,,3707,RTL with 3671 flops; link pins spread; early SIGNOFF PARTIAL

@@ -1,0 +1,81 @@
+Hop port partition floorplan
+============================
+
+The hop port is hardened as two masters built from one netlist. ``hop_port_ns`` is long in x and serves the north copy (R0) and the south copy (R180). ``hop_port_ew`` is long in y and serves the east copy (R0) and the west copy (R180). In each master the link pins lie on the outer edge, and every other pin lies on one segment of the inner edge that faces the crossbar from both copies. The register files stand along the inner edge with their pins facing the logic. The scripts are ``flow/hop_port_ns`` and ``flow/hop_port_ew`` on top of the flow library in ``flow/lib``, and each figure below names the run that produced it (see the run table in ``runs``).
+
+Rectangle
+---------
+
+The rectangle is sized so that the final layout, with scan, the clock tree, hold buffers and timing repair, fills 54% of the core. You get the standard cell area at each step from the runs:
+
+==============================================  ==============  =====================
+Step                                            Cell area um2   Run
+==============================================  ==============  =====================
+Synthesis (14,754 cells, 3,671 flops, 19 ICGs)  2,195           hp-5
+Scan swap (DFFHQNx1 to SDFHx1, 0.073 um2 each)  2,463           hp-5
+Placement with port buffers, taps and repair    2,667 to 2,677  hp-5
+Final, 10% for tree, hold buffers and repair    2,945           estimate
+==============================================  ==============  =====================
+
+The four register files take 1,030 um2 by their LEF outlines. The final core must therefore hold 3,975 um2, which is 7,361 um2 at 54%. The die is 153.36 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``, with the core two rows (0.54 um) inside each edge so that the outer rails and their vias stay in the die. The core is 7,401 um2, so the final layout of run hp-5 is expected at 53.7%. The long side is set by the macro column of ``hop_port_ew`` (see below), and the short side follows from the area.
+
+The width is a multiple of 0.432 um and the height a multiple of 2.16 um, so that rows, sites and the M4 and M5 tracks repeat across the die and the R180 copy lands on the same grids.
+
+The floorplan check (``make check-floorplan-NAME``) fails a placed database whose utilization is above the level from which the final layout would pass 54%:
+
+    limit = (0.54 x core - macros) / 1.10 + macros, over the core
+
+That is 50.4% of the core. Run hp-5 placed ``hop_port_ns`` at 50.0% and ``hop_port_ew`` at 50.1%, so any further growth of the logic needs a larger rectangle. The 10% of growth after placement is an estimate until the clock tree and hold repair have run.
+
+Register files
+--------------
+
+Each register file has all its signal pins on its left edge on M4, and needs about five hold buffers on each of its 80 live inputs (the write mask is tied). Every macro has a halo of 2 um in which no row is made, and a soft keep-out of 4 um beside its pin edge. Global placement leaves the keep-out free, and the legalizer can still put repair and hold buffers there. Five BUFx2 cells on each input take about 29 um2, which is 22% of a keep-out strip.
+
+=============  ========================================  ===============================================
+Master         Placement                                 Pins face
+=============  ========================================  ===============================================
+hop_port_ns    VC buffer pair back to back at x = 24.19  west (low half, R0) and east (high half, MY)
+hop_port_ns    replay pair back to back at x = 103.68    west (R0) toward the segment, and east (MY)
+hop_port_ew    one column on the west edge from y = 27   east (all MY), VC pair next to the segment
+=============  ========================================  ===============================================
+
+The column of ``hop_port_ew`` holds 2 x 33.6 + 2 x 28.0 = 123.2 um of macros above a pin segment of 24 um and its halo, so the long side must be at least 151 um. Macro origins sit on multiples of 48 nm, which puts their M4 pins on M4 tracks.
+
+Pin segments
+------------
+
+The segment must face the centre from both copies and, in the south and west copies, stay clear of the VDD_SW region in the south-west corner of the centre. On the top's die of 215.03 x 214.92 um (run ``top-fp-1`` of the top plan) the centre starts 61.68 um from each die edge. A master's segment is given along its inner edge, from its west end (``hop_port_ns``) or its south end (``hop_port_ew``):
+
+=============  ==========  ============  ======================================  ======================================
+Master         Segment um  Pin layers    R0 copy, die coordinates                R180 copy, die coordinates
+=============  ==========  ============  ======================================  ======================================
+hop_port_ns    62 to 92    M3, M5        N: x = 62 to 92, centre's north-west    S: x = 123 to 153, centre's south-east
+hop_port_ew    1 to 25     M4, M6        E: y = 63 to 87, centre's south-east    W: y = 135 to 159, centre's north-west
+=============  ==========  ============  ======================================  ======================================
+
+So N and W reach the crossbar from the north-west corner of the centre and S and E from the south-east corner. W stands on the pin strip, 6.48 um above the die edge, so the top 5.6 um of its segment faces the W-N channel rather than the centre. The region must stay west of x = 123 um and south of y = 135 um, which leaves it up to 61 x 73 um. The clock pin sits on a track at the middle of each segment (``clock.tcl``), so the top's clock branch reaches the same point of the master in both copies.
+
+The link pins are spread along the whole outer edge, because the PHY abuts that edge. Bit i of ``link_rx_word`` and of ``link_tx_word`` stand side by side, in bit order from the west or south end, at a pitch of 0.47 um on M5 (``hop_port_ns``) or M4 (``hop_port_ew``).
+
+Port budgets
+------------
+
+Every port of the hop port is registered inside the partition, so each budget splits a register-to-register path. Budgets count from the mean clock arrival at the partition's registers (``at_mean_arrival clk``).
+
+=======================================  ===============  ================  ===================  =========
+Ports                                    Delay in func    Delay in shift    Driver               Load
+=======================================  ===============  ================  ===================  =========
+``link_rx_word``, ``link_tx_word``       396 ps           3,000 ps          BUFx4_ASAP7_75t_R    4 fF
+switch side, ``rst_n``, node, scan       565 ps           3,000 ps          BUFx2_ASAP7_75t_R    8 fF
+``clk``                                                                     BUFx4_ASAP7_75t_R
+=======================================  ===============  ================  ===================  =========
+
+The link budget is the specification's 376 ps for the PHY plus 20 ps for the top's port buffer and the short wire from the die edge, which the partition abuts. On a switch-side path the hop port keeps 40% of the 941 ps period (376 ps) on its own side, from clock to pin or from pin to setup, and the outside delay is the other 60% (565 ps). The top's side of a partition-to-top path gets its own 40%, and the remaining 20% (188 ps) covers the top's wire between the segment and the crossbar. The load of 8 fF is a top register or buffer and about 40 um of wire. In shift every port gets the 3 ns of the top's scan ports.
+
+In the functional mode ``scan_en`` is held at 0 and in shift at 1. The flow leaves it free so that repair sees the shift paths, and gives its setup ten cycles, because it changes only between shift cycles.
+
+Layers and power grid
+---------------------
+
+Signals route on M2 to M6, and M1 is left to the cells. The grid has M1 and M2 rails on every row, M5 straps (0.12 um, pitch 5.4 um) and M6 straps (0.288 um, pitch 5.4 um) over the whole block, the register files included. Each register file has its VDD and VSS bars on M4 across its full width, and every M5 strap that crosses a bar gets a via, so at least one strap of each supply reaches every bar of every macro. The M6 straps are the block's VDD and VSS pins, and the top joins them on M7.

@@ -1,0 +1,35 @@
+# Power grid
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage floorplan
+set block [ord::get_db_block]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# Rails on M1 and M2 follow the rows. M5 and M6 straps cover the whole block, register files included, and M6 carries the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Register file grid
+# Each macro's M4 supply bars take vias from every M5 strap that crosses them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Check every supply
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage pdn

@@ -1,0 +1,92 @@
+# Synthesis
+
+source [file join [file dirname [info script]] settings.tcl]
+set design $::env(DESIGN)
+set build $root/build/$design
+source $root/flow/$design/setup.tcl
+file mkdir $build
+yosys -import
+package require json
+
+# Read the design description
+set handle [open $::env(DESIGN_JSON)]
+set description [json::json2dict [read $handle]]
+close $handle
+set top [dict get $description top]
+set sources {}
+foreach path [dict get $description files] {
+  lappend sources [file join $root $path]
+}
+set includes {}
+if {[dict exists $description inc] && [dict get $description inc] ne "null"} {
+  foreach path [dict get $description inc] {
+    lappend includes -I [file join $root $path]
+  }
+}
+
+# Unpack the slow corner for ABC, which reads no gzip
+set slow_libs {}
+file mkdir $build/lib
+foreach lib [corner_libs slow] {
+  set name [file rootname [file tail $lib]]
+  if {[file extension $lib] eq ".gz"} {
+    exec gzip -dc $lib > $build/lib/$name
+    lappend slow_libs $build/lib/$name
+  } else {
+    lappend slow_libs $lib
+  }
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# Read cells, macros and RTL
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -lib $lib
+}
+read_slang -j $threads --top $top {*}$includes {*}$sources
+hierarchy -check -top $top
+chformal -remove
+
+# Map to generic gates
+# Flops are named after the register they drive, so that timing reports and scan lists read as RTL.
+synth -top $top -flatten -noabc
+opt_clean -purge
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Gate clocks of wide enables
+# Groups under eight flops keep their enable mux, because an ICG and its tree branch cost more than the muxes.
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+
+# Map flops
+set seq_lib [lsearch -inline -glob $slow_libs *SEQ_RVT*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+# Map logic for delay
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $handle "set_load $abc_load_ff"
+close $handle
+set liberty_args {}
+foreach lib $slow_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+setundef -zero
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+opt_clean -purge
+
+# Report and write
+check -assert
+foreach lib $macro_libs {
+  lappend liberty_args -liberty $lib
+}
+tee -o $build/synth_stat.txt stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
