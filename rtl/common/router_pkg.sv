@@ -9,7 +9,7 @@ package router_pkg;
   localparam int HOP_CREDITS = VC_DEPTH - 1;
   localparam int INJECT_CREDITS = VC_DEPTH;
   localparam int EJECT_DEPTH = 64 / NUM_VCS;
-  localparam int SKID_DEPTH = 6;
+  localparam int SKID_DEPTH = 7;
   localparam int REPLAY_TIMEOUT = 96;
   localparam int OCC_BITS = $clog2(VC_DEPTH + 1);
   localparam int STAGE_DEPTH = 3;
@@ -53,6 +53,7 @@ package router_pkg;
   localparam logic [1:0] LINK_INIT1 = 2'd1;
   localparam logic [1:0] LINK_INIT2 = 2'd2;
   localparam logic [1:0] LINK_RUN = 2'd3;
+  localparam int RESET_CYCLES = 48;
 
   // Local port controller states
   localparam logic [2:0] LOC_OFF = 3'd0;

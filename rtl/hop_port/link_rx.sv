@@ -24,10 +24,12 @@ module link_rx
   output logic [5:0]            last_accepted
 );
 
+  localparam int RESET_BITS = $clog2(RESET_CYCLES);
+
   logic [WORD_BITS-1:0] rx_word;
   logic [1:0]           node_x_q;
   logic [1:0]           node_y_q;
-  logic                 reset_done;
+  logic [RESET_BITS-1:0] reset_count;
   logic [5:0]           expected;
   logic                 error_episode;
   logic [NUM_VCS-1:0]   packet_open;
@@ -41,6 +43,9 @@ module link_rx
   logic                 flit_valid;
   logic                 sequenced;
   logic                 running;
+  logic                 joins_run;
+  logic                 as_run;
+  logic                 reset_done;
   logic                 accept;
   logic                 accept_flit;
   logic                 credit_taken;
@@ -73,7 +78,9 @@ module link_rx
   assign flit_valid = rx_word[HDR_VALID];
   assign sequenced = flit_valid || (credit_code != 3'd0 && !is_init);
   assign running = link_state == LINK_RUN;
-  assign accept = running && clean && !is_init && sequenced && rx_word[SEQ_HI:SEQ_LO] == expected;
+  assign joins_run = link_state == LINK_INIT2 && clean && !is_init;
+  assign as_run = running || joins_run;
+  assign accept = as_run && clean && !is_init && sequenced && rx_word[SEQ_HI:SEQ_LO] == expected;
   assign accept_flit = accept && flit_valid;
   assign flit_vc = rx_word[HDR_VC_HI:HDR_VC_LO];
   assign credit_taken = accept && credit_code != 3'd0 && credit_code <= 3'(NUM_VCS);
@@ -85,6 +92,17 @@ module link_rx
     .dst_y  (rx_word[HDR_DY_HI:HDR_DY_LO]),
     .route  (route)
   );
+
+  // Hold RESET until the old link's words have drained
+  assign reset_done = reset_count == RESET_BITS'(RESET_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_count <= '0;
+    end else if (link_state == LINK_RESET) begin
+      reset_count <= reset_count + 1'b1;
+    end
+  end
 
   // Step the link state
   always_comb begin
@@ -118,13 +136,11 @@ module link_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_done <= 1'b0;
       link_state <= LINK_RESET;
       link_up <= 1'b0;
       restart <= 1'b0;
       crc_error <= 1'b0;
     end else begin
-      reset_done <= 1'b1;
       link_state <= next_state;
       link_up <= next_state == LINK_RUN;
       restart <= start_restart;
@@ -160,7 +176,7 @@ module link_rx
       credit_valid <= 1'b0;
       credit_vc <= '0;
     end else begin
-      ack_valid <= running && clean && !is_init;
+      ack_valid <= as_run && clean && !is_init;
       credit_valid <= credit_taken;
       if (credit_taken) begin
         credit_vc <= credit_code - 1'b1;
@@ -232,6 +248,8 @@ module link_rx
         else $error("link_rx: accepted flit met a pending poisoned tail");
       assert (!accept_flit || flit_vc < VC_BITS'(NUM_VCS))
         else $error("link_rx: accepted flit on VC %0d out of range", flit_vc);
+      assert (link_state == LINK_RUN || (!error_episode && !nack_request))
+        else $error("link_rx: error episode or nack outside RUN");
     end
   end
 

@@ -30,6 +30,8 @@ module retry_engine
   logic [5:0]            ack_offset;
   logic                  ack_moves;
   logic [5:0]            new_last_ack;
+  logic [5:0]            pointer_offset;
+  logic                  pointer_passed;
   logic                  timeout;
   logic                  start;
 
@@ -43,6 +45,12 @@ module retry_engine
   // Start a replay on a nack or a timeout
   assign timeout = outstanding != '0 && timer == TIMER_BITS'(REPLAY_TIMEOUT - 1);
   assign start = (ack_valid && ack_nack) || timeout;
+
+  // Move a running replay past the words that an ack has just freed
+  // The word read in this cycle still goes out, and the far end drops it as a duplicate.
+  // Redirecting that read would put the ack compare on the replay buffer's read port.
+  assign pointer_offset = read_pointer - last_ack - 1'b1;
+  assign pointer_passed = replaying && ack_moves && pointer_offset < ack_offset;
 
   // Read one replayed word per cycle up to the newest one sent
   assign read_enable = replaying && read_pointer != next_seq;
@@ -64,6 +72,9 @@ module retry_engine
       last_ack <= new_last_ack;
       if (start) begin
         replaying <= 1'b1;
+        read_pointer <= new_last_ack + 1'b1;
+      end else if (pointer_passed) begin
+        replaying <= new_last_ack + 1'b1 != next_seq;
         read_pointer <= new_last_ack + 1'b1;
       end else if (read_enable) begin
         replaying <= read_pointer + 1'b1 != next_seq;
@@ -92,6 +103,8 @@ module retry_engine
         else $error("retry_engine: word sent with 63 outstanding");
       assert (!word_sent || !replaying)
         else $error("retry_engine: new word sent during a replay");
+      assert (!replaying || pointer_offset <= outstanding)
+        else $error("retry_engine: replay pointer %0d outside the unacknowledged words", read_pointer);
     end
   end
 

@@ -85,6 +85,8 @@ module tx_skid_buffer
         else $error("tx_skid_buffer: overflow");
       assert (!pop || head_valid)
         else $error("tx_skid_buffer: pop while empty");
+      assert (!(head_valid && head_discard) || pop)
+        else $error("tx_skid_buffer: discarded flit held at the head");
     end
   end
 

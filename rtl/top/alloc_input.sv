@@ -20,7 +20,7 @@ module alloc_input
   input  logic [NUM_PORTS-1:0]                drop_ok,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]   free_vc,
   input  logic [NUM_PORTS-1:0]                restart,
-  input  logic                                drop_local,
+  input  logic                                drop_heads,
 
   // Request to the output arbiters and their answer
   output logic [NUM_PORTS-1:0]                request_port,
@@ -47,11 +47,18 @@ module alloc_input
   logic [2:0]                        notice_route_q;
   logic [NUM_PORTS-1:0]              notice_route_hot;
   logic [NUM_VCS-1:0]                pop;
+  logic                              next_push_local;
+  logic [NUM_VCS-1:0]                front_local_next;
 
   logic [NUM_VCS-1:0]                active;
   logic [NUM_VCS-1:0]                dropping;
   logic [NUM_VCS-1:0][NUM_PORTS-1:0] out_port;
   logic [NUM_VCS-1:0][NUM_VCS-1:0]   out_vc;
+
+  logic [NUM_VCS-1:0]                next_active;
+  logic [NUM_VCS-1:0]                next_dropping;
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0] next_port;
+  logic [NUM_VCS-1:0]                take_head;
 
   logic [NUM_VCS-1:0]                is_head;
   logic [NUM_VCS-1:0]                head_drop;
@@ -80,6 +87,8 @@ module alloc_input
     end
   end
 
+  assign next_push_local = (notice_route == ROUTE_LOCAL);
+
   // Record queues
   for (genvar q = 0; q < NUM_VCS; q++) begin : g_queue
     flit_record_queue #(
@@ -93,9 +102,11 @@ module alloc_input
       .push_route    (notice_route_q),
       .push_route_hot(notice_route_hot),
       .pop           (pop[q]),
+      .next_push_local(next_push_local),
       .available     (available[q]),
       .front_tail    (front_tail[q]),
       .front_route   (front_route[q]),
+      .front_local_next(front_local_next[q]),
       .nonzero       (nonzero[q])
     );
   end
@@ -108,7 +119,6 @@ module alloc_input
     logic [NUM_VCS-1:0] take_vc;
 
     assign is_head[r] = ~active[r] & ~dropping[r];
-    assign head_drop[r] = is_head[r] & front_route[r][ROUTE_LOCAL] & drop_local;
     assign target[r] = is_head[r] ? front_route[r] : out_port[r];
 
     always_comb begin
@@ -125,7 +135,7 @@ module alloc_input
     end
 
     assign head_vc[r] = take_vc;
-    assign ready[r] = available[r] & ((active[r] & body_go) | (dropping[r] & drop_go) | (is_head[r] & head_go));
+    assign ready[r] = available[r] & ((active[r] & body_go) | (dropping[r] & drop_go) | (is_head[r] & head_go) | head_drop[r]);
   end
 
   rr_arbiter #(
@@ -156,6 +166,38 @@ module alloc_input
 
   assign pop = pick & {NUM_VCS{granted}};
 
+  // Work out the next packet state
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      next_active[v] = active[v];
+      next_dropping[v] = dropping[v];
+      next_port[v] = out_port[v];
+      take_head[v] = 1'b0;
+      if (pop[v]) begin
+        if (front_tail[v]) begin
+          next_active[v] = 1'b0;
+          next_dropping[v] = 1'b0;
+        end else if (head_drop[v]) begin
+          next_dropping[v] = 1'b1;
+          next_port[v] = front_route[v];
+        end else if (is_head[v]) begin
+          next_active[v] = 1'b1;
+          next_port[v] = front_route[v];
+          take_head[v] = 1'b1;
+        end
+      end
+      // A restart of the output cuts the packet, so send the rest as drops
+      if (next_active[v] && |(next_port[v] & restart)) begin
+        next_active[v] = 1'b0;
+        next_dropping[v] = 1'b1;
+      end
+      if (!rst_n || clear) begin
+        next_active[v] = 1'b0;
+        next_dropping[v] = 1'b0;
+      end
+    end
+  end
+
   // Update packet state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -164,36 +206,21 @@ module alloc_input
       out_port <= '0;
       out_vc <= '0;
     end else begin
+      active <= next_active;
+      dropping <= next_dropping;
+      out_port <= next_port;
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic next_active;
-        logic next_dropping;
-        logic [NUM_PORTS-1:0] next_port;
-        next_active = active[v];
-        next_dropping = dropping[v];
-        next_port = out_port[v];
-        if (pop[v]) begin
-          if (front_tail[v]) begin
-            next_active = 1'b0;
-            next_dropping = 1'b0;
-          end else if (head_drop[v]) begin
-            next_dropping = 1'b1;
-            next_port = front_route[v];
-          end else if (is_head[v]) begin
-            next_active = 1'b1;
-            next_port = front_route[v];
-            out_vc[v] <= head_vc[v];
-          end
+        if (take_head[v]) begin
+          out_vc[v] <= head_vc[v];
         end
-        // A restart of the output cuts the packet, so send the rest as drops
-        if (next_active && |(next_port & restart)) begin
-          next_active = 1'b0;
-          next_dropping = 1'b1;
-        end
-        active[v] <= next_active;
-        dropping[v] <= next_dropping;
-        out_port[v] <= next_port;
       end
     end
+  end
+
+  // Decide one cycle ahead which front heads the local output drops
+  // The flag takes the place of a drop term that would sit at the start of the allocation path.
+  always_ff @(posedge clk) begin
+    head_drop <= ~next_active & ~next_dropping & front_local_next & {NUM_VCS{drop_heads}};
   end
 
   // Register the grant for the input port
@@ -224,6 +251,8 @@ module alloc_input
       for (int v = 0; v < NUM_VCS; v++) begin
         assert (!(push[v] && !nonzero[v] && notice_head_q != is_head[v]))
           else $error("alloc_input: VC %0d head flag disagrees with its packet state", v);
+        assert (!available[v] || head_drop[v] == (is_head[v] & front_route[v][ROUTE_LOCAL] & $past(drop_heads)))
+          else $error("alloc_input: VC %0d drop flag disagrees with its front record", v);
       end
     end
   end

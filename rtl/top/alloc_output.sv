@@ -14,7 +14,6 @@ module alloc_output
   input  logic [2:0]                          credit_vc,
   input  logic                                skid_credit,
   input  logic                                restart,
-  input  logic                                drop_heads,
 
   // State seen by the input ports
   output logic [NUM_VCS-1:0]                  body_ok,
@@ -48,7 +47,9 @@ module alloc_output
   logic [NUM_VCS-1:0] owned;
   logic [NUM_VCS-1:0] free_credit;
   logic               skid_nonzero;
+  logic               skid_returned;
   logic               skid_ok;
+  logic               grant_allowed;
   logic               any_grant;
   logic               win_head;
   logic               win_tail;
@@ -73,6 +74,15 @@ module alloc_output
   end
 
   // Count free skid slots of a hop output
+  // Register the returned skid credit, to keep the partition pin out of the grant path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_returned <= 1'b0;
+    end else begin
+      skid_returned <= skid_credit;
+    end
+  end
+
   if (IS_LOCAL) begin : g_no_skid
     assign skid_nonzero = 1'b1;
   end else begin : g_skid
@@ -83,7 +93,7 @@ module alloc_output
       .clk    (clk),
       .rst_n  (rst_n),
       .clear  (1'b0),
-      .inc    (skid_credit),
+      .inc    (skid_returned),
       .dec    (any_grant),
       .nonzero(skid_nonzero)
     );
@@ -101,12 +111,16 @@ module alloc_output
     end
   end
 
-  // A skid credit is out for seven cycles, one more than SKID_DEPTH, so use a returning one at once.
-  assign skid_ok = skid_nonzero | (!IS_LOCAL && skid_credit);
+  // A skid credit is out for eight cycles, one more than SKID_DEPTH, so use a returning one at once.
+  assign skid_ok = skid_nonzero | skid_returned;
 
-  assign body_ok = credit_nonzero & {NUM_VCS{skid_ok}};
-  assign drop_ok = skid_ok;
-  assign head_ok = IS_LOCAL ? (drop_heads | |free_credit) : (skid_ok & |free_credit);
+  // Grant nothing to a hop output in the cycle of its restart pulse.
+  // A tail granted then would leave its input VC dropping, and a head would fail the epoch check.
+  assign grant_allowed = IS_LOCAL || !restart;
+
+  assign body_ok = credit_nonzero & {NUM_VCS{skid_ok & grant_allowed}};
+  assign drop_ok = skid_ok & grant_allowed;
+  assign head_ok = IS_LOCAL ? |free_credit : (skid_ok & |free_credit & grant_allowed);
 
   // Arbitrate among the input ports
   rr_arbiter #(
@@ -199,6 +213,10 @@ module alloc_output
         else $error("alloc_output: more than one input granted");
       assert (!IS_LOCAL || !restart)
         else $error("alloc_output: restart at the local output");
+      assert (!(restart && any_grant))
+        else $error("alloc_output: grant in the cycle of a restart pulse");
+      assert (IS_LOCAL || !(restart && credit_valid))
+        else $error("alloc_output: credit notice with the restart pulse");
     end
   end
 

@@ -52,8 +52,18 @@ module allocator
   logic [NUM_PORTS-1:0]                              input_idle;
   logic [NUM_PORTS-1:0]                              owned_any;
   logic [NUM_PORTS-1:0]                              drop_grant_port;
+  logic                                              drop_heads;
 
   assign restart_port = {1'b0, restart};
+
+  // Register the controller's drop state next to the input ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_heads <= 1'b1;
+    end else begin
+      drop_heads <= drop_local;
+    end
+  end
 
   // Input ports
   for (genvar n = 0; n < NUM_PORTS; n++) begin : g_input
@@ -73,7 +83,7 @@ module allocator
       .drop_ok      (drop_ok),
       .free_vc      (free_vc),
       .restart      (restart_port),
-      .drop_local   (drop_local),
+      .drop_heads   (drop_heads),
       .request_port (request_port[n]),
       .request_head (request_head[n]),
       .request_tail (request_tail[n]),
@@ -114,7 +124,6 @@ module allocator
       .credit_vc    (credit_vc[m]),
       .skid_credit  (IS_LOCAL ? 1'b0 : skid_credit[m % (NUM_PORTS - 1)]),
       .restart      (restart_port[m]),
-      .drop_heads   (IS_LOCAL && drop_local),
       .body_ok      (body_ok[m]),
       .head_ok      (head_ok[m]),
       .drop_ok      (drop_ok[m]),

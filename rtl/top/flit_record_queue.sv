@@ -15,9 +15,11 @@ module flit_record_queue
   input  logic [2:0]           push_route,
   input  logic [NUM_PORTS-1:0] push_route_hot,
   input  logic                 pop,
+  input  logic                 next_push_local,
   output logic                 available,
   output logic                 front_tail,
   output logic [NUM_PORTS-1:0] front_route,
+  output logic                 front_local_next,
   output logic                 nonzero
 );
 
@@ -34,6 +36,9 @@ module flit_record_queue
   logic [COUNT_BITS-1:0] count_keep;
   logic [COUNT_BITS-1:0] count_take;
   logic [3:0]          second_record;
+  logic                nonzero_next;
+  logic                front_tail_next;
+  logic [NUM_PORTS-1:0] front_route_next;
 
   // Decode the second record's route
   always_comb begin
@@ -79,34 +84,52 @@ module flit_record_queue
   assign count_take = count_keep - COUNT_BITS'(1);
   assign second_valid = (count > COUNT_BITS'(1));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n || clear) begin
-      count <= '0;
-      nonzero <= 1'b0;
+      nonzero_next = 1'b0;
     end else if (pop) begin
-      count <= count_take;
-      nonzero <= (count_take != '0);
+      nonzero_next = (count_take != '0);
     end else begin
-      count <= count_keep;
-      nonzero <= (count_keep != '0);
+      nonzero_next = (count_keep != '0);
     end
   end
 
-  // Hold the oldest record in registers for the allocation path
   always_ff @(posedge clk) begin
-    if (pop) begin
-      if (second_valid) begin
-        front_tail_q <= second_record[3];
-        front_route_q <= second_route_hot;
-      end else begin
-        front_tail_q <= push_tail;
-        front_route_q <= push_route_hot;
-      end
-    end else if (!nonzero) begin
-      front_tail_q <= push_tail;
-      front_route_q <= push_route_hot;
+    if (!rst_n || clear) begin
+      count <= '0;
+    end else if (pop) begin
+      count <= count_take;
+    end else begin
+      count <= count_keep;
     end
   end
+
+  always_ff @(posedge clk) begin
+    nonzero <= nonzero_next;
+  end
+
+  // Hold the oldest record in registers for the allocation path
+  always_comb begin
+    if (pop && second_valid) begin
+      front_tail_next = second_record[3];
+      front_route_next = second_route_hot;
+    end else if (pop || !nonzero) begin
+      front_tail_next = push_tail;
+      front_route_next = push_route_hot;
+    end else begin
+      front_tail_next = front_tail_q;
+      front_route_next = front_route_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_tail_q <= front_tail_next;
+    front_route_q <= front_route_next;
+  end
+
+  // Tell the allocator whether next cycle's front record is bound for the local port
+  // A queue left empty shows the notice that arrives now, as the bypass above does.
+  assign front_local_next = nonzero_next ? front_route_next[ROUTE_LOCAL] : next_push_local;
 
   // Check queue range
   always_ff @(posedge clk) begin

@@ -11,6 +11,17 @@ module link_counters (
   output logic [31:0]      loc_drops
 );
 
+  logic drop_pulse;
+
+  // Register the drop pulse next to its counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= drop_grant;
+    end
+  end
+
   // Count events, wrapping
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -22,7 +33,9 @@ module link_counters (
         crc_errors[link] <= crc_errors[link] + 16'(stat_crc_error[link]);
         replays[link] <= replays[link] + 16'(stat_replay[link]);
       end
-      loc_drops <= loc_drops + 32'(drop_grant);
+      if (drop_pulse) begin
+        loc_drops <= loc_drops + 32'd1;
+      end
     end
   end
 

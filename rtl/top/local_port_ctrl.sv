@@ -2,7 +2,9 @@
 
 module local_port_ctrl
   import router_pkg::*;
-(
+#(
+  parameter int CLAMP_COPIES = 1
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
@@ -18,7 +20,7 @@ module local_port_ctrl
   input  logic       region_idle,
 
   // Region control
-  output logic       iso_n,
+  output logic [CLAMP_COPIES-1:0] clamp_open,
   output logic       region_rst_n,
   output logic       region_clk_en,
   output logic       drop_local,
@@ -45,8 +47,8 @@ module local_port_ctrl
   logic [QUIET_BITS-1:0] quiet_count;
   logic                  stop_ack_q;
   logic                  drained;
-  logic                  isolated;
   logic                  isolated_next;
+  logic                  clamp_open_next;
   logic                  region_run_next;
 
   // Register the chiplet's stop acknowledge at its pin
@@ -119,35 +121,65 @@ module local_port_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= LOC_OFF;
-      isolated <= 1'b1;
       region_rst_n <= 1'b0;
       region_clk_en <= 1'b0;
-      drop_local <= 1'b1;
       port_up <= 1'b0;
       loc_ready <= 1'b0;
-      loc_stop_req <= 1'b1;
     end else begin
       state <= state_next;
-      isolated <= isolated_next;
       region_rst_n <= region_run_next;
       region_clk_en <= (state_next != LOC_OFF);
-      drop_local <= (state_next != LOC_ON);
       port_up <= (state_next == LOC_ON) || (state_next == LOC_DRAIN);
       loc_ready <= (state_next == LOC_ON) || (state_next == LOC_DRAIN);
+    end
+  end
+
+  // Keep the drop register apart from loc_stop_req
+  // Both take the same next value, and a merged flop would put the allocator's drop wire on the pin register.
+  // Synthesis still merges a kept flop with an unkept twin, so both carry the attribute.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loc_stop_req <= 1'b1;
+    end else begin
       loc_stop_req <= (state_next != LOC_ON);
     end
   end
 
-  // Open the clamps in test mode
-  assign iso_n = ~isolated | test_mode;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_local <= 1'b1;
+    end else begin
+      drop_local <= (state_next != LOC_ON);
+    end
+  end
+
+  // Register the clamp enable after test_mode, one copy per clamp group
+  // The copies switch on the edge that enters ISOLATE, a cycle before the region reset asserts, and open on the edge that enters ON.
+  // test_mode reaches the clamps one cycle after it rises.
+  assign clamp_open_next = !isolated_next || test_mode;
+
+  for (genvar copy = 0; copy < CLAMP_COPIES; copy++) begin : g_clamp
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        clamp_open[copy] <= test_mode;
+      end else begin
+        clamp_open[copy] <= clamp_open_next;
+      end
+    end
+  end
 
   assign busy = (state == LOC_WAKE) || (state == LOC_DRAIN) || (state == LOC_ISOLATE);
 
   // Check the power sequence
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (isolated || region_rst_n)
+      assert (test_mode || clamp_open == '0 || region_rst_n)
         else $error("local_port_ctrl: clamps open while the region is in reset");
+      assert (clamp_open == '0 || clamp_open == '1)
+        else $error("local_port_ctrl: clamp enable copies disagree");
       assert (region_clk_en || !region_rst_n)
         else $error("local_port_ctrl: region out of reset with its clock stopped");
       assert (state <= LOC_ISOLATE)

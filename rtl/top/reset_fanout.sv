@@ -1,9 +1,11 @@
-// Reset synchronizer and fan-out register
+// Reset synchronizer and fan-out registers
 
-module reset_fanout (
-  input  logic clk,
-  input  logic rst_n,
-  output logic rst_out_n
+module reset_fanout #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [COPIES-1:0] rst_out_n
 );
 
   logic sync_rst_n;
@@ -14,8 +16,13 @@ module reset_fanout (
     .sync_rst_n(sync_rst_n)
   );
 
-  always_ff @(posedge clk) begin
-    rst_out_n <= sync_rst_n;
+  // Drive each reset tree from its own register
+  // The keep attribute stops synthesis from merging the copies back into one flop.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_out_n[copy] <= sync_rst_n;
+    end
   end
 
 endmodule

@@ -60,9 +60,30 @@ module router_top
   localparam int WEST = int'(ROUTE_WEST);
   localparam int LOCAL = int'(ROUTE_LOCAL);
 
+  // Router reset copies, one per partition and one per unit of the top
+  localparam int RESET_ALLOC = 4;
+  localparam int RESET_XBAR = 5;
+  localparam int RESET_CONTROL = 6;
+  localparam int RESET_COUNTERS = 7;
+  localparam int RESET_COPIES = 8;
+
+  // Clamp enable copies, each for at most 33 clamps
+  localparam int CLAMP_CONTROL = 0;
+  localparam int CLAMP_CREDIT = 1;
+  localparam int CLAMP_SW_IN = 2;
+  localparam int CLAMP_OUT = 6;
+  localparam int CLAMP_GROUP = 4;
+  localparam int CLAMP_COPIES = 10;
+
   // Synchronized resets
-  logic router_rst_n;
+  logic [RESET_COPIES-1:0] router_rst_n;
   logic fabric_sync_rst_n;
+
+  // Registered node straps
+  logic [1:0] node_x_q;
+  logic [1:0] node_y_q;
+  logic [1:0] fabric_node_x;
+  logic [1:0] fabric_node_y;
 
   // Switch-side signals, indexed by route code
   logic [NUM_PORTS-1:0]                notice_valid;
@@ -96,7 +117,7 @@ module router_top
   logic                                drop_grant;
 
   // Local port control
-  logic                                iso_n;
+  logic [CLAMP_COPIES-1:0]             clamp_open;
   logic                                region_rst_n;
   logic                                region_clk_en;
   logic                                region_clk;
@@ -137,7 +158,9 @@ module router_top
   logic [31:0]                         loc_drops;
 
   // Reset synchronizers
-  reset_fanout u_rst_router (
+  reset_fanout #(
+    .COPIES(RESET_COPIES)
+  ) u_rst_router (
     .clk      (clk),
     .rst_n    (rst_n),
     .rst_out_n(router_rst_n)
@@ -149,15 +172,27 @@ module router_top
     .rst_out_n(fabric_sync_rst_n)
   );
 
+  // Register the node straps at their pins
+  // The straps change only while rst_n is asserted, so the registers need no reset.
+  always_ff @(posedge clk) begin
+    node_x_q <= node_x;
+    node_y_q <= node_y;
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_node_x <= node_x;
+    fabric_node_y <= node_y;
+  end
+
   // Hop ports
   hop_port_ns u_hop_n (
     .clk            (clk),
-    .rst_n          (router_rst_n),
+    .rst_n          (router_rst_n[NORTH]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1:0]),
     .scan_out       (scan_out[1:0]),
-    .node_x         (node_x),
-    .node_y         (node_y),
+    .node_x         (node_x_q),
+    .node_y         (node_y_q),
     .link_rx_word   (hop_n_rx_word),
     .link_tx_word   (hop_n_tx_word),
     .sw_notice_valid(notice_valid[NORTH]),
@@ -184,12 +219,12 @@ module router_top
 
   hop_port_ew u_hop_e (
     .clk            (clk),
-    .rst_n          (router_rst_n),
+    .rst_n          (router_rst_n[EAST]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:2]),
     .scan_out       (scan_out[3:2]),
-    .node_x         (node_x),
-    .node_y         (node_y),
+    .node_x         (node_x_q),
+    .node_y         (node_y_q),
     .link_rx_word   (hop_e_rx_word),
     .link_tx_word   (hop_e_tx_word),
     .sw_notice_valid(notice_valid[EAST]),
@@ -216,12 +251,12 @@ module router_top
 
   hop_port_ns u_hop_s (
     .clk            (clk),
-    .rst_n          (router_rst_n),
+    .rst_n          (router_rst_n[SOUTH]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:4]),
     .scan_out       (scan_out[5:4]),
-    .node_x         (node_x),
-    .node_y         (node_y),
+    .node_x         (node_x_q),
+    .node_y         (node_y_q),
     .link_rx_word   (hop_s_rx_word),
     .link_tx_word   (hop_s_tx_word),
     .sw_notice_valid(notice_valid[SOUTH]),
@@ -248,12 +283,12 @@ module router_top
 
   hop_port_ew u_hop_w (
     .clk            (clk),
-    .rst_n          (router_rst_n),
+    .rst_n          (router_rst_n[WEST]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:6]),
     .scan_out       (scan_out[7:6]),
-    .node_x         (node_x),
-    .node_y         (node_y),
+    .node_x         (node_x_q),
+    .node_y         (node_y_q),
     .link_rx_word   (hop_w_rx_word),
     .link_tx_word   (hop_w_tx_word),
     .sw_notice_valid(notice_valid[WEST]),
@@ -281,7 +316,7 @@ module router_top
   // Allocator and crossbar
   allocator u_alloc (
     .clk         (clk),
-    .rst_n       (router_rst_n),
+    .rst_n       (router_rst_n[RESET_ALLOC]),
     .local_reset (~region_rst_n),
     .drop_local  (drop_local),
     .notice_valid(notice_valid),
@@ -305,7 +340,7 @@ module router_top
 
   crossbar u_xbar (
     .clk         (clk),
-    .rst_n       (router_rst_n),
+    .rst_n       (router_rst_n[RESET_XBAR]),
     .in_valid    (sw_in_valid),
     .in_flit     (sw_in_flit),
     .select      (xbar_select),
@@ -320,9 +355,11 @@ module router_top
   );
 
   // Local port controller and region clock
-  local_port_ctrl u_ctrl (
+  local_port_ctrl #(
+    .CLAMP_COPIES(CLAMP_COPIES)
+  ) u_ctrl (
     .clk          (clk),
-    .rst_n        (router_rst_n),
+    .rst_n        (router_rst_n[RESET_CONTROL]),
     .test_mode    (test_mode),
     .cmd_down     (cmd_down),
     .cmd_up       (cmd_up),
@@ -330,7 +367,7 @@ module router_top
     .alloc_idle   (alloc_local_idle),
     .xbar_idle    (xbar_local_idle),
     .region_idle  (region_idle),
-    .iso_n        (iso_n),
+    .clamp_open   (clamp_open),
     .region_rst_n (region_rst_n),
     .region_clk_en(region_clk_en),
     .drop_local   (drop_local),
@@ -353,8 +390,8 @@ module router_top
     .clk              (region_clk),
     .rst_n            (region_rst_n),
     .port_up          (port_up),
-    .node_x           (node_x),
-    .node_y           (node_y),
+    .node_x           (node_x_q),
+    .node_y           (node_y_q),
     .scan_en          (scan_en),
     .scan_in          (scan_in[9]),
     .scan_out         (region_scan_out),
@@ -384,58 +421,65 @@ module router_top
 
   // Clamp every region output
   iso_clamp #(
-    .WIDTH(9)
+    .WIDTH(9),
+    .ENABLES(1)
   ) u_iso_notice (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_CONTROL]),
     .in_data ({region_notice_valid, region_notice_vc, region_notice_head, region_notice_tail, region_notice_route}),
     .out_data({notice_valid[LOCAL], notice_vc[LOCAL], notice_head[LOCAL],
                notice_tail[LOCAL], notice_route[LOCAL]})
   );
 
   iso_clamp #(
-    .WIDTH(4)
+    .WIDTH(4),
+    .ENABLES(1)
   ) u_iso_slot (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_CONTROL]),
     .in_data ({region_slot_valid, region_slot_vc}),
     .out_data({credit_valid[LOCAL], credit_vc[LOCAL]})
   );
 
   iso_clamp #(
-    .WIDTH(1 + FLIT_BITS)
+    .WIDTH(1 + FLIT_BITS),
+    .ENABLES(CLAMP_GROUP)
   ) u_iso_sw_in (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_SW_IN +: CLAMP_GROUP]),
     .in_data ({region_sw_in_valid, region_sw_in_flit}),
     .out_data({sw_in_valid[LOCAL], sw_in_flit[LOCAL]})
   );
 
   iso_clamp #(
-    .WIDTH(4)
+    .WIDTH(4),
+    .ENABLES(1)
   ) u_iso_in_credit (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_CREDIT]),
     .in_data ({region_in_credit, region_in_credit_vc}),
     .out_data({loc_in_credit, loc_in_credit_vc})
   );
 
   iso_clamp #(
-    .WIDTH(1 + FLIT_BITS)
+    .WIDTH(1 + FLIT_BITS),
+    .ENABLES(CLAMP_GROUP)
   ) u_iso_out (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_OUT +: CLAMP_GROUP]),
     .in_data ({region_out_valid, region_out_flit}),
     .out_data({loc_out_valid, loc_out_flit})
   );
 
   iso_clamp #(
-    .WIDTH(1)
+    .WIDTH(1),
+    .ENABLES(1)
   ) u_iso_idle (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_CONTROL]),
     .in_data (region_idle_raw),
     .out_data(region_idle)
   );
 
   iso_clamp #(
-    .WIDTH(1)
+    .WIDTH(1),
+    .ENABLES(1)
   ) u_iso_scan (
-    .iso_n   (iso_n),
+    .iso_n   (clamp_open[CLAMP_CONTROL]),
     .in_data (region_scan_out),
     .out_data(scan_out[9])
   );
@@ -458,8 +502,8 @@ module router_top
     .hrdata   (ahb_hrdata),
     .hreadyout(ahb_hreadyout),
     .hresp    (ahb_hresp),
-    .node_x   (node_x),
-    .node_y   (node_y),
+    .node_x   (fabric_node_x),
+    .node_y   (fabric_node_y),
     .req      (req),
     .req_write(req_write),
     .req_index(req_index),
@@ -470,7 +514,7 @@ module router_top
 
   register_crossing u_crossing (
     .clk       (clk),
-    .rst_n     (router_rst_n),
+    .rst_n     (router_rst_n[RESET_CONTROL]),
     .req       (req),
     .req_write (req_write),
     .req_index (req_index),
@@ -489,7 +533,7 @@ module router_top
 
   link_counters u_counters (
     .clk           (clk),
-    .rst_n         (router_rst_n),
+    .rst_n         (router_rst_n[RESET_COUNTERS]),
     .stat_crc_error(crc_error),
     .stat_replay   (replay),
     .drop_grant    (drop_grant),
