@@ -85,3 +85,9 @@ model:
 	$(MAKE) -C model
 
 include flow/router_top/top.mk
+include flow/backend.mk
+
+# Landing checks, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 mkdir -p build/ci
-for tool in signoff yosys openroad verilator iverilog; do
+for tool in signoff yosys openroad verilator jq sha256sum; do
     command -v "$tool" > /dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 
