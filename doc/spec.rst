@@ -157,7 +157,7 @@ The credit round trip of one hop VC runs from the cycle in which a flit leaves S
 ============================================================  ======
 Segment                                                       Cycles
 ============================================================  ======
-credit into a word at TX2, CRC at TX3, on the pin              2
+credit counted as waiting, put in a word at TX2, TX3, on pin  3
 PHY to the neighbour                                          8
 neighbour's RX1, RX2 (credit notice)                          2
 neighbour's top: notice register, SW1 grant                   2
@@ -167,10 +167,10 @@ PHY back                                                      8
 RX1, RX2, RX3 (flit notice)                                   3
 top: notice register, SW1 grant                               2
 grant register, SEL                                           2
-total                                                         35
+total                                                         36
 ============================================================  ======
 
-One VC alone therefore carries ``HOP_CREDITS`` / 35 of a flit per cycle, which is 886 flits per 1000 cycles at ``NUM_VCS`` = 4. Every port carries one flit per cycle when its traffic is spread over two or more VCs.
+One VC alone therefore carries ``HOP_CREDITS`` / 36 of a flit per cycle, which is 861 flits per 1000 cycles at ``NUM_VCS`` = 4. The freed slot is first counted as a waiting credit and only then taken into a word, which keeps the credit choice at TX2 on registered counts. Every port carries one flit per cycle when its traffic is spread over two or more VCs.
 
 Models and what they leave out
 ------------------------------

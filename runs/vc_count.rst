@@ -13,4 +13,4 @@ NUM_VCS    hop_port cells   top cells       whole router cells    hop_port area 
 
 The partitions come out below the estimate of 22,000 and the top above its 16,000 at every count. The top is dominated by the allocator's record of the tail bit and route of every buffered flit (128 records for each input port, whatever the VC count), which the estimate did not foresee. The whole router at 4 VCs, 92,000 cells before scan, clock tree and timing repair, lands nearest the planned 104,000 placed cells once those add their usual 10 to 15%. At 6 VCs the top nears the 48,000 that synthesis may reach against the locked setting, and the allocator, which already needs LVT cells on its worst paths at 4, grows by half.
 
-``NUM_VCS`` stays at 4. The single-VC rate at that count is 886 flits per 1000 cycles, as the specification derives.
+``NUM_VCS`` stays at 4. The single-VC rate at that count is 861 flits per 1000 cycles, as the specification derives.

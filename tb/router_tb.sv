@@ -12,7 +12,10 @@ module router_tb;
   localparam int FABRIC_RST_CYCLES = 8;
 
   // Credit round trip of one hop VC as the specification derives it
-  localparam int ROUND_TRIP = 32;
+  localparam int ROUND_TRIP = 36;
+
+  // Edges after a reset pin rises on which that side's reset ends
+  localparam int RESET_END_EDGE = 4;
 
   real period_ns = 0.941;
   string test_name = "workload";
@@ -179,6 +182,33 @@ module router_tb;
     if (cycle > max_cycles) begin
       fail($sformatf("watchdog: %s still running after %0d cycles", test_name, max_cycles));
     end
+  end
+
+  // Edge times, and the edge on which the router side leaves reset
+  realtime clk_edge_time;
+  realtime clk_period_seen;
+  realtime fabric_edge_time;
+  realtime fabric_period_seen;
+  realtime rst_end_time;
+  realtime fabric_release_time;
+  int rst_edges_after;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+    if (!rst_n) begin
+      rst_edges_after = 0;
+    end else if (rst_edges_after < RESET_END_EDGE) begin
+      rst_edges_after++;
+      if (rst_edges_after == RESET_END_EDGE) begin
+        rst_end_time = $realtime;
+      end
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_period_seen = $realtime - fabric_edge_time;
+    fabric_edge_time = $realtime;
   end
 
   // Helpers
@@ -379,7 +409,49 @@ module router_tb;
     ahb_drive_in_reset = 1'b0;
     #(FABRIC_PERIOD_NS);
     fabric_rst_n = 1'b1;
+    fabric_release_time = $realtime;
     note("fabric_rst_n released");
+  endtask
+
+  // One transfer whose address phase is sampled on the first rising edge of fabric_clk after the router side leaves
+  // reset. Call it between the release of rst_n and the next clk edge. The transfer is driven from the fabric edge before,
+  // which may fall inside the router's reset, because the register port itself is not in reset.
+  task automatic router_first_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                     output logic [31:0] rdata, output bit resp);
+    realtime reset_end;
+    realtime sample_edge;
+    realtime drive_edge;
+    if (!rst_n || rst_edges_after != 0) begin
+      fail("router_first_access: called after the first clk edge of the release");
+    end
+    @(posedge clk);
+    #0.01;
+
+    // Predict the fourth clk edge and the fabric edges around it
+    reset_end = clk_edge_time + (RESET_END_EDGE - 1) * clk_period_seen;
+    sample_edge = fabric_edge_time + fabric_period_seen * real'(int'($floor((reset_end - fabric_edge_time) / fabric_period_seen)) + 1);
+    drive_edge = sample_edge - fabric_period_seen;
+    if (drive_edge - 0.1 <= $realtime) begin
+      fail("router_first_access: the driving fabric edge has passed");
+    end
+    #(drive_edge - 0.1 - $realtime);
+    ahb_set(0, write, addr, wdata);
+    ahb_count = 1;
+    ahb_aborted = 1'b0;
+    ahb_start = 1'b1;
+    ahb_finish();
+
+    // Check that the address phase was sampled on the first fabric edge after the reset ended
+    if (ahb_addr_time[0] < drive_edge - 0.01 || ahb_addr_time[0] > drive_edge + 0.01 || rst_end_time < drive_edge
+        || rst_end_time >= sample_edge) begin
+      fail($sformatf("router_first_access: address phase driven at %0.3f ns, reset ended at %0.3f ns, planned %0.3f to %0.3f ns",
+                     ahb_addr_time[0], rst_end_time, drive_edge, sample_edge));
+    end
+    if (ahb_aborted || !ahb_done[0]) begin
+      fail($sformatf("register access to 0x%03h in the first cycle after rst_n did not complete", addr));
+    end
+    rdata = ahb_rdata[0];
+    resp = ahb_resp[0];
   endtask
 
   // Hop credits back at their full count, injection credits too when the port is up
@@ -679,6 +751,9 @@ module router_tb;
     int base_mon_replays [4];
     int base_nb_nacks [4];
     int base_nb_replays [4];
+    int base_init_seen [4];
+    int base_init_sent [4];
+    int base_up [4];
     int errors_in;
     int errors_out;
     max_cycles = 20000;
@@ -758,22 +833,55 @@ module router_tb;
       end
     end
 
-    // INIT words
+    // Corrupt every word from the router for a while, so that its 63-word window fills and the timeout replays all
+    // of it. Every replay buffer entry then returns its flit and credit code. The rounds differ in length to move each
+    // VC's credits over the entries, and the credits must come out exact when idle.
+    note("crc_errors: whole-window replays on every link");
+    for (int round = 0; round < 4; round++) begin
+      traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, all_vcs(), 1, 8, 1000);
+      traffic(ROUTE_SOUTH, 0, ROUTE_NORTH, all_vcs(), 1, 8, 1000);
+      traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 8, 1000);
+      traffic(ROUTE_WEST, 0, ROUTE_EAST, all_vcs(), 1, 8, 1000);
+      tick(150 + 5 * round);
+      for (int p = 0; p < 4; p++) begin
+        base_mon_replays[p] = mon_replays[p];
+        err_out_rate[p] = 10000;
+      end
+      tick(90);
+      errors_off();
+      tick(300);
+      for (int p = 0; p < 4; p++) begin
+        if (mon_replays[p] == base_mon_replays[p]) begin
+          fail($sformatf("crc_errors: no replay on the %s link after 90 cycles of errors", port_name(p)));
+        end
+      end
+      drain($sformatf("crc_errors whole-window replay %0d", round), 3000);
+    end
+
+    // INIT words. The router comes out of RESET while its neighbour runs, so it goes INIT1, INIT2, RUN in consecutive
+    // cycles and sends a single INIT with seen set. Losing that one must not leave the neighbour in INIT2.
     note("crc_errors: router reset alone, every INIT with seen set from the router corrupted");
     for (int p = 0; p < 4; p++) begin
       err_out_mask[p] = E_INIT1;
       err_out_left[p] = 1000;
+      base_out[p] = err_out_done[p];
+      base_init_seen[p] = mon_init_seen[p];
+      base_up[p] = nb_up_on_word[p];
     end
     pulse_rst(RST_CYCLES);
     wait_links(800, "crc_errors INIT with seen set from the router");
     errors_off();
     expect_restart = 1'b0;
+    init_timing_check("router", mon_init_seen, base_init_seen, err_out_done, base_out, nb_up_on_word, base_up);
     crc_init_traffic("after router reset");
 
+    // The same from the other side, for the router's own INIT2 rule
     note("crc_errors: neighbours reset alone, every INIT with seen set from the neighbours corrupted");
     for (int p = 0; p < 4; p++) begin
       err_in_mask[p] = E_INIT1;
       err_in_left[p] = 1000;
+      base_in[p] = err_in_done[p];
+      base_init_sent[p] = nb_init_seen_sent[p];
       nb_reset[p] = 1'b1;
     end
     tick(RST_CYCLES);
@@ -781,6 +889,14 @@ module router_tb;
       nb_reset[p] = 1'b0;
     end
     wait_links(800, "crc_errors INIT with seen set from the neighbours");
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("crc_errors: %s neighbour sent %0d INIT with seen set, %0d corrupted", port_name(p),
+                     nb_init_seen_sent[p] - base_init_sent[p], err_in_done[p] - base_in[p]));
+      if (nb_init_seen_sent[p] - base_init_sent[p] != 1 || err_in_done[p] - base_in[p] != 1) begin
+        fail($sformatf("crc_errors: %s neighbour sent %0d INIT with seen set and %0d were corrupted, expected exactly one of each",
+                       port_name(p), nb_init_seen_sent[p] - base_init_sent[p], err_in_done[p] - base_in[p]));
+      end
+    end
     tick(200);
     reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, "crc_errors link status after neighbour INIT errors");
     errors_off();
@@ -814,6 +930,19 @@ module router_tb;
     crc_init_traffic("after single errors, neighbour reset");
   endtask
 
+  // Exactly one INIT with seen set from each router port, corrupted, and the neighbour up on the next word
+  task automatic init_timing_check(input string who, input int sent_now [4], input int sent_before [4], input int hit_now [4],
+                                   input int hit_before [4], input int up_now [4], input int up_before [4]);
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("crc_errors: %s %s port sent %0d INIT with seen set, %0d corrupted, neighbour up on a word that is not INIT %0d times",
+                     who, port_name(p), sent_now[p] - sent_before[p], hit_now[p] - hit_before[p], up_now[p] - up_before[p]));
+      if (sent_now[p] - sent_before[p] != 1 || hit_now[p] - hit_before[p] != 1 || up_now[p] - up_before[p] != 1) begin
+        fail($sformatf("crc_errors: %s %s port did not go INIT1, INIT2, RUN in consecutive cycles with its one INIT with seen set corrupted",
+                       who, port_name(p)));
+      end
+    end
+  endtask
+
   task automatic crc_init_traffic(input string what);
     tick(200);
     reg_expect(ADDR_LINK_STATUS, 32'h0000_000f, {"crc_errors link status ", what});
@@ -828,11 +957,10 @@ module router_tb;
   task automatic run_router_reset();
     logic [31:0] data;
     bit resp;
-    int waits;
     longint released;
     int low;
     int high;
-    max_cycles = 12000;
+    max_cycles = 30000;
     start_up(1'b1);
     for (int s = 0; s < NUM_SOURCES; s++) begin
       traffic(s, 1, 0, all_vcs(), 1, 16, 800);
@@ -843,24 +971,32 @@ module router_tb;
     fork
       pulse_rst(RST_CYCLES);
       begin
-        // The register port keeps working through rst_n
-        fabric_tick(1);
-        reg_access(1'b1, ADDR_SCRATCH, 32'h5a5a_0001, data, resp, waits);
-        if (resp || waits != 0) begin
-          fail($sformatf("router_reset: SCRATCH write during rst_n got resp %0d after %0d wait states", resp, waits));
+        // The register port keeps working through rst_n, back to back so that both finish inside the reset
+        @(negedge rst_n);
+        ahb_set(0, 1'b1, ADDR_SCRATCH, 32'h5a5a_0001);
+        ahb_set(1, 1'b0, ADDR_ID, 32'd0);
+        ahb_begin(2);
+        ahb_finish();
+        if (!ahb_done[0] || ahb_resp[0] || ahb_waits[0] != 0) begin
+          fail($sformatf("router_reset: SCRATCH write during rst_n got resp %0d after %0d wait states", ahb_resp[0], ahb_waits[0]));
         end
-        reg_access(1'b0, ADDR_ID, 32'd0, data, resp, waits);
-        if (resp || waits != 0 || data != ID_VALUE) begin
-          fail($sformatf("router_reset: ID read during rst_n gave 0x%08h, resp %0d, %0d wait states", data, resp, waits));
+        if (!ahb_done[1] || ahb_resp[1] || ahb_waits[1] != 0 || ahb_rdata[1] != ID_VALUE) begin
+          fail($sformatf("router_reset: ID read during rst_n gave 0x%08h, resp %0d, %0d wait states", ahb_rdata[1], ahb_resp[1],
+                         ahb_waits[1]));
+        end
+        if (rst_n) begin
+          fail("router_reset: register accesses during rst_n ended after its release");
         end
       end
     join
     released = cycle;
 
     // Power-up written in the first fabric cycle after the reset ends
-    @(posedge fabric_clk);
     note("router_reset: LOC_CMD power-up in the first cycle after rst_n");
-    reg_write(ADDR_LOC_CMD, 32'd2);
+    router_first_access(1'b1, ADDR_LOC_CMD, 32'd2, data, resp);
+    if (resp) begin
+      fail("router_reset: LOC_CMD write in the first cycle after rst_n got ERROR");
+    end
     wait_links(600, "router_reset");
     expect_restart = 1'b0;
     wait_state(LOC_ON, 800, "router_reset power-up written in the first cycle after rst_n");
@@ -880,6 +1016,53 @@ module router_tb;
     note($sformatf("router_reset: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
     if (int'(data) < low || int'(data) > high) begin
       fail($sformatf("router_reset: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    end
+
+    short_reset_sweep();
+  endtask
+
+  // A router that left its RESET state too soon could take a stale INIT and a stale credit word from a neighbour. Reset
+  // it for the minimum 16 cycles in each of the first 12 cycles after it starts returning credits, while credit-only
+  // words are still in the PHYs, then fill every VC both ways.
+  task automatic short_reset_sweep();
+    longint start;
+    int in_flight [4];
+    note("router_reset: minimum rst_n right after the links come up, credit-only words in flight");
+    traffic_off();
+    for (int offset = 0; offset < 12; offset++) begin
+      pulse_rst(RST_CYCLES);
+
+      // Wait for the first credit-only word from the router on the north link
+      start = cycle;
+      while (nb_credit_in_flight[ROUTE_NORTH] == 0) begin
+        tick(1);
+        if (cycle - start > 400) begin
+          fail("router_reset: no credit-only word from the router after rst_n");
+        end
+      end
+      tick(offset);
+      #(period_ns * 0.1);
+      in_flight = nb_credit_in_flight;
+      note($sformatf("router_reset: rst_n %0d cycles after the first credit, credit-only words in flight %0d %0d %0d %0d, neighbour states %0d %0d %0d %0d",
+                     offset, in_flight[0], in_flight[1], in_flight[2], in_flight[3], nb_state[0], nb_state[1], nb_state[2],
+                     nb_state[3]));
+      if (in_flight[ROUTE_NORTH] == 0) begin
+        fail($sformatf("router_reset: no credit-only word in flight on the north link %0d cycles after the first", offset));
+      end
+    end
+    pulse_rst(RST_CYCLES);
+    wait_links(600, "router_reset short resets");
+    expect_restart = 1'b0;
+    local_up("router_reset short resets");
+
+    // Credits exact both ways, and every output VC takes exactly its credits
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      traffic(s, 1, 0, all_vcs(), 1, 16, 900);
+    end
+    tick(600);
+    drain("router_reset short resets", 4000);
+    for (int p = 0; p < 4; p++) begin
+      fill_check(p, "router_reset short resets");
     end
   endtask
 
@@ -928,15 +1111,30 @@ module router_tb;
     hold_loc_ready = 1'b0;
   endtask
 
-  // A read whose address phase is in the first fabric cycle after fabric_rst_n ends
+  // A read whose address phase is sampled on the fourth rising edge of fabric_clk after fabric_rst_n rises, the edge on
+  // which the register port leaves reset. Call it before the first of those edges.
   task automatic first_access_check(input logic [11:0] addr, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    bit resp;
-    int waits;
-    reg_access(1'b0, addr, 32'd0, data, resp, waits);
-    if (resp || data != expected) begin
-      fail($sformatf("%s in the first cycle after fabric_rst_n: 0x%08h, %s after %0d wait states, expected 0x%08h", what, data,
-                     resp ? "ERROR" : "OKAY", waits, expected));
+    realtime third_edge;
+    if (!fabric_rst_n || fabric_edge_time >= fabric_release_time) begin
+      fail($sformatf("%s: first access set up after the first fabric edge of the release", what));
+    end
+    ahb_set(0, 1'b0, addr, 32'd0);
+
+    // Hand the transfer to the master for the third edge, so that the fourth samples it
+    repeat (RESET_END_EDGE - 2) @(posedge fabric_clk);
+    #0.1;
+    third_edge = fabric_edge_time + fabric_period_seen;
+    ahb_count = 1;
+    ahb_aborted = 1'b0;
+    ahb_start = 1'b1;
+    ahb_finish();
+    if (ahb_addr_time[0] < third_edge - 0.01 || ahb_addr_time[0] > third_edge + 0.01) begin
+      fail($sformatf("%s: address phase driven at %0.3f ns, planned on the third fabric edge at %0.3f ns", what,
+                     ahb_addr_time[0], third_edge));
+    end
+    if (ahb_aborted || !ahb_done[0] || ahb_resp[0] || ahb_rdata[0] != expected) begin
+      fail($sformatf("%s in the first cycle after fabric_rst_n: 0x%08h, %s after %0d wait states, expected 0x%08h", what,
+                     ahb_rdata[0], ahb_resp[0] ? "ERROR" : "OKAY", ahb_waits[0], expected));
     end
   endtask
 
@@ -957,6 +1155,7 @@ module router_tb;
     int earlier;
     int expected_state;
     logic [31:0] data;
+    bit resp;
     longint asserted;
     max_cycles = 40000;
     start_up(1'b0);
@@ -1078,19 +1277,28 @@ module router_tb;
       which = rnd(3);
       note($sformatf("resets: random start, %s", which == 0 ? "rst_n alone" : which == 1 ? "fabric_rst_n alone" : "both together"));
       case (which)
-        0: pulse_rst(RST_CYCLES);
-        1: pulse_fabric_rst(FABRIC_RST_CYCLES);
+        0: begin
+          pulse_rst(RST_CYCLES);
+          router_first_access(1'b0, ADDR_LOC_STATUS, 32'd0, data, resp);
+          if (resp || data != 32'(LOC_OFF)) begin
+            fail($sformatf("resets: LOC_STATUS read in the first cycle after rst_n gave 0x%08h, resp %0d", data, resp));
+          end
+        end
+        1: begin
+          pulse_fabric_rst(FABRIC_RST_CYCLES);
+          first_access_check(ADDR_ID, ID_VALUE, "resets ID read");
+        end
         default: begin
           fork
             pulse_rst(RST_CYCLES);
             begin
               #(period_ns * rnd(12));
               pulse_fabric_rst(FABRIC_RST_CYCLES);
+              first_access_check(ADDR_ID, ID_VALUE, "resets ID read");
             end
           join
         end
       endcase
-      reg_expect(ADDR_ID, ID_VALUE, "resets ID in the first cycle after");
       reg_expect(ADDR_SCRATCH, which == 0 ? scratch : 32'd0, "resets SCRATCH");
       if (which != 1) begin
         wait_links(600, "resets random start");
@@ -1116,6 +1324,7 @@ module router_tb;
   task automatic run_neighbour_reset();
     int cut_in;
     int cut_out;
+    int cut_local;
     int poisoned;
     int rate;
     logic [31:0] earlier;
@@ -1128,19 +1337,24 @@ module router_tb;
 
     // A 50-flit packet each way on the north link
     reg_read(ADDR_LINK_N, earlier);
-    note("neighbour_reset: 50-flit packets into and out of the north link");
+    note("neighbour_reset: 50-flit packets into and out of the north link, from a hop port and from the chiplet");
     traffic(ROUTE_EAST, 0, ROUTE_WEST, all_vcs(), 1, 8, 800);
-    traffic(PORT_LOCAL, 1, 0, all_vcs(), 1, 8, 500);
     traffic(ROUTE_NORTH, 0, ROUTE_SOUTH, 1, 50, 50, 300);
     gen_left[ROUTE_NORTH] = 1;
     find_packet(ROUTE_NORTH, ROUTE_SOUTH, 50, 3, cut_in);
     traffic(ROUTE_WEST, 0, ROUTE_NORTH, 1, 50, 50, 1000);
     gen_left[ROUTE_WEST] = 1;
+    traffic(PORT_LOCAL, 0, ROUTE_NORTH, 2, 50, 50, 1000);
+    gen_left[PORT_LOCAL] = 1;
     find_packet(ROUTE_WEST, ROUTE_NORTH, 50, 10, cut_out);
+    find_packet(PORT_LOCAL, ROUTE_NORTH, 50, 5, cut_local);
     zeros = nb_zero_words[ROUTE_NORTH];
     poisoned = poisoned_closes;
-    note($sformatf("neighbour_reset: north neighbour reset with packet %0d out (%0d flits in) and packet %0d in (%0d flits out)",
-                   cut_out, p_rcvd[cut_out], cut_in, p_rcvd[cut_in]));
+    note($sformatf("neighbour_reset: north neighbour reset with packets %0d and %0d out (%0d and %0d flits in) and packet %0d in (%0d flits out)",
+                   cut_out, cut_local, p_rcvd[cut_out], p_rcvd[cut_local], cut_in, p_rcvd[cut_in]));
+    if (p_rcvd[cut_out] >= 50 || p_rcvd[cut_local] >= 50) begin
+      fail("neighbour_reset: an outbound packet was complete before the north reset");
+    end
     nb_reset[ROUTE_NORTH] = 1'b1;
     tick(20);
     nb_reset[ROUTE_NORTH] = 1'b0;
@@ -1152,6 +1366,9 @@ module router_tb;
     end
     if ((p_flags[cut_out] & F_CLOSED) == 0 || p_rcvd[cut_out] >= 50) begin
       fail($sformatf("neighbour_reset: outbound packet %0d was not cut", cut_out));
+    end
+    if ((p_flags[cut_local] & F_CLOSED) == 0 || p_rcvd[cut_local] >= 50) begin
+      fail($sformatf("neighbour_reset: outbound packet %0d from the chiplet was not cut", cut_local));
     end
     reg_read(ADDR_LINK_N, later);
     zeros = nb_zero_words[ROUTE_NORTH] - zeros;
@@ -1201,6 +1418,81 @@ module router_tb;
     tick(600);
     drain("neighbour_reset east", 5000);
     fill_check(ROUTE_EAST, "neighbour_reset east");
+
+    restart_pulse_sweep();
+  endtask
+
+  // The allocator sees the north restart (sw_restart) on the SW1 edge three after the INIT reaches the router's RX1, and
+  // grants a flit on the SW1 edge four after it reaches RX1 at the earliest. Sweep the restart across the tail of a
+  // 2-flit packet and the two packets behind it on the same input VC, so that the restart meets tail and head grants.
+  // A packet is cut only if its head was granted before the restart cycle.
+  task automatic restart_pulse_sweep();
+    int first_id;
+    int later_id;
+    longint released;
+    longint start_at;
+    longint init_rx;
+    longint head_rx [3];
+    int offset_seen;
+    bit may_cut;
+    note("neighbour_reset: north restart swept over the tail of a packet and the packets behind it");
+    traffic_off();
+    for (int offset = -6; offset <= 6; offset++) begin
+      expect_relink(ROUTE_NORTH);
+      #(period_ns * 0.1);
+      nb_reset[ROUTE_NORTH] = 1'b1;
+      tick(20);
+      #(period_ns * 0.1);
+      nb_reset[ROUTE_NORTH] = 1'b0;
+      released = cycle;
+
+      // Send three packets from the west so that the first tail reaches RX1 (offset + 1) cycles before the INIT
+      start_at = released + RESET_CYCLES - offset - 3;
+      while (cycle < start_at) begin
+        @(posedge clk);
+        #(period_ns * 0.1);
+      end
+      first_id = next_id;
+      traffic(ROUTE_WEST, 0, ROUTE_NORTH, 1, 2, 2, 1000);
+      gen_left[ROUTE_WEST] = 3;
+      wait_links(600, "neighbour_reset restart sweep");
+
+      // One more packet on the same VC once the link is up again
+      tick(100);
+      later_id = next_id;
+      gen_left[ROUTE_WEST] = 1;
+      tick(100);
+      drain("neighbour_reset restart sweep", 2000);
+
+      // Check the timing that was hit
+      init_rx = nb_init_cycle[ROUTE_NORTH] + 1 + PHY_DELAY;
+      for (int k = 0; k < 3; k++) begin
+        head_rx[k] = p_t_in[first_id + k];
+        if (p_src[first_id + k] != ROUTE_WEST || p_sent[first_id + k] != 2 || head_rx[k] != head_rx[0] + 2 * k) begin
+          fail($sformatf("neighbour_reset: sweep packets %0d to %0d were not sent back to back", first_id, first_id + 2));
+        end
+      end
+      offset_seen = int'((init_rx + 3) - (head_rx[0] + 1 + 4));
+      if (offset_seen != offset) begin
+        fail($sformatf("neighbour_reset: restart planned %0d cycles after the tail grant, hit %0d", offset, offset_seen));
+      end
+
+      // Packets whose heads were not granted before the restart arrive whole
+      for (int k = 0; k < 3; k++) begin
+        may_cut = head_rx[k] + 4 <= init_rx + 2;
+        if (!may_cut && (p_flags[first_id + k] & F_DONE) == 0) begin
+          fail($sformatf("neighbour_reset: restart %0d cycles after the tail grant lost packet %0d, whose head reached RX1 %0d cycles after the INIT did",
+                         offset, first_id + k, head_rx[k] - init_rx));
+        end
+      end
+      if ((p_flags[later_id] & F_DONE) == 0) begin
+        fail($sformatf("neighbour_reset: restart %0d cycles after the tail grant lost packet %0d, sent after the link came up",
+                       offset, later_id));
+      end
+      note($sformatf("neighbour_reset: restart %0d cycles after the tail grant: packets %s%s%s arrived",
+                     offset, (p_flags[first_id] & F_DONE) != 0 ? "1" : "-", (p_flags[first_id + 1] & F_DONE) != 0 ? "2" : "-",
+                     (p_flags[first_id + 2] & F_DONE) != 0 ? "3" : "-"));
+    end
   endtask
 
   // Wait until a packet of this length on this path has delivered enough flits
@@ -1239,6 +1531,8 @@ module router_tb;
 
   task automatic run_power();
     logic [31:0] data;
+    logic [31:0] drops_before;
+    longint since;
     int state;
     int low;
     int high;
@@ -1266,6 +1560,26 @@ module router_tb;
     note($sformatf("power: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
     if (int'(data) < low || int'(data) > high) begin
       fail($sformatf("power: LOC_DROPS %0d, expected %0d to %0d", data, low, high));
+    end
+
+    // Power-up while long packets to the local port are being dropped on every hop input VC. Each must be dropped to
+    // its tail, so no body flit reaches the chiplet without its head.
+    note("power: power-up with 40-flit packets to the local port in mid-drop on every hop input VC");
+    reg_read(ADDR_LOC_DROPS, drops_before);
+    since = cycle;
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 0, PORT_LOCAL, all_vcs(), 40, 40, 1000);
+    end
+    local_down("power long drops");
+    tick(300);
+    local_up("power long drops");
+    tick(600);
+    drain("power long drops", 6000);
+    expected_drops(since, low, high);
+    reg_read(ADDR_LOC_DROPS, data);
+    note($sformatf("power: LOC_DROPS grew by %0d, expected %0d to %0d", data - drops_before, low, high));
+    if (int'(data - drops_before) < low || int'(data - drops_before) > high) begin
+      fail($sformatf("power: LOC_DROPS grew by %0d, expected %0d to %0d", data - drops_before, low, high));
     end
 
     // Whole packets buffered both ways and a chiplet slow to free slots
@@ -1641,9 +1955,11 @@ module router_tb;
   task automatic run_single_vc();
     int lowest;
     int derived;
+    real floor_rate;
     max_cycles = 8000;
     start_up(1'b1);
-    derived = 1000 * HOP_CREDITS / ROUND_TRIP;
+    derived = (1000 * HOP_CREDITS + ROUND_TRIP / 2) / ROUND_TRIP;
+    floor_rate = 1000.0 * HOP_CREDITS / ROUND_TRIP * 0.99;
     note($sformatf("single_vc: one stream per port on VC 0, derived rate %0d flits per 1000 cycles", derived));
     permutation(0, 1, 16, 16);
     tick(600);
@@ -1652,12 +1968,12 @@ module router_tb;
     rate_end("single_vc", lowest);
     $display("FIGURE single_vc_flits_per_kcycle %0d", lowest);
     for (int p = 0; p < 4; p++) begin
-      note($sformatf("single_vc: %s port returns a credit %0d to %0d cycles after its flit, pin to pin (7 in the derivation)",
+      note($sformatf("single_vc: %s port returns a credit %0d to %0d cycles after its flit, pin to pin (9 in the derivation)",
                      port_name(p), credit_latency_min[p], credit_latency_max[p]));
     end
     drain("single_vc", 3000);
-    if (lowest * 100 < derived * 99) begin
-      fail($sformatf("single_vc: lowest rate %0d, below the derived %0d less 1%%", lowest, derived));
+    if (real'(lowest) < floor_rate) begin
+      fail($sformatf("single_vc: lowest rate %0d, below the derived %0d less 1%% (%0.1f)", lowest, derived, floor_rate));
     end
   endtask
 

@@ -102,6 +102,7 @@ module router_tb_ahb_master
             htrans <= NONSEQ;
             hwrite <= ahb_write[next_index];
             hsize <= ahb_size[next_index];
+            ahb_addr_time[next_index] = $realtime;
             addr_index = ahb_unselected[next_index] ? -1 : next_index;
             if (ahb_unselected[next_index]) begin
               ahb_done[next_index] = 1'b1;

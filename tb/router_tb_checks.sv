@@ -22,8 +22,15 @@ module router_tb_checks
   input logic         ahb_hresp
 );
 
+  // The router side leaves reset on the fourth edge after rst_n rises, and the hop ports stay in RESET for RESET_CYCLES
+  // more. The INIT pipeline (TX2, TX3) gets up to four edges beyond that to put the first INIT on the pins.
+  localparam int RESET_END_EDGE = 4;
+  localparam int QUIET_EDGES = RESET_END_EDGE + RESET_CYCLES;
+  localparam int INIT_LATEST_EDGE = QUIET_EDGES + 4;
+
   int reset_edges;
   int since_release;
+  bit init_seen [4];
   int fabric_reset_edges;
   bit ready_prev;
   bit stop_ack_prev;
@@ -43,6 +50,8 @@ module router_tb_checks
   // Router side
   always @(posedge clk) begin
     bit in_reset;
+    bit quiet;
+    logic [159:0] words [4];
     if (!rst_n) begin
       reset_edges++;
       since_release = 0;
@@ -54,16 +63,41 @@ module router_tb_checks
       end
       reset_edges = 0;
     end
-    in_reset = reset_edges >= 3 || (since_release >= 1 && since_release <= 2);
+    in_reset = reset_edges >= 3 || (since_release >= 1 && since_release <= RESET_END_EDGE);
+    quiet = reset_edges >= 3 || (since_release >= 1 && since_release <= QUIET_EDGES);
+    words = '{hop_n_tx_word, hop_e_tx_word, hop_s_tx_word, hop_w_tx_word};
 
     if (judge) begin
-      // Quiet pins through a reset
-      if (in_reset) begin
-        if (hop_n_tx_word != 160'd0 || hop_e_tx_word != 160'd0 || hop_s_tx_word != 160'd0 || hop_w_tx_word != 160'd0) begin
-          fail("hop port sent a word that is not all-zero while rst_n is asserted or just released");
+      // Quiet pins through a reset and the link RESET state after it
+      if (quiet) begin
+        for (int p = 0; p < 4; p++) begin
+          if (words[p] != 160'd0) begin
+            if (since_release == 0) begin
+              fail($sformatf("%s hop port sent a word that is not all-zero while rst_n is asserted", port_name(p)));
+            end else begin
+              fail($sformatf("%s hop port sent a word that is not all-zero %0d edges after rst_n rose, before its RESET state ended",
+                             port_name(p), since_release));
+            end
+          end
+          init_seen[p] = 1'b0;
         end
-        if (loc_ready) begin
-          fail("loc_ready is 1 while rst_n is asserted");
+      end
+      if (in_reset && loc_ready) begin
+        fail("loc_ready is 1 while the router side is in reset");
+      end
+
+      // First INIT on time after the RESET state
+      if (reset_edges == 0 && since_release > QUIET_EDGES && since_release <= INIT_LATEST_EDGE) begin
+        for (int p = 0; p < 4; p++) begin
+          if (!init_seen[p] && words[p] != 160'd0) begin
+            if (!is_init(words[p])) begin
+              fail($sformatf("%s hop port: first word after its RESET state is not INIT: %h", port_name(p), words[p]));
+            end
+            init_seen[p] = 1'b1;
+          end
+          if (since_release == INIT_LATEST_EDGE && !init_seen[p]) begin
+            fail($sformatf("%s hop port sent no INIT within %0d edges after rst_n rose", port_name(p), INIT_LATEST_EDGE));
+          end
         end
       end
 

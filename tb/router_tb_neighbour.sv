@@ -12,9 +12,9 @@ module router_tb_neighbour
 );
 
   // Turnaround from a word at this model's pin to its answer at the same pin. These copy a router's own pipeline
-  // (flit in to credit out 7 cycles, credit in to flit out 9), so the credit loop is the one that the rate derivation assumes.
-  localparam int FLIT_TO_CREDIT = 6;
-  localparam int CREDIT_TO_FLIT = 8;
+  // (flit in to credit out 9 cycles, credit in to flit out 10), so the credit loop is the 35 cycles of the rate derivation.
+  localparam int FLIT_TO_CREDIT = 8;
+  localparam int CREDIT_TO_FLIT = 9;
 
   typedef enum int {L_RESET, L_INIT1, L_INIT2, L_RUN} link_state_t;
 
@@ -242,6 +242,9 @@ module router_tb_neighbour
         if (sample[HDR_VALID] || sample[ACK_HI:SEQ_LO] != 12'd0 || sample[NACK_BIT]) begin
           fail($sformatf("%s link: malformed INIT word %h", port_name(port), sample));
         end
+        if (sample[0]) begin
+          mon_init_seen[port]++;
+        end
         mon_last_seq = -1;
       end else begin
         if (sample[NACK_BIT]) begin
@@ -283,6 +286,16 @@ module router_tb_neighbour
       mon_prev_ack = dut_tx_word[ACK_HI:ACK_LO];
     end
 
+    // Count credit-only words still in the PHY after this edge
+    nb_credit_in_flight[port] = 0;
+    for (int i = 0; i < PHY_DELAY; i++) begin
+      logic [159:0] held;
+      held = i == 0 ? sample : from_dut[i - 1];
+      if (held != 160'd0 && crc_clean(held) && is_sequenced(held) && !held[HDR_VALID]) begin
+        nb_credit_in_flight[port]++;
+      end
+    end
+
     // Step the PHY from the router
     word = from_dut[PHY_DELAY - 1];
     stamp = from_stamp[PHY_DELAY - 1];
@@ -303,9 +316,10 @@ module router_tb_neighbour
       reset_count = 0;
     end else if (lstate == L_RESET) begin
       reset_count++;
-      if (reset_count >= 2) begin
+      if (reset_count >= RESET_CYCLES) begin
         restart_link(1'b0);
         lstate = L_INIT1;
+        nb_init_cycle[port] = cycle;
       end
     end
 
@@ -339,6 +353,7 @@ module router_tb_neighbour
       end else if (lstate == L_INIT2) begin
         lstate = L_RUN;
         gap_ok = 1'b1;
+        nb_up_on_word[port]++;
         $display("[%0d] %s link: up on a word that is not INIT", cycle, port_name(port));
       end else if (lstate == L_RUN) begin
         // Acknowledgement and nack
@@ -471,6 +486,9 @@ module router_tb_neighbour
         tx[CREDIT_HI:CREDIT_LO] = CREDIT_INIT;
         tx[0] = (lstate == L_INIT2);
         tx = seal(tx[143:0]);
+        if (lstate == L_INIT2) begin
+          nb_init_seen_sent[port]++;
+        end
       end
       default: begin
         sequenced = 1'b0;

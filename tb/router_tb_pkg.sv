@@ -101,6 +101,11 @@ package router_tb_pkg;
   int mon_replays [NUM_HOPS];
   int credit_latency_min [NUM_HOPS];
   int credit_latency_max [NUM_HOPS];
+  longint nb_init_cycle [NUM_HOPS];
+  int nb_init_seen_sent [NUM_HOPS];
+  int nb_up_on_word [NUM_HOPS];
+  int nb_credit_in_flight [NUM_HOPS];
+  int mon_init_seen [NUM_HOPS];
 
   // Error injection, into the router (in) and out of it (out)
   int err_in_mask [NUM_HOPS];
@@ -138,6 +143,7 @@ package router_tb_pkg;
   int ahb_waits [64];
   bit ahb_done [64];
   longint ahb_end_cycle [64];
+  realtime ahb_addr_time [64];
 
   // Pin rules that a test switches on
   bit hold_loc_ready;
