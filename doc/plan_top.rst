@@ -6,36 +6,42 @@ The top is a near-square die with the four hop port partitions in a pinwheel aro
 Die and partitions
 ------------------
 
-The partition outlines are read from the partition LEF views, which are written from the partitions' own databases. At run ``top-fp-1`` they were 153.36 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
+The partition outlines are read from the partition LEF views, which are written from the partitions' own placed databases. At run ``top-fp-3`` they were 153.36 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
 
 Each partition is flush with its die edge, so its link pins face the PHY directly:
 
 =========  ===========  ===========  ===============  ======================
 Instance   Partition    Orientation  Corner (um)      Flush with
 =========  ===========  ===========  ===============  ======================
-u_hop_n    hop_port_ns  R0           (0, 165.24)      north and west edges
-u_hop_e    hop_port_ew  R0           (165.348, 61.56) east and north edges
-u_hop_s    hop_port_ns  R180         (61.668, 0)      south and east edges
-u_hop_w    hop_port_ew  R180         (0, 6.48)        west edge, on the strip
+u_hop_n    hop_port_ns  R0           (0, 164.16)      north and west edges
+u_hop_e    hop_port_ew  R0           (165.24, 60.48)  east and north edges
+u_hop_s    hop_port_ns  R180         (61.56, 0)       south and east edges
+u_hop_w    hop_port_ew  R180         (0, 5.40)        west edge, on the strip
 =========  ===========  ===========  ===============  ======================
 
-The die width is the width of one north-south partition, the depth of one east-west partition and one channel, rounded down to the site grid. The height is found the same way and rounded down to the row grid. With a 12 um channel this gives 215.028 x 214.92 um at ``top-fp-1``. Rounding down keeps every channel at most 12 um:
+The die width starts from the width of one north-south partition, the depth of one east-west partition and one channel, rounded down to the site grid. The height is found the same way and rounded down to the row grid.
+
+Every link pin of a partition must then fall on a routing track of the top. The north-south partitions carry their pins on M5 and the east-west partitions on M4, both at a 0.048 um pitch. A copy at R0 has its pins on track when its corner is at 0 mod 0.048 um, in x for a north-south copy and in y for an east-west copy, and a copy at R180 needs 0.024 mod 0.048 um. The floorplan therefore steps the east edge left by one site until S is on track, the north edge down by one row until E is on track, and the top of the strip down by one row until W is on track. It stops with an error if a partition still has a link-layer pin off track. At the positions of ``top-fp-1`` the check counted 520 of the 521 M5 pins of S, 519 M4 pins of E and 519 M4 pins of W off track.
+
+The switch-side pins that the partitions place on M3 (north-south) and M6 (east-west) follow other track offsets, and for a copy at R180 no corner puts them on track together with the M5 or M4 pins. At ``top-fp-3`` the 92 M3 pins of S and the 93 M6 pins of W are off track, so the router reaches them off the grid. The R0 copies have every pin on track.
+
+This gives 214.92 x 213.84 um at ``top-fp-3``, with every channel at most 12 um:
 
 =======  ===========  ========================================================
 Channel  Width (um)   Use
 =======  ===========  ========================================================
-W-S      11.99        local port, AHB-Lite and clock nets from the pin strip
-N-E      11.99        free, top-level cells and the M7 straps
-E-S      11.88        free
-W-N      5.40         free; the other 6.48 um under W is the pin strip
+W-S      11.88        local port, AHB-Lite and clock nets from the pin strip
+N-E      11.88        free, top-level cells and the M7 straps
+E-S      10.80        free
+W-N      5.40         free, and the 5.40 um under W is the pin strip
 =======  ===========  ========================================================
 
-The centre, bounded by the inner edges of the four partitions, is 115.67 x 115.56 um. The crossbar is given no placement constraint, because its buses run to the switch-side pin segments on all four inner edges and pull it to the centre.
+The centre, bounded by the inner edges of the four partitions, is 115.56 x 114.48 um at ``top-fp-3``. The crossbar is given no placement constraint, because its buses run to the switch-side pin segments on all four inner edges and pull it to the centre.
 
 Pin strip and clock entry
 -------------------------
 
-The strip is 6.48 um (24 rows) tall and runs along the south edge from the west corner to S. It holds 386 pins on M5 at a minimum spacing of 0.144 um, which is every ``loc_``, ``ahb_``, reset, strap, test and scan pin. ``clk`` is placed at (0.54, 0) at the south-west corner, where the package clock bump lands. The link pins of the top take the positions of the partition pins that they feed, on the same layer, so each link net is a straight stub through the die edge (1,280 pins at ``top-fp-1``).
+The strip is 5.40 um (20 rows) tall at ``top-fp-3`` and runs along the south edge from the west corner to S. It holds 386 pins on M5 at a minimum spacing of 0.144 um, which is every ``loc_``, ``ahb_``, reset, strap, test and scan pin. ``clk`` is placed at (0.54, 0) at the south-west corner, where the package clock bump lands. The link pins of the top take the positions of the partition pins that they feed, on the same layer, so each link net is a straight stub through the die edge (1,280 pins at ``top-fp-3``).
 
 The clock trunk runs from the corner along the strip and up the W-S channel into the centre, and branches there to the four partition clock pins on their inner edges and to the top's own registers. The fence is never crossed by an always-on buffer. The region's registers and macros hang below their own always-on clock gate ``u_region_clock_gate``, which lies outside the fence.
 
@@ -44,19 +50,23 @@ The insertion-delay budget from the ``clk`` pin is 595 ps at the slow corner to 
 VDD_SW region
 -------------
 
-The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%. It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
+The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%, with each flop counted at the size of its scan twin, because the swap comes after the fence is drawn. It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
 
 =============================================  ==================  ==========
 Item                                           Value               Run
 =============================================  ==================  ==========
-``u_local`` cells and macros                   1,703 um2           top-fp-1
-Fence at 60%                                   2,839 um2           top-fp-1
-Fence placed                                   66.10 x 43.20 um    top-fp-1
-Fence utilization                              59.6%               top-fp-1
-Fence corner                                   (51.84, 51.84)      top-fp-1
+``u_local`` cells and macros, scan flops     1,872 um2           top-fp-3
+Fence at 60%                                   3,119 um2           top-fp-3
+Fence placed                                   66.10 x 47.52 um    top-fp-3
+Fence utilization                              59.6%               top-fp-3
+Fence corner                                   (51.84, 51.84)      top-fp-3
 =============================================  ==================  ==========
 
 The fence sits in the south-west corner of the centre, next to the mouth of the W-S channel, 2.16 um inside the centre so that the clamps can stand in a band between the fence and the partitions. Its four macros stand in a row on the fence floor, pins facing west, each with a 6.48 um gap on its pin side for hold buffers and an M5 strap.
+
+The clamps are kit AND2 cells (``u_iso_*``, 273 of them at ``top-synth-2``) in an inclusive group of their own, a band 2.16 um wide round the fence, on VDD. Each group of at most 33 clamps takes its enable from its own copy of the controller's clamp register, and the ten copies are kept out of the scan chains along with the stages of both reset synchronizers.
+
+Placement adds buffers and clones that join no group. A new cell that is driven from a fenced cell carries a region signal up to its clamp, so the placement step puts it in the fence group and on VDD_SW before each legalization. Every other new cell is always-on and stays outside the fence. Because ``global_connect`` puts every cell back on VDD, the fence members and the taps inside the fence are connected to VDD_SW again after it.
 
 Rows that cross the fence are cut with a gap of four sites on each side, so that the VDD and VDD_SW rails never touch. The fence starts and ends on an even row boundary, which carries VSS and is common to the rows beyond.
 
@@ -68,14 +78,14 @@ Each rail has its own bump grid at a 50 um pitch, and the VSS grid is offset fro
 ======  =====  ==========
 Rail    Sites  Run
 ======  =====  ==========
-VDD     18     top-fp-1
-VDD_SW  2      top-fp-1
-VSS     16     top-fp-1
+VDD     18     top-fp-3
+VDD_SW  2      top-fp-3
+VSS     16     top-fp-3
 ======  =====  ==========
 
 M8 and M9 carry power only, in 1.6 um straps at a 10 um pitch for each rail, with the two rails 5 um apart. The M9 strap of a rail runs through every one of its bump columns. A site feeds its rail at nine points, 2 um apart, along that M9 strap under a 16 um pad. The pdn step writes the feed points for the sign-off ``[power]`` table and the site list (``bump_sources.toml`` and ``bump_sites.csv`` in the build folder).
 
-Below M8 the grid is the kit's: rails on M1 and M2, M5 straps at 5.4 um, M6 straps at 5.4 um, and 0.544 um M7 straps at 10.8 um. The M7 straps run over the partitions and reach their M6 supply pins. The region has its own grid of the same pattern inside the fence. Its VSS straps on M9 are joined to the core's VSS straps in line with them, because pdngen leaves the two VSS meshes apart (12 bridges at ``top-fp-1``). All three nets pass ``check_power_grid`` at ``top-fp-1``.
+Below M8 the grid is the kit's: rails on M1 and M2, M5 straps at 5.4 um, M6 straps at 5.4 um, and 0.544 um M7 straps at 10.8 um. The M7 straps run over the partitions and reach their M6 supply pins. The region has its own grid of the same pattern inside the fence. Its VSS straps on M9 are joined to the core's VSS straps in line with them, because pdngen leaves the two VSS meshes apart (12 bridges at ``top-fp-3``). All three nets pass ``check_power_grid`` at ``top-fp-3``.
 
 IR budget
 ---------

@@ -16,3 +16,15 @@ hp-4,hop_port_ns,placement,9.8,0,9.7,0.099,,3641,link pins bunched in the middle
 hp-4,hop_port_ew,placement,10.5,0,6.6,0.100,,3650,link pins bunched in the middle of the outer edge
 hp-5,hop_port_ns,placement,13.2,0,9.7,0.098,,3697,RTL with 3671 flops; link pins spread; early SIGNOFF PARTIAL
 hp-5,hop_port_ew,placement,11.4,0,6.2,0.099,,3707,RTL with 3671 flops; link pins spread; early SIGNOFF PARTIAL
+top-synth-2,router_top,synthesis,,,,,,5721,34601 standard cells with 6961 flops and 273 AND2 clamps and 4 register files; partitions from their placed views
+top-fp-2,router_top,power grid,,,,,,,die 214.92 x 213.84 um with every link pin on track; fence 66.10 x 47.52 um at 59.6% with scan flops counted; all supplies pass check_power_grid
+top-early-4,router_top,early sign-off,,,,,,,PARTIAL on the synthesized netlist with both placed partition views; no failure in func func_off shift
+top-gp-3,router_top,global placement,,,,,,,scan_en timed at the functional period
+top-place-3,router_top,repair,,,,,,,DPL-0036: 15 always-on cells left inside the fence beyond the 27 um window
+top-place-4,router_top,repair,-185.5,-844914,,,,,scan_en endpoints; DPL-0008: one clamp outside its band
+top-place-5,router_top,repair,,,,,,,RSZ-3006 with the clamps set dont_touch; setting withdrawn
+top-gp-4,router_top,global placement,,,,,,,scan_en and test_mode with ten cycles in the flow mode
+top-place-6,router_top,repair,-5.6,,,,,,DPL-0008: one clamp on a seam of the band boxes
+top-fp-3,router_top,power grid,,,,,,,clamp band boxes overlap at the corners; figures as top-fp-2
+top-place-7,router_top,placement,-2.6,-2.6,-55.6,,,,35599 cells; SLVT 13.5%; 0 cells outside the fence; hold before the clock tree and not repaired
+top-early-5,router_top,early sign-off,,,,,,,PARTIAL on the placed database; no failure in func func_off shift

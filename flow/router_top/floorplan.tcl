@@ -22,10 +22,94 @@ lassign [dict get $outline hop_port_ew] ew_width ew_height
 puts "flow: hop_port_ns $ns_width x $ns_height um, hop_port_ew $ew_width x $ew_height um"
 
 # Size the die from the pinwheel
-# Each channel between partitions is at most channel_um wide, so the die is rounded down to the site grid. The W-N channel gives up strip_um to the pin strip under W.
+# Each channel between partitions is at most channel_um wide, so the die is rounded down to the site grid. The W-N channel gives up the strip to the pins under W.
 set die_width [snap_down [expr {$ns_width + $ew_width + $channel_um}] 0.054]
 set die_height [snap_down [expr {$ns_height + $ew_height + $channel_um}] 0.27]
-puts "flow: die $die_width x $die_height um"
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Count partition pins off the top's tracks, by layer
+# A pin counts only across its layer's direction, so an M5 pin is judged by x and an M4 pin by y.
+proc off_track {name} {
+  global block
+  set counts {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set tracks [$grid getGridX]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+      set tracks [$grid getGridY]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set off [expr {($centre - [lindex $tracks 0]) % $step != 0}]
+    dict incr counts [$layer getName] $off
+  }
+  return $counts
+}
+
+# Name the layer that holds most of a partition's pins
+proc link_layer {name} {
+  global block
+  set pins {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      dict incr pins [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    }
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $pins] 0]
+}
+
+# Place a partition with its lower left corner at x y
+# place_macro refuses to move a block that it has placed before, so the database is set directly.
+proc put_partition {name x y orient} {
+  global block
+  set inst [$block findInst $name]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+
+# Step a partition down or left until its link pins are on track
+# A copy turned by 180 degrees has its pins on the other half of the track pitch, so the die edge that it is flush with, or the strip under W, moves with it.
+proc align {name x y axis} {
+  global partitions block
+  set orient [lindex [dict get $partitions $name] 1]
+  set layer [link_layer $name]
+  for {set step 0} {$step < 16} {incr step} {
+    put_partition $name $x $y $orient
+    if {[dict get [off_track $name] $layer] == 0} {
+      return [list $x $y]
+    }
+    if {$axis eq "x"} {
+      set x [expr {round(($x - 0.054) * 1000) / 1000.0}]
+    } elseif {$axis eq "y"} {
+      set y [expr {round(($y - 0.27) * 1000) / 1000.0}]
+    } else {
+      break
+    }
+  }
+  error "floorplan: $name has $layer pins off track at every position tried"
+}
+
+lassign [align u_hop_s [expr {$die_width - $ns_width}] 0 x] south_x
+lassign [align u_hop_e [expr {$die_width - $ew_width}] [expr {$die_height - $ew_height}] y] -> east_y
+lassign [align u_hop_w 0 [snap_down $strip_um 0.27] y] -> strip_um
+set die_width [expr {round(($south_x + $ns_width) * 1000) / 1000.0}]
+set die_height [expr {round(($east_y + $ew_height) * 1000) / 1000.0}]
+puts "flow: die $die_width x $die_height um, strip $strip_um um"
+
+# Rebuild rows and tracks on the aligned die
+# Tracks start at the die origin, which does not move, so the pins found on track above stay on track.
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] \
@@ -41,11 +125,28 @@ set corner_of [dict create \
 foreach {name info} $partitions {
   lassign $info master orient side
   lassign [dict get $corner_of $side] x y
-  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  put_partition $name $x $y $orient
   [$block findInst $name] setPlacementStatus FIRM
-  puts "flow: $name $master $orient at $x $y"
+  set layer [link_layer $name]
+  set counts [off_track $name]
+  if {[dict get $counts $layer] != 0} {
+    error "floorplan: $name has [dict get $counts $layer] $layer pins off track"
+  }
+  set box [[$block findInst $name] getBBox]
+  puts "flow: $name $master $orient at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]], pins off track by layer: $counts"
+}
+
+# Check the channels
+set channels [dict create \
+  W-S [expr {$die_width - $ns_width - $ew_width}] \
+  N-E [expr {$die_width - $ew_width - $ns_width}] \
+  E-S [expr {$die_height - $ew_height - $ns_height}] \
+  W-N [expr {$die_height - $ns_height - $strip_um - $ew_height}]]
+dict for {channel width} $channels {
+  if {$width < 0 || $width > $channel_um + 1e-6} {
+    error "floorplan: channel $channel is $width um, limit $channel_um"
+  }
+  puts [format "flow: channel %s %.3f um" $channel $width]
 }
 
 # Centre between the partitions
@@ -53,7 +154,16 @@ set centre [list $ew_width $ns_height [expr {$die_width - $ew_width}] [expr {$di
 lassign $centre centre_x1 centre_y1 centre_x2 centre_y2
 puts "flow: centre [expr {$centre_x2 - $centre_x1}] x [expr {$centre_y2 - $centre_y1}] um"
 
+# Check the scan exceptions
+foreach name $scan_exceptions {
+  if {[$block findInst $name] eq "NULL"} {
+    error "floorplan: scan exception $name is not in the netlist"
+  }
+}
+puts "flow: [llength $scan_exceptions] flops kept out of scan"
+
 # Measure the local port
+# Flops count at the size of their scan twins, which replace them before placement.
 set logic_area 0.0
 set region_macros {}
 foreach inst [$block getInsts] {
@@ -61,6 +171,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [$inst getMaster]
+  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(\w+)$} [$master getName] -> plain vt]} {
+    set master [$db findMaster [dict get $scan_twins $plain]_ASAP7_75t_$vt]
+  }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend region_macros $inst
@@ -154,6 +267,7 @@ if {$x > $region_x2} {
 
 # Hold the clamps in a band round the fence
 # They sit on VDD between the fence and the partitions, so the band is an inclusive region of its own.
+# Its four boxes overlap at the corners. With butted boxes a clamp that straddles a seam passes legalization and fails the region check.
 set clamp_region [odb::dbRegion_create $block clamp_band]
 $clamp_region setRegionType INCLUSIVE
 set band_x1 $centre_x1
@@ -161,9 +275,9 @@ set band_y1 $centre_y1
 set band_x2 [expr {$region_x2 + $clamp_band_um}]
 set band_y2 [expr {$region_y2 + $clamp_band_um}]
 odb::dbBox_create $clamp_region [um $band_x1] [um $band_y1] [um $band_x2] [um $region_y1]
-odb::dbBox_create $clamp_region [um $band_x1] [um $region_y1] [um $region_x1] [um $band_y2]
-odb::dbBox_create $clamp_region [um $region_x2] [um $region_y1] [um $band_x2] [um $band_y2]
-odb::dbBox_create $clamp_region [um $region_x1] [um $region_y2] [um $region_x2] [um $band_y2]
+odb::dbBox_create $clamp_region [um $band_x1] [um $band_y1] [um $region_x1] [um $band_y2]
+odb::dbBox_create $clamp_region [um $region_x2] [um $band_y1] [um $band_x2] [um $band_y2]
+odb::dbBox_create $clamp_region [um $band_x1] [um $region_y2] [um $band_x2] [um $band_y2]
 odb::dbGroup_create $clamp_region clamp_band
 
 # Place link pins over their partition pins

@@ -90,4 +90,17 @@ set max_signal_layer M7
 # Scan
 # The top's chains 8 to 10 each hold one clock domain and are stitched by the top's own step, so the library's stitching by count is left out.
 set scan_chains 0
+
+# Scan exceptions
+# The clamp enable copies stay out of the chains, so that shift data never reaches the clamps while test_mode holds them open. The reset synchronizer stages keep their asynchronous reset and have no scan twin.
+# Names are as the database spells them, with escaped brackets. The floorplan stops if one is missing.
+set clamp_copies 10
 set scan_exceptions {}
+for {set copy 0} {$copy < $clamp_copies} {incr copy} {
+  lappend scan_exceptions "u_ctrl.clamp_open\\\[$copy\\\]\$_DFF_P_"
+}
+foreach unit {u_rst_router u_rst_fabric} {
+  foreach stage {first_stage sync_rst_n} {
+    lappend scan_exceptions "$unit.u_sync.$stage\$_DFF_PN0_"
+  }
+}

@@ -45,33 +45,43 @@ if {!$scan_free} {
   set_case_analysis $test_value [get_ports test_mode]
 }
 
-# Output pin of a local port controller register, and the value that it has when the register holds value
-proc controller_pin {register value} {
-  set cells [get_cells "u_ctrl.${register}*"]
-  if {[llength $cells] != 1} {
-    error "router_top.sdc: expected one register u_ctrl.$register, found [llength $cells]"
+# Output pins of local port controller registers, each with the value that it has when its register holds value
+proc controller_pins {pattern value} {
+  set cells [get_cells "u_ctrl.$pattern"]
+  if {[llength $cells] == 0} {
+    error "router_top.sdc: no register matches u_ctrl.$pattern"
   }
-  set pin [get_pins -of_objects $cells -filter "direction == output"]
-  if {[get_property $pin lib_pin_name] eq "QN"} {
-    set value [expr {1 - $value}]
+  set pins {}
+  foreach cell $cells {
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $pin lib_pin_name] eq "QN"} {
+      lappend pins [expr {1 - $value}] $pin
+    } else {
+      lappend pins $value $pin
+    }
   }
-  return [list $value $pin]
+  return $pins
 }
 
 # Local port off
-# In func_off the controller sits in OFF, where these three registers are constant until a power-up command. The values are those of the OFF row in the specification's controller table.
+# In func_off the controller sits in OFF, where these registers are constant until a power-up command. The values are those of the OFF row in the specification's controller table.
 if {$mode eq "func_off"} {
-  # Isolation enable on: every clamp output is 0
-  lassign [controller_pin isolated 1] value pin
-  set_case_analysis $value $pin
+  set clamp_pins [controller_pins clamp_open* 0]
+  puts "router_top.sdc: [expr {[llength $clamp_pins] / 2}] clamp enable copies held closed"
+  foreach {value pin} $clamp_pins {
+    # Clamps closed: each copy of the clamp enable is 0, so every clamp output is 0
+    set_case_analysis $value $pin
+  }
 
-  # Region clock stopped: the region's clock gate passes no edge
-  lassign [controller_pin region_clk_en 0] value pin
-  set_case_analysis $value $pin
+  foreach {value pin} [controller_pins region_clk_en* 0] {
+    # Region clock stopped: the region's clock gate passes no edge
+    set_case_analysis $value $pin
+  }
 
-  # Region held in reset
-  lassign [controller_pin region_rst_n 0] value pin
-  set_case_analysis $value $pin
+  foreach {value pin} [controller_pins region_rst_n* 0] {
+    # Region held in reset
+    set_case_analysis $value $pin
+  }
 }
 
 # Ports by interface
@@ -166,6 +176,13 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$router_outside -max $static_delay [concat $strap_inputs $test_inputs]
 set_input_delay {*}$router_outside -min 0 [concat $strap_inputs $test_inputs]
+
+# Test pins in the flow
+# scan_en and test_mode change only between shift cycles, which are 10 ns apart, so the flow gives their paths ten router cycles for setup and keeps hold in the first. Sign-off's modes hold both by case analysis and never read this.
+if {$scan_free} {
+  set_multicycle_path -setup 10 -from $test_inputs
+  set_multicycle_path -hold 9 -from $test_inputs
+}
 
 # Scan chains
 # Chain 10 holds the fabric_clk registers and every other chain the clk registers, so no chain pin changes clock.
