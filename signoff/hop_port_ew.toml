@@ -51,7 +51,8 @@ load_ff = 8
 
 [files]
 synth = "build/hop_port_ew/synth.v"
-odb = "build/hop_port_ew/place.odb"
+odb = "build/hop_port_ew/final.odb"
+gds = "build/hop_port_ew/final.gds"
 
 # Functional mode, scan held off
 [[mode]]

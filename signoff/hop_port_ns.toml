@@ -51,7 +51,8 @@ load_ff = 8
 
 [files]
 synth = "build/hop_port_ns/synth.v"
-odb = "build/hop_port_ns/place.odb"
+odb = "build/hop_port_ns/final.odb"
+gds = "build/hop_port_ns/final.gds"
 
 # Functional mode, scan held off
 [[mode]]
