@@ -19,37 +19,37 @@ Plan review
      - With one downstream credit left on a VC, the allocator went on granting that VC for five cycles before the hop port's count reached it, and a replay then stalled TX2 with four granted flits and nowhere to hold them.
      - serious
      - The allocator keeps a credit count for every output VC, taken on grant and returned by a registered notice from RX2. TX1 is a skid buffer with its own credits. TX2 keeps its counter as the final check.
-     - bench run ``test=single_credit``; RTL assertions on every counter
+     - bench run ``test=single_credit`` (passes); RTL assertions on every counter; transmit path model (passes)
    * - DR-2
      - One VC moved a flit every three or four cycles, because the grant, the head pop and the memory read each took a cycle in turn.
      - serious
      - Flit counts in the allocator, a three-flit staging queue for each VC, and a registered SEL stage.
-     - bench runs ``test=single_vc`` and ``test=zero_load``
+     - bench runs ``test=single_vc`` (860 against the derived 861) and ``test=zero_load`` (11 cycles)
    * - DR-3
      - At five or six VCs one VC holds 21 to 25 flits against a credit round trip of about 30 cycles, so a single VC cannot reach line rate.
      - serious
      - The requirement is one flit per cycle per port. The specification derives the round trip and states the single-VC rate, and the workload spreads packets over all VCs.
-     - bench runs ``test=workload`` and ``test=single_vc``
+     - bench runs ``test=workload`` (1000 on every direction) and ``test=single_vc``
    * - DR-4
      - Two routers leaving reset together restarted each other every 20 cycles, and a port that sent one INIT stayed stuck when that word was corrupted.
      - serious
      - Two-phase INIT with a seen bit.
-     - link model; bench run ``test=crc_errors``
+     - link model (passes); bench run ``test=crc_errors`` (passes)
    * - DR-5
      - A router reset alone restarted with full credits and overran a neighbour that still held 20 flits, and a half-sent packet kept a VC owned for ever.
      - serious
      - A restart begins with zero credits, credits are relearned from free slots, an inbound cut packet gets a poisoned tail and the rest of an outbound one is dropped.
-     - link model; bench runs ``test=router_reset`` and ``test=neighbour_reset``
+     - link model (passes); bench runs ``test=router_reset`` and ``test=neighbour_reset`` (pass)
    * - DR-6
      - After a CRC error on an idle word, the replayed duplicates arrived out of sequence and each drew a nack, so replays repeated for as long as traffic ran.
      - serious
      - A nack is sent only for a CRC error, clean out-of-sequence words are dropped silently, and ack and nack are taken from every clean word.
-     - link model; bench run ``test=crc_errors``
+     - link model (passes); bench run ``test=crc_errors``, one replay per error (passes)
    * - DR-7
      - A register port reset alone cut a chiplet packet, a power-down never found the ejection buffer empty, and a power-up ended dropping in the middle of a packet.
      - serious
      - A local port controller in ``clk``, cleared only by ``rst_n``, sequences drop, clamps and region reset at packet boundaries.
-     - bench runs ``test=fabric_reset`` and ``test=power``
+     - bench runs ``test=fabric_reset`` and ``test=power`` (pass)
    * - DR-8
      - VDD and VSS bumps alternating on one 50 um grid halved each rail's feeds and gave about 5% drop against 1.9%.
      - serious
@@ -59,7 +59,7 @@ Plan review
      - A 40 x 40 um quadrant of the centre had to hold 108% of its area in macros and logic.
      - serious
      - The region is sized from its contents at 60% or less, and the W and S switch-side pins sit clear of it.
-     - floorplan check of the top; top placement
+     - top floorplan at 59.6% (run top-fp-1); top placement with no cell outside the fence (top-place-7)
    * - DR-10
      - One bump fed all of VDD_SW and dropped about 3.3%.
      - serious
@@ -69,17 +69,17 @@ Plan review
      - A die 200 um tall left a 21 um gap between the east and south partitions.
      - minor
      - A square die with every channel at most 12 um.
-     - channel-width check in the floorplan check
+     - channel check in the top floorplan script: 11.88, 11.88, 10.80 and 5.40 um (top-fp-3)
    * - DR-12
      - The partition rectangle was sized before scan and repair, which raise 54% to about 58%.
      - minor
      - The rectangle is sized so that the final layout is at 54%.
-     - utilization check on the final layout
+     - utilization check; 50.0% at placement against a limit of 50.4% (hp-5); the final layout is not built yet
    * - DR-13
      - The cell ceiling was stated loosely.
      - minor
      - The ``cells`` setting is twice the estimate and synthesis may reach 1.5 times it.
-     - signoff ``size`` at every level
+     - signoff ``size`` at every level (not run yet); synthesis gives 14,754 and 34,609 cells against settings of 44,000 and 32,000
 
 Second reading
 --------------
@@ -97,24 +97,49 @@ Second reading
      - A router reset alone sends a single INIT with the seen bit set before it reaches RUN. If that word is corrupted, the neighbour waits in its second phase for ever, because INIT words are not sequenced and a running port ignores them.
      - serious
      - A port in its second INIT phase also finishes on any clean word that is not INIT.
-     - link model (both rules); bench run ``test=crc_errors``
+     - link model: the old rule fails, the new one passes; bench run ``test=crc_errors`` (passes)
    * - R2-2
      - When a restart cut a long packet, the dropped remainder left the input VC by grants that took allocator credits which never came back, and after 32 drops the output VC stalled for ever.
      - serious
      - The allocator clears its counts on the restart notice, marks the owning input VCs as dropping, grants their remainder without credits and flags it, and an epoch bit makes the hop port discard every flit granted before the restart.
-     - transmit path model; bench run ``test=neighbour_reset``
+     - transmit path model (passes); bench run ``test=neighbour_reset`` (passes)
    * - R2-3
      - Credits alone cannot stop the chiplet at a packet boundary. Withholding them stalls a packet half sent, and returning them lets new packets start for ever.
      - serious
      - ``loc_stop_req`` and ``loc_stop_ack`` on the local port, handled in always-on logic. The clamps close only after the acknowledgement, and the request stays asserted while the port is off.
-     - bench run ``test=power``
+     - bench run ``test=power`` (passes)
    * - R2-4
      - After ``rst_n`` the chiplet still counted credits for flits that the reset discarded, and a restarted region could overrun a chiplet that still held flits.
      - serious
      - ``loc_ready`` tells the chiplet to forget its credits. After power-up the region advertises its free injection slots and the chiplet its free ejection slots before any flit moves.
-     - bench run ``test=power``
+     - bench run ``test=power`` (passes)
    * - R2-5
      - Complete packets still held in the local buffers at a power-down were lost without being counted, because the only condition was that every open packet had passed its tail.
      - serious
      - DRAIN also waits until both local buffers and their stages are empty and the last flit and credit have crossed the pins.
-     - bench run ``test=power``
+     - bench run ``test=power`` (passes)
+
+Model findings
+--------------
+
+These rows came from the protocol models and changed the specification after the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A router reset at the 16-cycle minimum left RESET before the neighbour's last INIT with the seen bit set and a credit-only word had arrived. The port took the stale credit, and the VC overflowed.
+     - serious
+     - RESET lasts 48 cycles, longer than a link round trip.
+     - link model variant ``link_short_reset`` (fails as expected) and ``link`` (passes); bench run ``test=router_reset`` with the pin-window check
+   * - M-2
+     - A tail granted in the cycle in which the allocator saw the restart pulse marked its input VC as dropping after its packet had ended, so the next packet was lost.
+     - serious
+     - The allocator grants nothing to an output in its restart cycle.
+     - transmit path model variant ``txpath_grant_in_pulse`` (fails as expected) and ``txpath`` (passes); RTL assertion; bench run ``test=neighbour_reset`` restart sweep

@@ -8,7 +8,7 @@ The picture is the north-south partition after placement (run hp-5): the VC buff
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the protocol models and the constraints are complete at full size, and every level is placed on its designed floorplan. Clock trees, routing, GDS and the full sign-off runs are the next work. The figures below come from commit `bb28276` and the runs named in `runs/runs.csv`.
+The design is **not signed off**. The RTL, the bench, the protocol models and the constraints are complete at full size, and every level is placed on its designed floorplan. Clock trees, routing, GDS and the full sign-off runs are the next work. The figures below come from commit `dd7838f` and the runs named in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
