@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL, the bench, the protocol models and th
 | SLVT share | at most 28% | partitions 2.2%, top 13.5% | hp-5, top-place-7 |
 | Channels between partitions | at most 12 um | 11.99, 11.99, 11.88, 5.40 um | top-fp-1 |
 | VDD_SW region utilization | at most 60% | 59.6% | top-fp-1 |
-| Mutants caught (all logic, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (top, 11 runs) | bench2 mutants |
+| Mutants caught (all logic, control) | 26 of 30, 14 of 20 | top 29 of 30 and 18 of 20 (11 runs); partitions 23 of 30, open | bench2 mutants; CI |
 | Coverage, lines and branches | 90% | 99.6%, 99.4% (top, 11 runs) | bench2 coverage |
 | Insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
 | Static IR drop | 3% at 1.25 x peak | not measured | |
@@ -35,6 +35,7 @@ Mutant and coverage figures were taken before the single-VC run was brought to t
 - Clock trees, scan stitching at the top, routing, GDS and hand-off views for every level. The partition back end is being brought up (`flow/backend.mk`).
 - The full `signoff run` at every level and mode, and the project's own scripts for flat timing, insertion delay and skew, IR with the region off, the four-state run with the region forced unknown, the clamp search and the scan flush.
 - The top is about twice its planned size. The allocator's record of the tail bit and route of every buffered flit takes about 15,000 cells, which the estimate did not foresee (`runs/vc_count.rst`).
+- Both partition mutant draws catch 23 of 30 against 26 (listed in `signoff/pending`). The survivors need better tests.
 - Known weaknesses of the bench are listed in the project's records: the short-reset sweep cannot fail on a two-cycle RESET (the pin-window check covers that), one control mutant in the allocator's drop logic survives, and two survivors cannot be seen at the pins.
 
 ## Using the repository
