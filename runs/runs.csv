@@ -28,3 +28,7 @@ top-place-6,router_top,repair,-5.6,,,,,,DPL-0008: one clamp on a seam of the ban
 top-fp-3,router_top,power grid,,,,,,,clamp band boxes overlap at the corners; figures as top-fp-2
 top-place-7,router_top,placement,-2.6,-2.6,-55.6,,,,35599 cells; SLVT 13.5%; 0 cells outside the fence; hold before the clock tree and not repaired
 top-early-5,router_top,early sign-off,,,,,,,PARTIAL on the placed database; no failure in func func_off shift
+hpr-1,hop_port_ns,clock tree,-28.3,-180,8.2,,not routed,4085,57 clock gate copies; 2694 hold buffers; skew 183 ps
+hpr-1,hop_port_ew,clock tree,-116.2,-2398,7.4,,not routed,4122,57 clock gate copies; 3023 hold buffers; skew 240 ps
+hpr-1,hop_port_ns,GDS,-20.3,-279,-7.0,0,0,4085,global-route parasitics; sign-off FAIL (setup -11.4 ps; hold -12.0 ps)
+hpr-1,hop_port_ew,GDS,-100.2,-2259,-9.5,0,0,4122,global-route parasitics; sign-off FAIL (setup -109.2 ps; hold -12.7 ps)

@@ -9,7 +9,7 @@ set_dont_use $dont_use
 
 # Split each clock gate over groups of its flops
 # A gate is clocked ahead of its flops by its own delay and its subtree, and the enable paths from the switch-side ports lose that time.
-# Copies of the gate, each at the centre of about 33 of its flops, bring the subtree down from three levels to one.
+# A copy of the gate at the centre of each group of at most 40 of its flops takes one level off the subtree.
 proc split_group {members size} {
   if {[llength $members] <= $size} {
     return [list $members]
@@ -79,7 +79,8 @@ foreach iterm $macro_clocks {
 puts "flow: [llength $macro_clocks] register file clock pins held off the tree"
 
 # Build the tree
-# BUFx12f drives the upper levels over the 150 um of the partition, and the builder sizes the leaves down to BUFx4.
+# BUFx12f drives the trunk across the 150 um of the partition, with clock wires estimated on M5, and BUFx8 and BUFx4 drive the leaf clusters.
+# The tree takes no non-default rule, because repair after the tree stops on such nets (ODB-0445).
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
@@ -156,9 +157,9 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 detailed_placement
 
 # Repair hold at the fast corner
+# Both corners are loaded, so hold buffers never break setup at the slow corner.
 # The margin of 10 ps covers the change from estimated to extracted parasitics and the 4 to 6 ps by which hold reads worse in flat timing at the top.
 set hold_margin_ps 10
-# Both corners are loaded, so hold buffers never break setup at the slow corner.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps -repair_tns 100
 detailed_placement

@@ -8,7 +8,7 @@ read_constraints
 set_dont_use $dont_use
 
 # Refuse a synchronizer among the scan flops
-# A chain that ends on a synchronizer's first stage fails the crossing check, and the hop port has no synchronizer to place anywhere else.
+# A chain that ends on a synchronizer's first stage fails the crossing check. The hop port has no synchronizer, so a match is a fault and stops the stage.
 set flops {}
 set synchronizers 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,19 @@
+name,figure,value
+hop_port_ns,bench_cycles,7557
+hop_port_ns,bench_flits_per_kcycle,1000
+hop_port_ns,bench_power_window_end_ns,6656
+hop_port_ns,bench_power_window_start_ns,4772
+hop_port_ns,bench_single_vc_flits_per_kcycle,860
+hop_port_ns,bench_zero_load_latency_cycles,11
+hop_port_ns,cell_area_um2,3018.6
+hop_port_ns,core_area_um2,7400.81
+hop_port_ns,die_area_um2,7618.92
+hop_port_ns,excepted_endpoints,0
+hop_port_ns,exceptions,2
+hop_port_ns,hold_slack_ns,-0.011998
+hop_port_ns,period_ns,0.941
+hop_port_ns,power_mw,39.328
+hop_port_ns,setup_slack_ns,-0.011431
+hop_port_ns,synth_cells,14750
+hop_port_ns,timed_endpoints,16084
+hop_port_ns,wire_length_um,140206

@@ -8,7 +8,7 @@ The picture is the north-south partition after placement (run hp-5): the VC buff
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the protocol models and the constraints are complete at full size, and every level is placed on its designed floorplan. Clock trees, routing, GDS and the full sign-off runs are the next work. The figures below come from commit `dd7838f` and the runs named in `runs/runs.csv`.
+The design is **not signed off**. The RTL, the bench, the protocol models and the constraints are complete at full size, and every level is placed on its designed floorplan. Closing the partitions' first sign-off runs and taking the top to GDS are the next work. The figures below come from commit `dd7838f` and the runs named in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Mutant and coverage figures were taken before the single-VC run was brought to t
 
 ## What is open
 
-- Clock trees, scan stitching at the top, routing, GDS and hand-off views for every level. The partition back end is being brought up (`flow/backend.mk`).
+- Both partitions are scan-stitched, clock-treed, routed with no overflow and no router violations, and streamed to GDS (run hpr-1, `runs/hop_port_clock_tree.rst`). Their first full sign-off runs end in SIGNOFF FAIL on setup (-11.4 and -109.2 ps), hold at the register file inputs (-12 ps), clock slew (98 ps against 60), IR drop (1.59% against 0.5%), gate simulation and mutants, while layout, DRC, LVS, equivalence and crossings pass (`runs/hop_port_signoff.rst`). The top has no clock tree, scan stitching or routing yet, and no hand-off views are written.
 - The full `signoff run` at every level and mode, and the project's own scripts for flat timing, insertion delay and skew, IR with the region off, the four-state run with the region forced unknown, the clamp search and the scan flush.
 - The top is about twice its planned size. The allocator's record of the tail bit and route of every buffered flit takes about 15,000 cells, which the estimate did not foresee (`runs/vc_count.rst`).
 - Both partition mutant draws catch 23 of 30 against 26 (listed in `signoff/pending`). The survivors need better tests.
