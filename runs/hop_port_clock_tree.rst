@@ -61,7 +61,7 @@ Hold WNS at global route, fast         -7.0 ps         -9.5 ps
 Hold buffers                           2,694           3,023
 Skew in the timer's setup report       183 ps          240 ps
 Global route overflow                  0               0
-Router violations after detailed route 0               0
+Router violations                      0               0
 Cells                                  19,523          19,842
 Utilization of the core                55.2%           55.7%
 =====================================  ==============  ==============

@@ -1,4 +1,22 @@
 name,figure,value
+hop_port_ew,bench_cycles,7557
+hop_port_ew,bench_flits_per_kcycle,1000
+hop_port_ew,bench_power_window_end_ns,6656
+hop_port_ew,bench_power_window_start_ns,4772
+hop_port_ew,bench_single_vc_flits_per_kcycle,860
+hop_port_ew,bench_zero_load_latency_cycles,11
+hop_port_ew,cell_area_um2,3049.65
+hop_port_ew,core_area_um2,7400.81
+hop_port_ew,die_area_um2,7618.92
+hop_port_ew,excepted_endpoints,0
+hop_port_ew,exceptions,2
+hop_port_ew,hold_slack_ns,-0.012668
+hop_port_ew,period_ns,0.941
+hop_port_ew,power_mw,39.4901
+hop_port_ew,setup_slack_ns,-0.109241
+hop_port_ew,synth_cells,14750
+hop_port_ew,timed_endpoints,16084
+hop_port_ew,wire_length_um,142936
 hop_port_ns,bench_cycles,7557
 hop_port_ns,bench_flits_per_kcycle,1000
 hop_port_ns,bench_power_window_end_ns,6656

@@ -32,7 +32,7 @@ Mutant and coverage figures were taken before the single-VC run was brought to t
 
 ## What is open
 
-- Both partitions are scan-stitched, clock-treed, routed with no overflow and no router violations, and streamed to GDS (run hpr-1, `runs/hop_port_clock_tree.rst`). Their first full sign-off runs end in SIGNOFF FAIL on setup (-11.4 and -109.2 ps), hold at the register file inputs (-12 ps), clock slew (98 ps against 60), IR drop (1.59% against 0.5%), gate simulation and mutants, while layout, DRC, LVS, equivalence and crossings pass (`runs/hop_port_signoff.rst`). The top has no clock tree, scan stitching or routing yet, and no hand-off views are written.
+- Both partitions are scan-stitched, clock-treed, routed with no overflow and no router violations, and streamed to GDS (run hpr-1, `runs/hop_port_clock_tree.rst`). Their first full sign-off runs end in SIGNOFF FAIL on setup (-11.4 and -109.2 ps), hold at the register file inputs (-12 ps), clock slew (98 ps against 60), IR drop (1.59% against 0.5%), gate simulation and mutants, while layout, DRC, LVS, equivalence and crossings pass (`runs/hop_port_signoff.rst`). Their final utilization is 55.2% and 55.7% against 54%, raised by about 2,700 hold buffers a partition. Most of the setup miss comes from `sw_out_valid`, a partition input that reaches the clock-gate enables through logic with no register in between; registering it is the next RTL change. The top has no clock tree, scan stitching or routing yet, and no hand-off views are written.
 - The full `signoff run` at every level and mode, and the project's own scripts for flat timing, insertion delay and skew, IR with the region off, the four-state run with the region forced unknown, the clamp search and the scan flush.
 - The top is about twice its planned size. The allocator's record of the tail bit and route of every buffered flit takes about 15,000 cells, which the estimate did not foresee (`runs/vc_count.rst`).
 - Both partition mutant draws catch 23 of 30 against 26 (listed in `signoff/pending`). The survivors need better tests.
