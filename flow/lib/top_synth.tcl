@@ -55,7 +55,8 @@ setattr -mod -set keep_hierarchy 1 ${region_module}*
 
 # Map to generic gates
 # Registers take the names of the signals that they drive, so that the fence, the SDC and path reports can find them by module.
-synth -top $top -flatten -noabc
+# State registers keep their RTL encoding. Recoded as a state machine, the injection buffer's landing_vc gained a fourth bit with no RTL partner, and sign-off's RTL comparison failed round it (run top-route-2).
+synth -top $top -flatten -noabc -nofsm
 yosys rename -wire
 opt_clean -purge
 
