@@ -47,6 +47,8 @@ The clock trunk runs from the corner along the strip and up the W-S channel into
 
 Each branch is delayed at its head until the mean clock arrival at its registers meets that of the latest branch. A partition's mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. The partitions aim 10 ps ahead of the top's mean and take no delay cell that would carry them past it. Each also stops short of a delay cell that would leave its link inputs less than 10 ps of hold at the fast corner, since a link word runs from its port straight to the partition pin with no room for a hold buffer.
 
+Below the branch heads, every leaf of the top's own trees whose registers reach their clock more than 15 ps before that common mean gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
+
 The insertion-delay budget from the ``clk`` pin is 595 ps at the slow corner to every register and macro in the hierarchy. The longest branch, to the north partition's clock pin on its inner edge, is about 260 um of Manhattan distance from the pin. The budget is split into 300 ps for the top (trunk and branch to each partition clock pin, and the top's own leaves) and 295 ps for the tree inside each partition. The split is checked once the partitions have their trees, because only flat timing measures the sum.
 
 VDD_SW region
@@ -87,7 +89,7 @@ VDD_SW  2      top-fp-5
 VSS     16     top-fp-5
 ======  =====  ==========
 
-M8 and M9 carry power only, in 2.0 um straps at a 10 um pitch for each rail, with the two rails 5 um apart. The block draws close to 5 W/mm2 at peak (four partitions of about 39 mW each and the top's logic on 0.046 mm2), so the straps are the widest that the kit allows on M8 and M9. The pitch is fixed by the bumps, since one strap of each rail must pass through every bump column, and the VSS columns lie 25 um from the VDD columns. The M9 strap of a rail runs through every one of its bump columns. A site feeds its rail at nine points, 2 um apart, along that M9 strap under a 16 um pad. The pdn step writes the feed points for the sign-off ``[power]`` table and the site list (``bump_sources.toml`` and ``bump_sites.csv`` in the build folder).
+M8 and M9 carry power only, in 2.0 um straps at a 7.142 um pitch for each rail, with the two rails 3.571 um apart, which leaves the 1.0 um that the kit asks between wide straps. The block draws close to 5 W/mm2 at peak (four partitions of about 39 mW each and the top's logic on 0.046 mm2), so the straps are the widest that the kit allows on M8 and M9, and as dense as the bumps allow. The pitch is fixed by the bumps, since a strap of each rail must pass through every bump column and the VSS columns lie 25 um from the VDD columns, so seven strap pairs fit in one bump pitch. At the earlier 10 um pitch each VDD_SW site fed one M9 strap, the region's 26.5 mW spread from two sites through one strap apiece, and VDD_SW dropped 3.40% (run top-route-2). A site feeds every M9 strap of its rail that runs under its 16 um pad (three of them), at nine points 2 um apart on each. The pdn step writes the feed points for the sign-off ``[power]`` table and the site list (``bump_sources.toml`` and ``bump_sites.csv`` in the build folder).
 
 Below M8 the grid is the kit's: rails on M1 and M2, M5 straps at 5.4 um, M6 straps at 5.4 um, and 0.544 um M7 straps at 10.8 um. The M7 straps run over the partitions and reach their M6 supply pins. The region has its own grid inside the fence, with M5 straps at 2.16 um and M6 straps at 4.32 um, because its register files take their current through the fence grid alone. An always-on register file gets M5 straps every 1.08 um over its bars, as in the partitions. Its VSS straps on M9 are joined to the core's VSS straps in line with them, because pdngen leaves the two VSS meshes apart (12 bridges at ``top-fp-5``). All three nets pass ``check_power_grid`` at ``top-fp-5``.
 

@@ -11,15 +11,6 @@ set_dont_use $dont_use
 
 source [file join [file dirname [info script]] fence.tcl]
 
-# Legalize new cells
-# Always-on cells that land in the fence or the clamp band can find their nearest legal row 40 um away.
-set displacement {60 60}
-proc legalize {} {
-  global displacement
-  fence_new_cells
-  detailed_placement -max_displacement $displacement
-}
-
 # Move the region's inner clock gates into the fence
 # Synthesis gave them no instance name in the region, so the floorplan left them on VDD outside the fence. Their enables come from the region and every load is in it, so they belong on VDD_SW.
 set region_gate [$block findInst u_region_clock_gate.u_cell]
@@ -531,6 +522,52 @@ dict for {group head} $branch_heads {
 }
 legalize
 estimate_parasitics -placement
+
+# Delay the early leaves of the top's own trees
+# The tree builder balances no gated branch against the ungated ones, so the region's registers spread over 109 ps and the local port's input registers reached their clock 90 ps before the mean (run top-route-2). A leaf whose registers' mean lies more than leaf_tolerance_ps before the branches' common goal gets one delay buffer in front of its driver a round.
+set leaf_master BUFx4_ASAP7_75t_R
+set tree_heads {clk_trunk_root clk_trunk_mouth clk_regs clk_region u_region_clock_gate.u_cell}
+proc delay_leaves {group goal} {
+  global block groups leaf_master leaf_tolerance_ps tree_heads
+  set leaves [dict create]
+  foreach pin [dict get $groups $group] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    dict lappend leaves [$net getName] $pin
+  }
+  set added 0
+  dict for {name pins} $leaves {
+    set lag [expr {$goal - [lindex [arrivals $pins] 1]}]
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    if {$lag <= $leaf_tolerance_ps || [lsearch -exact $tree_heads [$driver getName]] >= 0
+      || [string match *_delay* [$driver getName]]} {
+      continue
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $leaf_master -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_lag -net_name ${name}_lagged
+    incr added
+  }
+  return $added
+}
+foreach group {registers region} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set added [delay_leaves $group $target]
+    estimate_parasitics -placement
+    lassign [branch_arrivals $group] low middle high
+    puts [format "flow: leaf round %d of %s: %d delay buffers, arrival %.1f / %.1f / %.1f ps" $round $group $added $low $middle $high]
+    if {$added == 0} {
+      break
+    }
+  }
+}
+legalize
+estimate_parasitics -placement
 report_tree balanced
 report_clock_skew -setup -corner slow
 file mkdir $build/reports
@@ -540,36 +577,14 @@ puts [format "flow: balanced tree: setup WNS %.1f ps (slow), hold WNS %.1f ps (f
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 
 # Repair slew and capacitance
-# Setup is left to placement's repair. After this tree, repair_timing -setup spent 40 minutes and more in its first pass, in the timer's arrival search, both with every failing endpoint (run top-cts-3) and with a tenth of them (a first attempt at top-cts-4).
+# Setup and hold are repaired in a session of their own (repair.tcl).
 repair_design
-legalize
-
-# Repair hold at the fast corner
-# Both corners are loaded, so hold buffers never break setup at the slow corner. The margin covers the change to extracted parasitics.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps -repair_tns 100
 legalize
 optimize_mirroring
 check_placement -verbose
-
-# Check the fence
-# An always-on buffer must never stand in the fence, and everything in it is on VDD_SW.
 global_connect
 connect_switched
-set intruders 0
-lassign $fence x1 y1 x2 y2
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst getGroup] ne $fence_group && [ord::dbu_to_microns [$box xMin]] >= $x1 && [ord::dbu_to_microns [$box xMax]] <= $x2 \
-    && [ord::dbu_to_microns [$box yMin]] >= $y1 && [ord::dbu_to_microns [$box yMax]] <= $y2 \
-    && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    puts "flow: always-on cell [$inst getName] stands in the fence"
-    incr intruders
-  }
-}
-if {$intruders} {
-  error "$intruders always-on cells stand in the fence"
-}
+check_fence
 
 # Report
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
 }
 
 # Put new cells on region nets into the fence
-# Repair adds cells that join no group. One driven from a fenced cell carries a region signal up to its clamp, so it joins the fence and VDD_SW. Every other new cell is always-on and stays out.
+# Repair adds cells that join no group. One driven from a fenced cell carries a region signal up to its clamp, so it joins the fence and VDD_SW. So does one whose every load is fenced, such as a buffer on scan_en into the region: outside, it drove its 46 loads from 25 um away at 0.55 ns of slew (run top-route-2), and it is off only when its loads are. Every other new cell is always-on and stays out.
 proc fence_new_cells {} {
   global block fence_group switched original
   set added 1
@@ -21,18 +21,32 @@ proc fence_new_cells {} {
         continue
       }
       set fed 0
+      set loads 0
+      set fenced_loads 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL"} {
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
           continue
         }
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $fence_group} {
-            set fed 1
+        if {[$iterm isInputSignal]} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $fence_group} {
+              set fed 1
+            }
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {[llength [$net getBTerms]]} {
+            incr loads
+          }
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+              incr loads
+              incr fenced_loads [expr {[[$load getInst] getGroup] eq $fence_group}]
+            }
           }
         }
       }
-      if {$fed} {
+      if {$fed || ($loads > 0 && $fenced_loads == $loads)} {
         join_fence $inst
         incr added
       }
@@ -48,6 +62,35 @@ proc join_fence {inst} {
   set supply [$inst findITerm VDD]
   if {$supply ne "NULL"} {
     $supply connect $switched
+  }
+}
+
+# Legalize new cells
+# Always-on cells that land in the fence or the clamp band can find their nearest legal row 40 um away.
+set displacement {60 60}
+proc legalize {} {
+  global displacement
+  fence_new_cells
+  detailed_placement -max_displacement $displacement
+}
+
+# Check the fence
+# An always-on cell must never stand in the fence.
+proc check_fence {} {
+  global block fence_group fence
+  set intruders 0
+  lassign $fence x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getGroup] ne $fence_group && [ord::dbu_to_microns [$box xMin]] >= $x1 && [ord::dbu_to_microns [$box xMax]] <= $x2 \
+      && [ord::dbu_to_microns [$box yMin]] >= $y1 && [ord::dbu_to_microns [$box yMax]] <= $y2 \
+      && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      puts "flow: always-on cell [$inst getName] stands in the fence"
+      incr intruders
+    }
+  }
+  if {$intruders} {
+    error "$intruders always-on cells stand in the fence"
   }
 }
 

@@ -107,7 +107,7 @@ if {[llength [lsearch -all -index 0 $sites VDD_SW]] < 2} {
 
 # Strap offsets
 # One M9 strap of each rail runs through every bump column and one M8 strap through every bump row. The fence grid counts its offsets from the fence corner.
-# The block draws close to 5 W/mm2, so M8 and M9 carry straps of 2.0 um, the widest that the kit allows on those layers.
+# The block draws close to 5 W/mm2, so M8 and M9 carry straps of 2.0 um, the widest that the kit allows on those layers, as close as their wide-metal spacing of 1.0 um and the bump grid allow.
 set strap_width 2.0
 set strap_spacing [expr {$strap_pitch_um / 2.0 - $strap_width}]
 set m9_offset [expr {fmod($vdd_x0, $strap_pitch_um)}]
@@ -184,7 +184,7 @@ if {[llength $local_srams]} {
 pdngen
 
 # Join the fence grid's VSS to the core's
-# pdngen stops the core straps short of the fence and leaves the two VSS meshes apart, so every fence VSS strap on M9 is bridged to the core straps in line with it.
+# pdngen stops the core straps short of the fence and leaves the two VSS meshes apart, so every fence VSS strap on M9 is bridged to the core straps in line with it. The two grids count their offsets from different corners, so a strap may stand a few nm off its partner.
 set vss [$block findNet VSS]
 set m9 [[ord::get_db_tech] findLayer M9]
 set core_straps {}
@@ -210,7 +210,7 @@ foreach strap $fence_straps {
   set above ""
   foreach other $core_straps {
     lassign $other ox1 oy1 ox2 oy2
-    if {$ox1 != $x1 || $ox2 != $x2} {
+    if {abs($ox1 - $x1) > 4 || abs($ox2 - $x2) > 4} {
       continue
     }
     if {$oy2 <= $y1 && ($below eq "" || $oy2 > $below)} {
@@ -235,19 +235,43 @@ if {$bridges == 0} {
 }
 
 # Write the feed points
-# Each site feeds its rail at every crossing of its M9 strap with a 2 um raster inside a pad, so the source matches a bump and not a point.
+# Each site feeds every M9 strap of its rail that runs under its pad, at a 2 um raster inside the pad, so the source matches a bump and not a point.
+set pad_half_dbu [ord::microns_to_dbu [expr {$pad_um / 2.0}]]
 set fp [open $build/bump_sources.toml w]
 foreach rail {VDD VDD_SW VSS} {
-  set points {}
-  foreach site [lsearch -all -inline -index 0 $sites $rail] {
-    lassign $site net x y
-    for {set dy [expr {-$pad_um / 2.0}]} {$dy <= $pad_um / 2.0} {set dy [expr {$dy + 2.0}]} {
-      set py [expr {$y + $dy}]
-      if {$py > $die_y1 && $py < $die_y2} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $py]
+  set straps {}
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
+  set points {}
+  foreach site [lsearch -all -inline -index 0 $sites $rail] {
+    lassign $site net x y
+    set site_x [ord::microns_to_dbu $x]
+    set site_y [ord::microns_to_dbu $y]
+    set fed 0
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      set centre [expr {($x1 + $x2) / 2}]
+      if {abs($centre - $site_x) > $pad_half_dbu} {
+        continue
+      }
+      for {set dy -$pad_half_dbu} {$dy <= $pad_half_dbu} {incr dy [ord::microns_to_dbu 2.0]} {
+        set py [expr {$site_y + $dy}]
+        if {$py > $y1 && $py < $y2} {
+          lappend points [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $centre] [ord::dbu_to_microns $py]]
+          incr fed
+        }
+      }
+    }
+    if {$fed == 0} {
+      error "pdn: no $rail strap on M9 under the bump site at $x $y"
+    }
+  }
+  puts "flow: [llength $points] $rail feed points"
   puts $fp "sources.$rail = \[[join $points {, }]\]"
 }
 close $fp

@@ -10,10 +10,6 @@ set_dont_use $dont_use
 
 source [file join [file dirname [info script]] fence.tcl]
 
-# Legalize with a wide search
-# Global placement leaves some always-on cells inside the fence, and the clamp band round it is closed to them too, so the nearest legal row can lie 40 um away.
-set displacement {60 60}
-
 # Buffer ports
 # Link pins run straight to the partition pins under them, where no row lies, so their nets are kept out of buffering and repair.
 set_dont_touch [get_nets {hop_n_* hop_e_* hop_s_* hop_w_*}]
@@ -22,15 +18,13 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
-fence_new_cells
-detailed_placement -max_displacement $displacement
+legalize
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
 # Both corners are loaded, so the fast corner is not made worse. Hold waits for the clock tree.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-fence_new_cells
-detailed_placement -max_displacement $displacement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -1,7 +1,7 @@
 # Router top routing
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
-open_stage cts
+open_stage repair
 set block [ord::get_db_block]
 set_parasitics
 set ::clock_tree_built 1

@@ -71,8 +71,8 @@ set strip_um 7.56
 set region_util 0.60
 
 # Growth of the region's cells after synthesis
-# Scan, the region's clock tree and repair took the fence from 60% to 66.6% in run top-cts-1.
-set region_growth 0.12
+# Scan, the region's clock tree and repair took the fence from 60% to 66.6% in run top-cts-1, and the ECO after routing added 197 cells, which took a fence sized for 12% to 60.05% (run top-route-2).
+set region_growth 0.14
 set region_name local_region
 set region_scope u_local
 set region_module local_port
@@ -84,16 +84,21 @@ set macro_halo_um 1.08
 # Clock tree
 # Each partition's registers are reached at least this much ahead of the mean of the top's own. A link word runs from its pin straight to a partition's first register with no room for a hold buffer, so hold there is the partition's own margin of 2 to 3 ps, less the few ps by which flat timing reads a block worse than alone. The top's paths into the partitions had about 500 ps of setup slack to give (run top-cts-2).
 set partition_lead_ps 10.0
+# A leaf of the top's own trees whose registers reach their clock more than this before their branch's mean gets delay buffers. The local port's input registers sat on early leaves 90 ps before the mean (run top-route-2), against a port register limit of 47 ps.
+set leaf_tolerance_ps 15.0
 # A partition's branch also stops short of the delay that would leave less than this much hold at its link inputs, at the fast corner before repair.
 set link_hold_margin_ps 10.0
 
 # Power grid
 set bump_pitch_um 50.0
 set pad_um 16.0
-set strap_pitch_um 10.0
+# Seven strap pairs fit in a bump pitch on M8 and M9, so that a VDD site and the VSS site half a pitch away each lie on a strap of their own rail. At a 10 um pitch the region's two VDD_SW sites spread 19 mA each through one strap apiece, and VDD_SW dropped 3.40% (run top-route-2).
+set strap_pitch_um 7.142
 
 # Placement
 set place_density 0.60
+# Setup repair after the tree is capped by iterations, since each move re-times the allocator's cone through the crossbar selects (about 4 s a move on the database of run top-cts-4).
+set tree_setup_iterations 400
 set setup_margin_ps 10
 set hold_margin_ps 10
 

@@ -67,11 +67,12 @@ early-placed-router_top: $(TOP_BUILD)/place.odb
 TOP_STAGE_FILES := $(TOP_SETUP) $(LIB)/report.tcl flow/sdc/router_top.sdc
 $(call write_stamp,$(TOP_BUILD)/scan.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fence.tcl)
 $(call write_stamp,$(TOP_BUILD)/cts.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/fence.tcl,$(TOP_BUILD)/scan.stamp)
-$(call write_stamp,$(TOP_BUILD)/route.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/route.tcl,$(TOP_BUILD)/cts.stamp)
+$(call write_stamp,$(TOP_BUILD)/repair.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/fence.tcl,$(TOP_BUILD)/cts.stamp)
+$(call write_stamp,$(TOP_BUILD)/route.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/route.tcl,$(TOP_BUILD)/repair.stamp)
 $(call write_stamp,$(TOP_BUILD)/eco.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/fence.tcl,$(TOP_BUILD)/route.stamp)
 $(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/eco.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
 
-.PHONY: scan-router_top cts-router_top route-router_top eco-router_top final-router_top
+.PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top final-router_top
 
 # Scan chains
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp $(TOP_BUILD)/place.odb
@@ -83,8 +84,13 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/scan.odb
 	@echo "clock tree router_top: log $(TOP_BUILD)/cts.log"
 	@$(call run_logged,DESIGN=router_top $(OPENROAD) $(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/cts.log)
 
+# Setup and hold repair
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.stamp $(TOP_BUILD)/cts.odb
+	@echo "timing repair router_top: log $(TOP_BUILD)/repair.log"
+	@$(call run_logged,DESIGN=router_top $(OPENROAD) $(TOP_FLOW)/repair.tcl,$(TOP_BUILD)/repair.log)
+
 # Routing
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/repair.odb
 	@echo "routing router_top: log $(TOP_BUILD)/route.log"
 	@$(call run_logged,DESIGN=router_top $(OPENROAD) $(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
 
@@ -100,6 +106,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb $(foreach 
 
 scan-router_top: $(TOP_BUILD)/scan.odb
 cts-router_top: $(TOP_BUILD)/cts.odb
+repair-router_top: $(TOP_BUILD)/repair.odb
 route-router_top: $(TOP_BUILD)/route.odb
 eco-router_top: $(TOP_BUILD)/eco.odb
 final-router_top: $(TOP_BUILD)/final.gds
