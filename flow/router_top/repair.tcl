@@ -1,4 +1,4 @@
-# Router top timing repair after the clock tree
+# Router top hold repair after the clock tree
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
 open_stage cts
@@ -11,14 +11,9 @@ set_dont_use $dont_use
 
 source [file join [file dirname [info script]] fence.tcl]
 
-# Repair setup at the slow corner
-# This runs in a session of its own. In the tree stage's session, after its delay buffers had been put in and taken out, the first pass of repair_timing -setup did not end in 40 minutes (runs top-cts-3 and top-cts-4), while a session opened on the tree's database made a move every 4 s or so.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 20 -max_iterations $tree_setup_iterations
-legalize
-
 # Repair hold at the fast corner
 # Both corners are loaded, so hold buffers never break setup at the slow corner. The margin covers the change to extracted parasitics.
+# Setup is left as placement's repair and the tree leave it. After the tree, repair_timing -setup did not finish its first pass: 40 minutes and more in the tree stage's own session (runs top-cts-3 and top-cts-4), and over 10 minutes in a session of its own with scan_en and test_mode held at 0 (run top-cts-5), with the timer's threads in its tag search.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps -repair_tns 100
 legalize
