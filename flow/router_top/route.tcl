@@ -26,9 +26,16 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)
   error "no overflow total in the global route report"
 }
 estimate_parasitics -global_routing
+
+# Judge timing in the functional mode
+# The flow leaves scan_en free, and its paths into the fabric_clk registers and onto scan enable pins, which sign-off holds constant, were the worst setup (-529.3 ps) and hold (-99.8 ps) endpoints of run top-route-3's first global route.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set global_wns [sta::worst_slack -corner slow -max]
 set global_hold [sta::worst_slack -corner fast -min]
-puts [format "flow: global route: overflow %d (%d horizontal, %d vertical), setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+puts [format "flow: global route: overflow %d (%d horizontal, %d vertical), functional setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
   $overflow $horizontal $vertical $global_wns $global_hold]
 report_clock_skew -setup -corner slow
 if {$overflow} {
