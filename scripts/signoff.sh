@@ -42,7 +42,9 @@ for level in hop_port_ns hop_port_ew router_top; do
 done
 step clamps env DESIGN=router_top ODB=build/router_top/final.odb openroad -exit -no_init scripts/check_clamps.tcl
 step flat-timing scripts/flat_timing_all.sh router_top build/flat_timing
-step ir-region-off env DESIGN=router_top ODB=build/router_top/final.odb openroad -exit -no_init scripts/ir_region_off.tcl
+step activity-func-off env ODB=build/router_top/final.odb OUT=build/activity_func_off scripts/activity_func_off.sh
+step ir-region-off env DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef \
+    ACTIVITY=build/activity_func_off/activity.tcl openroad -exit -no_init scripts/ir_region_off.tcl
 for level in hop_port_ns hop_port_ew router_top; do
     step "scan-flush-$level" scripts/scan_flush.sh "$level"
 done

@@ -669,6 +669,180 @@ module router_tb;
     end
   endtask
 
+  // Through traffic on the four hop ports with the local port off and CRC errors on every link, both ways.
+  // A CRC error costs one replay of every word sent in a round trip of its link. Into the router that is the PHY both
+  // ways (PHY_DELAY + 1 each, from this bench's model to RX1 and from TX3 back), RX2, TX2 and TX3. Out of the router it
+  // is TX3, the PHY both ways, RX2, and the two cycles from the start of a replay to its first word.
+  localparam int REPLAY_COST_IN = 2 * (PHY_DELAY + 1) + 3;
+  localparam int REPLAY_COST_OUT = 2 * (PHY_DELAY + 1) + 4;
+
+  task automatic run_workload_off();
+    localparam int SETTLE = 300;
+    localparam int WINDOW = 4000;
+    localparam int ERROR_RATE = 40;
+    int state;
+    int dst;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    longint src_before [4];
+    longint sink_before [4];
+    longint local_in_before;
+    longint local_out_before;
+    int phase_in [4];
+    int phase_out [4];
+    int window_in [4];
+    int window_out [4];
+    int words_in_before [4];
+    int words_out_before [4];
+    int replays_in_before [4];
+    int replays_out_before [4];
+    int errors_in [4];
+    int errors_out [4];
+    int words_in [4];
+    int words_out [4];
+    int replays_in [4];
+    int replays_out [4];
+    logic [31:0] link_start [4];
+    logic [31:0] link_end [4];
+    int nacks_start [4];
+    int timeouts_start [4];
+    int timeouts [4];
+    int rate_in;
+    int rate_out;
+    int lowest;
+    int low;
+    int margin;
+    int crc_seen;
+    int replays;
+    max_cycles = 12000;
+    start_up(1'b1);
+
+    // Take the local port down through the register port
+    local_down("workload_off");
+    read_state(state);
+    if (state != LOC_OFF || loc_ready || !loc_stop_req) begin
+      fail($sformatf("workload_off: state %0d, loc_ready %0d, loc_stop_req %0d after the power-down", state, loc_ready,
+                     loc_stop_req));
+    end
+    reg_read(ADDR_LOC_DROPS, drops_before);
+    local_in_before = src_flits[PORT_LOCAL];
+    local_out_before = sink_flits[PORT_LOCAL];
+    note("workload_off: local port OFF, through traffic on every hop port");
+
+    // Start the streams, then the errors
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), earlier[p]);
+      phase_in[p] = err_in_done[p];
+      phase_out[p] = err_out_done[p];
+      traffic(p, 0, (p + 2) % 4, all_vcs(), 1, 12, 1000);
+    end
+    tick(SETTLE);
+    note($sformatf("workload_off: CRC errors on every hop link both ways, %0d in 10000 words", ERROR_RATE));
+    for (int p = 0; p < 4; p++) begin
+      err_in_rate[p] = ERROR_RATE;
+      err_out_rate[p] = ERROR_RATE;
+    end
+    tick(SETTLE);
+
+    // Measure over the window
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), link_start[p]);
+      nacks_start[p] = nb_nacks_clean[p];
+      timeouts_start[p] = nb_timeouts[p];
+    end
+    for (int p = 0; p < 4; p++) begin
+      src_before[p] = src_flits[p];
+      sink_before[p] = sink_flits[p];
+      window_in[p] = err_in_done[p];
+      window_out[p] = err_out_done[p];
+      words_in_before[p] = nb_replay_words[p];
+      words_out_before[p] = mon_replay_words[p];
+      replays_in_before[p] = nb_replays[p];
+      replays_out_before[p] = mon_replays[p];
+    end
+    $display("FIGURE power_window_start_ns %0d", int'($realtime));
+    tick(WINDOW);
+    $display("FIGURE power_window_end_ns %0d", int'($realtime));
+    for (int p = 0; p < 4; p++) begin
+      errors_in[p] = err_in_done[p] - window_in[p];
+      errors_out[p] = err_out_done[p] - window_out[p];
+      words_in[p] = nb_replay_words[p] - words_in_before[p];
+      words_out[p] = mon_replay_words[p] - words_out_before[p];
+      replays_in[p] = nb_replays[p] - replays_in_before[p];
+      replays_out[p] = mon_replays[p] - replays_out_before[p];
+    end
+
+    // Count the replays by timeout on each link
+    // The router's are the replays that its LINK register counts beyond the clean nacks that reached it.
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), link_end[p]);
+      timeouts[p] = int'(16'(link_end[p][31:16] - link_start[p][31:16])) - (nb_nacks_clean[p] - nacks_start[p]);
+      if (timeouts[p] < 0) begin
+        timeouts[p] = 0;
+      end
+      timeouts[p] += nb_timeouts[p] - timeouts_start[p];
+    end
+
+    // Judge each direction against line rate less its retries
+    // The costs of the input and output links add at worst, when the input's replays find the router's buffers empty.
+    // A replay by timeout on either link stalls the flits or their credits for up to REPLAY_TIMEOUT cycles, and one
+    // replay of each link may cross an end of the window.
+    note($sformatf("workload_off: a CRC error costs %0d words into the router and %0d out of it", REPLAY_COST_IN,
+                   REPLAY_COST_OUT));
+    lowest = 1000;
+    margin = REPLAY_COST_IN + REPLAY_COST_OUT;
+    for (int p = 0; p < 4; p++) begin
+      dst = (p + 2) % 4;
+      rate_in = int'((src_flits[p] - src_before[p]) * 1000 / WINDOW);
+      rate_out = int'((sink_flits[dst] - sink_before[dst]) * 1000 / WINDOW);
+      low = (1000 * (WINDOW - REPLAY_COST_IN * errors_in[p] - REPLAY_COST_OUT * errors_out[dst]
+                     - REPLAY_TIMEOUT * (timeouts[p] + timeouts[dst]) - margin)) / WINDOW;
+      note($sformatf("workload_off: %s to %s in %0d out %0d flits per 1000 cycles, expected at least %0d and below 1000",
+                     port_name(p), port_name(dst), rate_in, rate_out, low));
+      note($sformatf("workload_off: %s to %s %0d errors in, %0d replays of %0d words; %0d errors out, %0d replays of %0d words; %0d and %0d timeouts on the links",
+                     port_name(p), port_name(dst), errors_in[p], replays_in[p], words_in[p], errors_out[dst],
+                     replays_out[dst], words_out[dst], timeouts[p], timeouts[dst]));
+      if (replays_in[p] == 0 || replays_out[dst] == 0) begin
+        fail($sformatf("workload_off: %s to %s ran without a replay on both of its links", port_name(p), port_name(dst)));
+      end
+      if (rate_out < low || rate_out >= 1000) begin
+        fail($sformatf("workload_off: %s to %s carried %0d flits per 1000 cycles, expected at least %0d and below 1000",
+                       port_name(p), port_name(dst), rate_out, low));
+      end
+      if (rate_out < lowest) begin
+        lowest = rate_out;
+      end
+    end
+    $display("FIGURE off_flits_per_kcycle %0d", lowest);
+    errors_off();
+    drain("workload_off", 4000);
+
+    // Check the link counters, and that the local port stayed dark
+    for (int p = 0; p < 4; p++) begin
+      reg_read(12'(link_addr(p)), later[p]);
+      crc_seen = int'(16'(later[p][15:0] - earlier[p][15:0]));
+      replays = int'(16'(later[p][31:16] - earlier[p][31:16]));
+      note($sformatf("workload_off: LINK_%s counts %0d CRC errors and %0d replays", port_name(p), crc_seen, replays));
+      if (crc_seen != err_in_done[p] - phase_in[p]) begin
+        fail($sformatf("workload_off: LINK_%s counts %0d CRC errors, %0d were injected", port_name(p), crc_seen,
+                       err_in_done[p] - phase_in[p]));
+      end
+      if (replays < 1 || replays > err_out_done[p] - phase_out[p] + err_in_done[p] - phase_in[p]) begin
+        fail($sformatf("workload_off: LINK_%s counts %0d replays", port_name(p), replays));
+      end
+    end
+    read_state(state);
+    reg_read(ADDR_LOC_DROPS, drops_after);
+    if (state != LOC_OFF || drops_after != drops_before || src_flits[PORT_LOCAL] != local_in_before
+        || sink_flits[PORT_LOCAL] != local_out_before) begin
+      fail($sformatf("workload_off: local port left OFF (state %0d, LOC_DROPS %0d to %0d, %0d flits in, %0d out)", state,
+                     drops_before, drops_after, src_flits[PORT_LOCAL] - local_in_before,
+                     sink_flits[PORT_LOCAL] - local_out_before));
+    end
+  endtask
+
   task automatic run_zero_load();
     int count;
     max_cycles = 14000;
@@ -2175,6 +2349,7 @@ module router_tb;
     $display("[0] router_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
+      "workload_off": run_workload_off();
       "zero_load": run_zero_load();
       "random": run_random();
       "crc_errors": run_crc_errors();

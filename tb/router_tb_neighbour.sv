@@ -300,6 +300,7 @@ module router_tb_neighbour
                              mon_last_seq, sample[SEQ_HI:SEQ_LO]));
             end
             mon_prev_new = 1'b0;
+            mon_replay_words[port]++;
           end
           mon_last_seq = int'(sample[SEQ_HI:SEQ_LO]);
           mon_since_seq = 0;
@@ -547,6 +548,7 @@ module router_tb_neighbour
           end
         end
         if (replaying) begin
+          nb_replay_words[port]++;
           tx[127:0] = rb_flit[replay_ptr];
           tx[CREDIT_HI:CREDIT_LO] = rb_credit[replay_ptr];
           tx[SEQ_HI:SEQ_LO] = replay_ptr;
@@ -642,6 +644,9 @@ module router_tb_neighbour
     end
     if (tx != 160'd0 && !is_init(tx)) begin
       prev_out_ack = tx[ACK_HI:ACK_LO];
+      if (tx[NACK_BIT] && crc_clean(tx)) begin
+        nb_nacks_clean[port]++;
+      end
     end
 
     // Step the PHY into the router
