@@ -97,13 +97,11 @@ set strap_pitch_um 7.142
 
 # Placement
 set place_density 0.60
-# Setup repair after the tree is capped by iterations, since each move re-times the allocator's cone through the crossbar selects (about 4 s a move on the database of run top-cts-4).
-set tree_setup_iterations 400
 set setup_margin_ps 10
 set hold_margin_ps 10
 
 # Timing floors for detailed routing
-# Global routing of top-cts-4 read setup at -402.8 ps and hold at -44.2 ps, with no overflow. The worst setup path runs from scan_en into the register port's fabric_clk registers, which only the flow times, since sign-off holds scan_en constant. Paths from the allocator's counters, the controller and the skid counters missed by more than 100 ps at about 480 endpoints, and the crossbar's flit registers missed hold at 317. The tree stage no longer repairs setup (see cts.tcl).
+# They are judged in the functional mode. Global routing of top-route-3 read -225.0 ps of setup and -61.3 ps of hold there, with no overflow: paths from the allocator's credit flags, the clamp enables and the region's clock gate enables missed setup, and no stage after placement repairs setup (see repair.tcl).
 # Routing goes on over these known misses so that the layout, power and netlist checks can run on a routed top, and a route that is worse than the floors stops.
 set route_setup_floor_ps -450.0
 set route_hold_floor_ps -100.0
