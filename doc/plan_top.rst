@@ -54,16 +54,16 @@ The insertion-delay budget from the ``clk`` pin is 595 ps at the slow corner to 
 VDD_SW region
 -------------
 
-The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%, with each flop counted at the size of its scan twin, because the swap comes after the fence is drawn. It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
+The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%, with each flop counted at the size of its scan twin, because the swap comes after the fence is drawn. It also allows 14% of growth for the region's clock tree, repair and the ECO after routing, which took a fence sized for 12% to 60.05% (run top-route-2). It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
 
 =============================================  ==================  ==========
 Item                                           Value               Run
 =============================================  ==================  ==========
-``u_local`` cells                              9,328               top-fp-4
-``u_local`` cells and macros, scan flops       2,507 um2           top-fp-4
-Fence at 60%                                   4,178 um2           top-fp-4
-Fence placed                                   66.10 x 63.72 um    top-fp-4
-Fence corner                                   (51.84, 51.84)      top-fp-4
+``u_local`` cells                              9,269               top-fp-7
+``u_local`` cells and macros, scan flops       2,505 um2           top-fp-7
+Fence at 60% with 14% growth                   4,759 um2           top-fp-7
+Fence placed                                   69.12 x 69.12 um    top-fp-7
+Fence corner                                   (51.84, 51.84)      top-fp-7
 =============================================  ==================  ==========
 
 Synthesis keeps ``local_port`` a module of its own until every cell is mapped, and names its cells before the last flatten, so that every cell of the region carries ``u_local`` and no logic is merged across the region's edge. Before run top-fp-4 the top was mapped flat, the region's gates lost the instance name, and only 2,323 of its cells were fenced (review row I-1).
@@ -91,7 +91,7 @@ VSS     16     top-fp-5
 
 M8 and M9 carry power only, in 2.0 um straps at a 7.142 um pitch for each rail, with the two rails 3.571 um apart, which leaves the 1.0 um that the kit asks between wide straps. The block draws close to 5 W/mm2 at peak (four partitions of about 39 mW each and the top's logic on 0.046 mm2), so the straps are the widest that the kit allows on M8 and M9, and as dense as the bumps allow. The pitch is fixed by the bumps, since a strap of each rail must pass through every bump column and the VSS columns lie 25 um from the VDD columns, so seven strap pairs fit in one bump pitch. At the earlier 10 um pitch each VDD_SW site fed one M9 strap, the region's 26.5 mW spread from two sites through one strap apiece, and VDD_SW dropped 3.40% (run top-route-2). A site feeds every M9 strap of its rail that runs under its 16 um pad (three of them), at nine points 2 um apart on each. The pdn step writes the feed points for the sign-off ``[power]`` table and the site list (``bump_sources.toml`` and ``bump_sites.csv`` in the build folder).
 
-Below M8 the grid is the kit's: rails on M1 and M2, M5 straps at 5.4 um, M6 straps at 5.4 um, and 0.544 um M7 straps at 10.8 um. The M7 straps run over the partitions and reach their M6 supply pins. The region has its own grid inside the fence, with M5 straps at 2.16 um and M6 straps at 4.32 um, because its register files take their current through the fence grid alone. An always-on register file gets M5 straps every 1.08 um over its bars, as in the partitions. Its VSS straps on M9 are joined to the core's VSS straps in line with them, because pdngen leaves the two VSS meshes apart (12 bridges at ``top-fp-5``). All three nets pass ``check_power_grid`` at ``top-fp-5``.
+Below M8 the grid is the kit's: rails on M1 and M2, M5 straps at 5.4 um, M6 straps at 5.4 um, and 0.544 um M7 straps at 10.8 um. The M7 straps run over the partitions and reach their M6 supply pins. The region has its own grid inside the fence, with M5 straps at 2.16 um and M6 straps at 4.32 um, because its register files take their current through the fence grid alone. An always-on register file gets M5 straps every 1.08 um over its bars, as in the partitions. Its VSS straps on M9 are joined to the core's VSS straps in line with them, because pdngen leaves the two VSS meshes apart (18 bridges at ``top-fp-7``). All three nets pass ``check_power_grid`` at ``top-fp-7``.
 
 IR budget
 ---------

@@ -54,3 +54,8 @@ top-cts-3,router_top,clock tree,,,,,,,stopped in setup repair after 40 minutes; 
 top-cts-4,router_top,global route,-402.8,,-44.2,0,not routed,39310,region gate at the channel mouth; no setup repair after the tree; after the tree setup -129.5 ps hold +5.7 ps; flat insertion 612.4 ps and skew 134.8 ps (estimate)
 top-route-1,router_top,GDS,-156.3,,-24.8,0,0,5845,first routed top: detailed route clean; sign-off setup -154.8 ps (allocator) and -156.3 ps (clamp enables to loc_out_flit); hold -24.8 ps; 560 slew pins; port register skew 81 ps; rtl differs round a recoded state register; DRC LVS IR power crossings gatesim pass; 51.5 mW; region 59.6%
 top-route-2,router_top,GDS,-161.5,,-6.8,0,0,,slew and hold ECO after routing (512 cells changed, 197 in the fence); sign-off OPEN: setup -153.7 ps func, -105.7 ps at outputs, -161.5 ps func_off; 129 slew pins; port register skew 90.4 ps; IR VSS 2.94% and VDD_SW 3.40% at the bumps; region 60.05%
+top-synth-4,router_top,synthesis,,,,,,5750,34857 cells; state registers kept in their RTL encoding (-nofsm)
+top-fp-7,router_top,power grid,,,,,,,M8 and M9 straps at 7.142 um; each bump feeds the three straps of its rail under its pad; fence 69.12 x 69.12 um for 14% growth; 18 VSS bridges
+top-place-12,router_top,placement,-75.7,-20665,-4.4,,,,buffers whose loads are all fenced join the fence
+top-cts-5,router_top,clock tree,-179.7,-66807,-82.2,,,,211 leaf delay buffers in the region (spread 108 to 61 ps) and 1 in the top's tree; setup repair in a stage of its own did not finish its first pass and was given up; hold repair only (-51.5 ps left on scan_en pins)
+top-route-3,router_top,GDS,-195.5,,-6.1,0,0,,functional floors at global route (-225.0 ps and -61.3 ps); ECO 491 cells; sign-off OPEN: rtl and IR pass (VDD 0.89% VSS 1.75% VDD_SW 1.74%); setup -195.5 ps func -147.3 ps outputs -169.9 ps func_off; hold -6.1 ps at 1 endpoint; 114 slew pins; port register skew 107 ps at 5 of 280; region 59.7%

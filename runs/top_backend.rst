@@ -132,3 +132,79 @@ Region utilization      59.6%                       60.05%
 ======================  ==========================  ==========================
 
 The remaining slew misses are at the scan enable pins of the injection buffer's staging registers inside the region (0.546 ns). The ECO's cells in the fence took the region 0.05 points over its 60%, which ``scripts/check_layout.tcl`` reports. ``scripts/check_clamps.tcl`` still finds 273 of 273 region outputs clamped. The hand-off views were written again from this database, and ``scripts/scan_flush.sh router_top`` passed on its netlist (eleven chains, 1,563 s).
+
+Third pass from synthesis (top-route-3)
+---------------------------------------
+
+The top was rebuilt by ``make final-router_top`` from synthesis at commits ``c39c3d3`` to ``103cf67``, with the hpr-6 partitions and their views written again one corner a session. Five changes went in, each for a cause that top-route-2 showed:
+
+- Synthesis keeps state registers in their RTL encoding (``synth -nofsm``). The injection buffer's ``landing_vc`` had been recoded as four bits, and sign-off's RTL comparison failed round it.
+- M8 and M9 carry their 2.0 um straps at 7.142 um instead of 10 um (seven pairs a bump pitch), and each bump feeds every strap of its rail under its 16 um pad. At top-route-2 the region's 26.5 mW spread from two VDD_SW sites through one strap apiece.
+- Leaves of the top's own trees that reach their clock more than 15 ps before the common goal get delay buffers in front of their driver. The tree builder does not balance the region's inner clock gates against its ungated leaves, and the local port's input registers had sat 90 ps before the mean. In this pass 211 such buffers went into the region and 1 into the top's other tree, and the region's spread fell from 108 to 61 ps.
+- A new cell whose every load is fenced joins the fence, so a buffer on ``scan_en`` into the region stands beside its loads (at top-route-2 one drove 46 loads from 25 um outside, at 0.55 ns of slew).
+- The fence allows 14% of growth instead of 12%.
+
+Setup repair after the tree was tried again in a stage of its own (``repair.tcl``, run top-cts-5) and given up. With ``scan_en`` free its worst endpoints were ``scan_en`` paths into the ``fabric_clk`` registers, which sign-off holds constant. With ``scan_en`` and ``test_mode`` held at 0 the worst was a region clock gate's enable, and the first pass did not end in over 10 minutes, with the timer's threads in its tag search. A development session on top-cts-4's tree database had moved every 4 s or so, from -129.5 to -87.5 ps in 180 iterations, so the cause lies in the database or the endpoint and was not found. The repair stage now repairs hold alone. The global route floors are judged with ``scan_en`` and ``test_mode`` at 0, because the first global route stopped on the ``scan_en`` paths (-529.3 ps of setup, -99.8 ps of hold) while the functional figures were -225.0 and -61.3 ps.
+
+==========================  ==================================  ==================================
+Stage                       top-route-2 lineage                 top-route-3
+==========================  ==================================  ==================================
+Placement, setup            -92.1 ps                            -75.7 ps
+Tree, setup and hold        -129.5 ps, +5.7 ps (after repair)   -179.7 ps, -82.2 ps (before repair)
+Flat estimate after tree    612.4 ps insertion, 134.8 ps skew   612.3 ps, 160.2 ps
+Global route                -402.8 ps (scan_en free)            -225.0 ps, -61.3 ps (functional)
+Detailed route              0 violations                        0 violations
+ECO                         512 cells                           491 cells, 243 in the fence
+==========================  ==================================  ==================================
+
+The top's own register tree came out wider than before (429 to 548 ps against 447 to 527 ps before balancing), so the branch delay that matched the partitions' mean left its latest leaves at 613 ps, and the flat insertion stayed over 595 ps.
+
+Sign-off (recorded, run top-route-3):
+
+======================  ==========================  ==========================
+Item                    top-route-2                 top-route-3
+======================  ==========================  ==========================
+rtl                     1,503 registers differ      pass
+IR, VDD                 0.88%                       0.89%
+IR, VSS                 2.94%                       1.75%
+IR, VDD_SW              3.40%                       1.74%
+Setup, func, SS         -153.7 ps, 790 endpoints    -195.5 ps, 846 endpoints
+Setup, outputs          -105.7 ps, 129 outputs      -147.3 ps, 130 outputs
+Setup, func_off, SS     -161.5 ps                   -169.9 ps
+Hold, FF                -6.8 ps, 29 endpoints       -6.1 ps, 1 endpoint
+Slew pins over, SS      129, worst 0.546 ns         114, worst 0.391 ns
+Port register skew      90.4 ps, 267 of 281 over    107.0 ps, 5 of 280 over
+Clock slew, TT          103.5 ps                    211.2 ps at ``loc_stop_req``
+Region utilization      60.05%                      59.7%
+======================  ==========================  ==========================
+
+Three checks closed: the RTL comparison, IR on every rail and the region's utilization. Port register skew now misses only at the clamp enable copies and ``loc_stop_req``, which sit 100 ps after the mean. Setup is worse by 40 ps, because no stage after placement repairs it and the top's tree spreads wider. The worst path runs from the injection buffer's grant register into a region clock gate's enable, and the allocator's credit loop (about 24 gates from one credit flag through the input and output arbiters to the next) still misses by about 150 ps. Placement's repair stops at -76 ps on that loop with ideal clocks, so it needs an RTL change, not more repair.
+
+``scripts/check_layout.tcl`` reads the region at 59.7% (13,627 instances in 4,778 um2), the channels at 11.66, 3.24, 10.80 and 11.66 um, every link pin on its outer edge and 6.9% SLVT over 111,429 flat cells, and fails only on ``hop_port_ew`` at 54.4%. ``scripts/check_clamps.tcl`` finds 273 of 273 region outputs clamped. ``scripts/scan_flush.sh`` shifted and read back the eleven chains of the top's final netlist (2,292 s) and the two of each partition (108 and 109 s, hpr-6 databases).
+
+Flat timing (top-route-3)
+-------------------------
+
+``scripts/flat_timing.tcl`` had read the partition SPEFs before the top's, so the top's sections replaced every boundary net, and its clock walk stopped at each partition's ``clk`` pin. It now reads the final netlists and SPEFs, the top's first and each partition's once per copy with ``read_spef -path``, gives the 1,280 hop ports (which have no top wire) a 1 mOhm top section, fails on any loaded net left unannotated, and follows the tree into the partitions. ``tests/cases/spef_drop_nets.sh`` still makes it fail: 36 nets dropped from the ``hop_port_ns`` SPEF leave 72 loaded nets unannotated.
+
+On top-route-3 every loaded net is annotated and 21,603 ``clk`` sinks count (6,887 at the top and 3,679 in each copy). Every session fails:
+
+=========  ========  ==========  =========  =========  =====  ============
+Mode       Corner    Setup ps    Hold ps    Insertion  Skew   Clock slew
+=========  ========  ==========  =========  =========  =====  ============
+func       slow      -195.5      4.6        674.3      174.0  221.8
+func_off   slow      -178.6      25.0       674.3      174.0  221.8
+func       fast      70.0        -10.6      427.3      135.0  207.0
+func       typical   -23.4       6.4        520.9      152.8  211.2
+=========  ========  ==========  =========  =========  =====  ============
+
+The latest sink is a clamp enable copy at the top (674.3 ps) and the earliest is in the south partition (500.3 ps). The partitions' own spread is 48 to 68 ps. Hold at the fast corner misses by 10.6 ps on paths across a partition boundary, which neither level's own timing sees. The SDC sets no clock slew limit, so the slew column is a reading. In shift, OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so 12,103 registers go untimed and the session fails on that.
+
+IR with the region off (top-route-3)
+------------------------------------
+
+The bench gained ``+test=workload_off``: the local port is taken down through ``LOC_CMD``, and the four hop ports then carry through traffic at line rate with CRC errors on every link both ways. It is not in the sign-off bench list, which holds its limit of twelve runs. ``scripts/activity_func_off.sh`` runs it on the final netlist in Verilator and writes the activity of a 3.77 us window for ``scripts/ir_region_off.tcl`` (137,213 pins, with the region's clock gate output still). ``tests/cases/activity_stuck_link.tcl`` makes it fail.
+
+The check fails: VDD drops 3.24% at the workload against the top's 1.9%, and 4.68% at 1.25 times power with the partitions' share against 3% (3.33% and 4.79% on top-route-2). The worst point is at the south partition. Of the 151 mW on VDD, 135.6 mW is the four partitions' own power, which reaches their M6 pins through the top's M7 straps, so the denser M8 and M9 straps changed little here. The partitions' register files are counted at their power tables' 5.85 mW each, the basis that sign-off uses, and not at the specification's estimates of 2.0 and 1.3 mW.
+
+Not checked here: activity on nets that only partition and register file outputs drive (OpenSTA does not spread activity from a macro's outputs), and the clock pins, which take the SDC's rate.

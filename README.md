@@ -4,11 +4,11 @@ Quabbin-RTR is a five-port wormhole router for an active interposer, built on AS
 
 ![router_top after routing](runs/router_top_route.png)
 
-The picture is the routed top (run top-route-2): the four hop port partitions in a pinwheel in red with their link pins in green, the fenced VDD_SW region with its four register files in the centre, and the top's cells in blue. The pin strip along the south edge and the W-S channel above it are kept clear of logic.
+The picture is the routed top (run top-route-3): the four hop port partitions in a pinwheel in red with their link pins in green, the fenced VDD_SW region with its four register files in the centre, and the top's cells in blue. The pin strip along the south edge and the W-S channel above it are kept clear of logic.
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (run hpr-6). The top is routed, repaired for slew and hold after routing and streamed to GDS, and its whole sign-off run (top-route-2, recorded) gives SIGNOFF OPEN: DRC, LVS, routing, grid, power, macros, crossings, structure, equivalence, gate simulation and the function checks pass, while setup, hold, slew, port buffers, port register skew, IR at the bump sites and the RTL comparison stay open in `signoff/pending`. The RTL is frozen (see below). The partition figures come from the flow at commit `dffeb62` (run hpr-6) and the top's from commit `0ea8e2a` (run top-route-2), with the runs named in `runs/runs.csv`.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (run hpr-6). The top is built by `make final-router_top` from synthesis to GDS, repaired for slew and hold after routing, and its whole sign-off run (top-route-3, recorded) gives SIGNOFF OPEN: DRC, LVS, routing, grid, IR on every rail, power, macros, crossings, structure, equivalence, the RTL comparison, gate simulation and the function checks pass, while setup, hold, slew, port buffers, port register skew and clock slew stay open in `signoff/pending`. The RTL is frozen (see below). The partition figures come from the flow at commit `dffeb62` (run hpr-6) and the top's from the flow at commit `103cf67` (run top-route-3; later commits changed only comments and an unused setting of the top's flow), with the runs named in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -16,21 +16,21 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS (run hpr-6).
 | Zero-load latency, pin to pin | at most 12 cycles | 11 | bench `test=zero_load` |
 | Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc` |
 | Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS, both | hpr-6 |
-| Sign-off, `router_top` | SIGNOFF PASS | OPEN: slack, electrical, parasitics, clocks, ir and rtl in `signoff/pending`, the rest pass | top-route-2 |
+| Sign-off, `router_top` | SIGNOFF PASS | OPEN: slack, electrical, parasitics and clocks in `signoff/pending`, the rest pass | top-route-3 |
 | Setup and hold, partitions, every mode and corner | met | setup +2.9 and +2.0 ps, hold +1.0 and +4.3 ps | hpr-6 |
-| Setup and hold, top | met | setup -161.5 ps, hold -6.8 ps (sign-off) | top-route-2 |
+| Setup and hold, top | met | setup -195.5 ps, hold -6.1 ps (sign-off) | top-route-3 |
 | Partition utilization | 54% | 53.9% and 54.4% | hpr-6 |
-| VDD_SW region utilization | at most 60% | 60.05% (59.6% before the top's ECO) | top-route-2 |
+| VDD_SW region utilization | at most 60% | 59.7% | top-route-3 |
 | Channels between partitions | at most 12 um | 11.66, 11.66, 10.80, 3.24 um | top-fp-6 |
-| SLVT share | at most 28% | partitions 2.1% and 3.5%, flat 6.2% | hpr-6, top-route-2 |
-| Insertion delay, skew, flat | 595 ps, 100 ps | 612.4 ps, 134.8 ps (flow's estimate after the tree); flat timing does not yet annotate the partitions | top-cts-4, top-route-1 |
+| SLVT share | at most 28% | partitions 2.1% and 3.5%, flat 6.9% | hpr-6, top-route-3 |
+| Insertion delay, skew, flat | 595 ps, 100 ps | 674.3 ps, 174.0 ps at the slow corner | `scripts/flat_timing_all.sh`, top-route-3 |
 | Static IR drop, partition share | 0.5% | 0.37% and 0.37% | hpr-6 |
-| Static IR drop, top share | 1.9% | fed at the bump sites: VDD 0.88%, VSS 2.94%, VDD_SW 3.40% | top-route-1, top-route-2 |
-| Static IR drop with the region off | 1.9% | not measured: the bench has no `func_off` workload | |
-| Clamp on every net leaving the region | every net | 273 of 273 region outputs clamped | `scripts/check_clamps.tcl`, top-route-2 |
+| Static IR drop, top share | 1.9% | fed at the bump sites: VDD 0.89%, VSS 1.75%, VDD_SW 1.74% | top-route-3 |
+| Static IR drop with the region off | 1.9% | VDD 3.24% on the `func_off` workload | `scripts/ir_region_off.tcl`, top-route-3 |
+| Clamp on every net leaving the region | every net | 273 of 273 region outputs clamped | `scripts/check_clamps.tcl`, top-route-3 |
 | Four-state isolation run | no unknown on an always-on pin, traffic intact | pass, 1,590 through flits | `scripts/xcheck_isolation.sh` |
 | No unknown control output after reset | none | pass | `scripts/xcheck_reset.sh` |
-| Scan flush, every chain | pass | pass: 2 chains in each partition (hpr-4), 11 chains through the routed top | `scripts/scan_flush.sh`, top-route-2 |
+| Scan flush, every chain | pass | pass: 2 chains in each partition, 11 chains through the routed top | `scripts/scan_flush.sh`, hpr-6 and top-route-3 |
 | Mutants caught (all logic, control) | 26 of 30, 14 of 20 | partitions 27 and 18, top 29 and 18 | hpr-6, CI |
 | Coverage, lines and branches | 90% | partitions 100%, 100%; top 99.6%, 99.4% | hpr-6, CI |
 
@@ -40,15 +40,13 @@ The RTL was frozen at commit `19f61a9`. One change has been made since, for a re
 
 ## What is open
 
-- Top setup. Sign-off reads -153.7 ps inside the allocator, -105.7 ps from the clamp enables to `loc_out_flit` and -161.5 ps in func_off from `scan_in[3]` into a partition, and hold misses by 6.8 ps from the local port into the crossbar. The setup repair after the clock tree stalled in the timer (over 40 minutes in its first pass, cause not found), so neither the tree stage nor the top's ECO repairs setup.
-- Slew and port buffers. After the top's ECO 129 pins remain over the 0.32 ns slew limit (560 before), worst at scan enable pins in the region. The 1,280 hop ports run straight onto their partition pins, so sign-off finds no buffer at them and no wire to extract on their nets.
-- The region reads 60.05% against 60% after the ECO's cells joined the fence.
-- Clocks. Flat insertion is 612 ps and flat skew 135 ps against 595 and 100 (flow's estimate), port registers of the local port sit up to 90 ps from the mean against 47 ps, and the fabric reset synchronizer's clock slew is 103 ps against 60. The top's own tree spreads its registers over 80 ps and the region's over 109 ps.
-- RTL comparison. Sign-off's `rtl` check finds 1,503 registers of the injection buffer different from the RTL, round a state register that synthesis recoded as four bits. Equivalence with the synthesized netlist and gate simulation pass. The next step is to synthesize the top without state machine recoding.
+- Top setup. Sign-off reads -195.5 ps, worst from the injection buffer's grant register into a region clock gate's enable, with the allocator's credit loop about 150 ps short (some 24 gates from one credit flag through both arbiters to the next), -147.3 ps from the clamp enables to `loc_out_flit` and -169.9 ps in func_off. Placement's repair stops at -76 ps on the credit loop with ideal clocks, so the loop needs an RTL change. Setup repair after the clock tree does not finish its first pass in the timer (tried in the tree stage and in a stage of its own, cause not found), so no stage after placement repairs setup. Hold misses by 6.1 ps at one scan input.
+- Slew and port buffers. After the top's ECO 114 pins remain over the 0.32 ns slew limit, worst 0.391 ns. The 1,280 hop ports run straight onto their partition pins, so sign-off finds no buffer at them and no wire to extract on their nets. A buffer strip between the die edge and each partition would need the partitions to move off the edge.
+- Clocks. The clamp enable copies and `loc_stop_req` reach their clock about 100 ps after the mean (port register limit 47 ps), and the clock slew at `loc_stop_req` is 211 ps against 60 ps. Flat insertion is 674.3 ps and flat skew 174.0 ps against 595 and 100: the top's own tree spreads over about 100 ps, and each partition's over 48 to 68 ps.
 - `hop_port_ew` is at 54.4% against the 54% its rectangle was sized for.
-- IR. Fed at the bump sites that the floorplan writes (copied into `signoff/router_top.toml` as `power.sources`), VSS reads 2.94% and VDD_SW 3.40% against 1.9%, worst at the region's register files, so VSS and VDD_SW need more feed. IR with the region off needs a `func_off` workload at line rate with retries, which the bench does not have.
-- Flat timing. `scripts/flat_timing_all.sh` ran on top-route-1 and failed in every corner, but 5,792 nets of the partition copies found no parasitics in their SPEFs, so its figures cover only the top's own registers (insertion 725.6 ps, skew 192.1 ps at the slow corner).
-- Hand-off views of the top (GDS, LEF, Liberty at three corners, netlist, SPEF and SDC) were written from top-route-2 with the `make handoff` recipe.
+- IR with the region off. On the bench's `func_off` workload VDD drops 3.24% against 1.9%, nearly all of it the partitions' own current on its way through the top's M7 straps to their M6 pins.
+- Flat timing fails in every corner and mode (setup and hold as above, insertion and skew). In shift, OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the script cannot time 12,103 registers there and fails on that; sign-off times them.
+- Hand-off views of the top (GDS, LEF, Liberty at three corners, netlist, SPEF and SDC) were written from top-route-3 by `make handoff-router_top`.
 
 The reasons, runs and figures are in `runs/hop_port_route2.rst`, `runs/top_backend.rst` and `runs/bench_mutants.rst`, and every open item stands in `signoff/pending`.
 
@@ -66,7 +64,7 @@ The project needs the installed `signoff` command (the project's sign-off), Yosy
 | `make model` | Runs the Murphi models of the link protocol and the transmit path |
 | `signoff run signoff/NAME.toml` | Runs the sign-off of one level |
 
-The project's own checks are in `scripts/`: `check_layout.tcl` (utilization, region, channels, pin sides, layers, SLVT), `check_clamps.tcl`, `flat_timing_all.sh`, `ir_region_off.tcl`, `scan_flush.sh`, `xcheck_reset.sh` and `xcheck_isolation.sh`. Each ends with a PASS or FAIL line, and `make signoff` runs them all.
+The project's own checks are in `scripts/`: `check_layout.tcl` (utilization, region, channels, pin sides, layers, SLVT), `check_clamps.tcl`, `flat_timing_all.sh`, `ir_region_off.tcl` with the activity that `activity_func_off.sh` writes from the bench's `func_off` workload, `scan_flush.sh`, `xcheck_reset.sh` and `xcheck_isolation.sh`. Each ends with a PASS or FAIL line, and `make signoff` runs them all.
 
 The test command is `make ci`.
 
