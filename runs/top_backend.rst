@@ -208,3 +208,18 @@ The bench gained ``+test=workload_off``: the local port is taken down through ``
 The check fails: VDD drops 3.24% at the workload against the top's 1.9%, and 4.68% at 1.25 times power with the partitions' share against 3% (3.33% and 4.79% on top-route-2). The worst point is at the south partition. Of the 151 mW on VDD, 135.6 mW is the four partitions' own power, which reaches their M6 pins through the top's M7 straps, so the denser M8 and M9 straps changed little here. The partitions' register files are counted at their power tables' 5.85 mW each, the basis that sign-off uses, and not at the specification's estimates of 2.0 and 1.3 mW.
 
 Not checked here: activity on nets that only partition and register file outputs drive (OpenSTA does not spread activity from a macro's outputs), and the clock pins, which take the SDC's rate.
+
+Setup repair after the tree (top-route-4, in progress at the end of this pass)
+------------------------------------------------------------------------------
+
+The setup repair that had seemed to stall after the tree was not stalled. Without ``-verbose``, ``repair_timing`` prints its table only every few thousand moves, and at several seconds a move on this top nothing appeared for 10 to 40 minutes (runs top-cts-3 to top-cts-5). Development sessions on top-cts-5's database after its hold repair, with ``scan_en`` and ``test_mode`` held at 0, moved at once: from -148.8 to -61.7 ps in 19 minutes on 3 threads, as fast on 8, and alike with the 13 clock gate enables excluded. The repair stage therefore repairs setup again, in the functional mode and with ``-verbose``, before hold (commit ``0c94653``).
+
+Run top-cts-6 is that stage on top-cts-5's tree database (``build/router_top_r4``, the same scripts run by hand with ``TOP_BUILD``). It took 47 minutes on 8 threads and repaired 187 of 936 failing endpoints with 992 resized and 226 new cells:
+
+===============================  ==================  ==================
+Figure (placement parasitics)    top-cts-5 repair    top-cts-6 repair
+===============================  ==================  ==================
+Functional setup WNS             -148.8 ps           -40.1 ps
+Failing endpoints                936                 433
+Setup TNS (flow, scan_en free)   -67,824 ps          -3,881 ps
+===============================  ==================  ==================
