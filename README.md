@@ -8,7 +8,7 @@ The picture is the routed top (run top-route-3): the four hop port partitions in
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (run hpr-6). The top is built by `make final-router_top` from synthesis to GDS, repaired for slew and hold after routing, and its whole sign-off run (top-route-3, recorded) gives SIGNOFF OPEN: DRC, LVS, routing, grid, IR on every rail, power, macros, crossings, structure, equivalence, the RTL comparison, gate simulation and the function checks pass, while setup, hold, slew, port buffers, port register skew and clock slew stay open in `signoff/pending`. The RTL is frozen (see below). The partition figures come from the flow at commit `dffeb62` (run hpr-6) and the top's from the flow at commit `103cf67` (run top-route-3). Since then the top's flow lost an unused setting and, at commit `0c94653`, its repair stage gained setup repair, which no signed-off routed top has yet, with the runs named in `runs/runs.csv`.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (run hpr-6). The top is built by `make final-router_top` from synthesis to GDS, repaired for slew and hold after routing, and its whole sign-off run (top-route-3, recorded) gives SIGNOFF OPEN: DRC, LVS, routing, grid, IR on every rail, power, macros, crossings, structure, equivalence, the RTL comparison, gate simulation and the function checks pass, while setup, hold, slew, port buffers, port register skew and clock slew stay open in `signoff/pending`. The RTL is frozen (see below). The partition figures come from the flow at commit `dffeb62` (run hpr-6) and the top's from the flow at commit `103cf67` (run top-route-3). Since then the top's flow lost an unused setting and, at commit `0c94653`, its repair stage gained setup repair, which no signed-off routed top has yet. The runs are named in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
