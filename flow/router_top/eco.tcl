@@ -83,19 +83,7 @@ foreach inst [$block getInsts] {
 puts "flow: eco: $changed cells new or resized"
 
 # Check the fence
-set intruders 0
-lassign $fence x1 y1 x2 y2
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst getGroup] ne $fence_group && [ord::dbu_to_microns [$box xMin]] >= $x1 && [ord::dbu_to_microns [$box xMax]] <= $x2 \
-    && [ord::dbu_to_microns [$box yMin]] >= $y1 && [ord::dbu_to_microns [$box yMax]] <= $y2 \
-    && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    incr intruders
-  }
-}
-if {$intruders} {
-  error "$intruders always-on cells stand in the fence after the ECO"
-}
+check_fence
 
 # Route in detail
 tee -variable detail_log "detailed_route \
