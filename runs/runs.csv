@@ -60,3 +60,4 @@ top-place-12,router_top,placement,-75.7,-20665,-4.4,,,,buffers whose loads are a
 top-cts-5,router_top,clock tree,-179.7,-66807,-82.2,,,,211 leaf delay buffers in the region (spread 108 to 61 ps) and 1 in the top's tree; setup repair in a stage of its own did not finish its first pass and was given up; hold repair only (-51.5 ps left on scan_en pins)
 top-route-3,router_top,GDS,-195.5,,-6.1,0,0,,functional floors at global route (-225.0 ps and -61.3 ps); ECO 491 cells; sign-off OPEN: rtl and IR pass (VDD 0.89% VSS 1.75% VDD_SW 1.74%); setup -195.5 ps func -147.3 ps outputs -169.9 ps func_off; hold -6.1 ps at 1 endpoint; 114 slew pins; port register skew 107 ps at 5 of 280; region 59.7%
 top-cts-6,router_top,timing repair,-40.1,,-52.5,,,,setup repair in the functional mode with -verbose on top-cts-5's tree (placement parasitics; 187 of 936 endpoints repaired in 47 minutes; 992 resized and 226 new cells); hold left -52.5 ps on a scan enable pin that sign-off holds constant; build/router_top_r4
+top-route-4,router_top,GDS,-75.6,,,0,0,,development run on top-cts-6 (build/router_top_r4); functional global route -70.7 ps and -21.6 ps; ECO 453 cells; partial sign-off (slack and electrical): setup -75.6 ps at 671 endpoints; outputs -76.3 ps; hold met; 101 slew pins; not adopted

@@ -223,3 +223,20 @@ Functional setup WNS             -148.8 ps           -40.1 ps
 Failing endpoints                936                 433
 Setup TNS (flow, scan_en free)   -67,824 ps          -3,881 ps
 ===============================  ==================  ==================
+
+Its global route (run top-route-4, functional mode) reads -70.7 ps of setup and -21.6 ps of hold with no overflow, against -225.0 and -61.3 ps for top-route-3.
+
+Detailed routing ended clean, and the ECO changed 453 cells. Sign-off was run on top-route-4 for the slack and electrical groups only (``--only slack,clocks,electrical``, not recorded, with ``-D stage`` pointing at ``build/router_top_r4/final``); the clocks group had not ended when this pass was closed:
+
+======================  ==========================  ==========================
+Item                    top-route-3                 top-route-4 (partial)
+======================  ==========================  ==========================
+Setup, func, SS         -195.5 ps, 846 endpoints    -75.6 ps, 671 endpoints
+Setup TNS, func, SS     -80.4 ns                    -20.3 ns
+Setup, outputs          -147.3 ps, 130 outputs      -76.3 ps, 45 outputs
+Setup, func_off, SS     -169.9 ps                   -75.6 ps
+Hold, every mode        -6.1 ps, 1 endpoint         pass
+Slew pins over, SS      114, worst 0.391 ns         101, worst 0.435 ns
+======================  ==========================  ==========================
+
+The worst path is now the allocator's credit loop alone (from an output's credit flag to an input's ``head_drop``). top-route-4 is not adopted in this pass: its whole sign-off, the own scripts and the scan flush (38 minutes at the top) have not run on it.

@@ -40,7 +40,7 @@ The RTL was frozen at commit `19f61a9`. One change has been made since, for a re
 
 ## What is open
 
-- Top setup. Sign-off reads -195.5 ps, worst from the injection buffer's grant register into a region clock gate's enable, with the allocator's credit loop about 150 ps short (some 24 gates from one credit flag through both arbiters to the next), -147.3 ps from the clamp enables to `loc_out_flit` and -169.9 ps in func_off. Placement's repair stops at -76 ps on the credit loop with ideal clocks, so the loop needs an RTL change. Top-route-3 had no setup repair after placement, because that repair only seemed to stall (it prints nothing for thousands of moves without `-verbose`). The repair stage repairs setup again from commit `0c94653`, and on top-route-3's tree it took the functional WNS from -148.8 to -40.1 ps at placement parasitics (run top-cts-6), but no routed top with it is signed off yet. Hold misses by 6.1 ps at one scan input.
+- Top setup. Sign-off reads -195.5 ps, worst from the injection buffer's grant register into a region clock gate's enable, with the allocator's credit loop about 150 ps short (some 24 gates from one credit flag through both arbiters to the next), -147.3 ps from the clamp enables to `loc_out_flit` and -169.9 ps in func_off. Placement's repair stops at -76 ps on the credit loop with ideal clocks, so the loop needs an RTL change. Top-route-3 had no setup repair after placement, because that repair only seemed to stall (it prints nothing for thousands of moves without `-verbose`). The repair stage repairs setup again from commit `0c94653`. On top-route-3's tree it took the functional WNS from -148.8 to -40.1 ps at placement parasitics (run top-cts-6), and the routed top built from it (top-route-4) reads -75.6 ps of setup and no hold miss in a partial sign-off run, with the allocator's credit loop as the worst path. That top is not yet adopted: its whole sign-off and the project's scripts have not run on it. Hold misses by 6.1 ps at one scan input in top-route-3.
 - Slew and port buffers. After the top's ECO 114 pins remain over the 0.32 ns slew limit, worst 0.391 ns. The 1,280 hop ports run straight onto their partition pins, so sign-off finds no buffer at them and no wire to extract on their nets. A buffer strip between the die edge and each partition would need the partitions to move off the edge.
 - Clocks. The clamp enable copies and `loc_stop_req` reach their clock about 100 ps after the mean (port register limit 47 ps), and the clock slew at `loc_stop_req` is 211 ps against 60 ps. Flat insertion is 674.3 ps and flat skew 174.0 ps against 595 and 100: the top's own tree spreads over about 100 ps, and each partition's over 48 to 68 ps.
 - `hop_port_ew` is at 54.4% against the 54% its rectangle was sized for.
