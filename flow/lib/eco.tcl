@@ -28,38 +28,12 @@ if {$eco_out eq "eco2"} {
 # The kit's HB cells give the most delay for their area, and the library's *xp* pattern bars them everywhere else.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Extract the routed wires
-# One set of extraction rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build/${eco_out}_input.spef
-write_spef $spef
-
-# Take every signal wire off and route globally again
-# Repair on a routed database reads the nets that it changes from global routes, which only a global route in this session builds: with the stored guides alone it stops (RSZ-0074) or crashes.
-# The extraction then replaces the global-route estimates on every net, and repair estimates only the nets that it changes.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-puts [format "flow: eco: extracted, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
-  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+# Extract the routed wires and route globally again
+source $root/flow/lib/eco_steps.tcl
+eco_extract_and_reroute $build/${eco_out}_input.spef
 
 # Note every placed cell
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set placed [eco_note_placed]
 
 # Repair on extracted parasitics
 # Slew comes first, because the clock gate copies load the scan enable tree after placement repair (0.35 ns against 0.32 at their SE pins in run hpr-3).
@@ -71,60 +45,19 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
 
 # Legalize the new and resized cells alone
-# Every other cell is locked, so that the placement that the extraction describes stays as it was.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} {
-    continue
-  }
-  if {[lindex [dict get $placed $name] 3] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize_new $placed
 global_connect
 # The incremental route may leave a little overflow round the new cells, which the detailed router clears or the violation count below shows.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_out}_congestion.rpt
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
-    incr changed
-  }
-}
-puts "flow: eco: $changed cells new or resized"
+eco_count_changed $placed
 
 # Route in detail
-tee -variable detail_log "detailed_route \
-  -output_drc $build/reports/${eco_out}_drc.rpt \
-  -verbose 1"
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $detail_log]
-if {![llength $counts]} {
-  error "no violation count in the detailed route log"
-}
-set violations [lindex $counts end]
-puts "flow: eco: detailed route: $violations violations"
-if {$violations} {
-  save_stage ${eco_out}_failed
-  error "detailed route left $violations violations after the ECO"
-}
+eco_detail_route $eco_out
 
 # Save before the extraction, which drops the router's patches from the database
 save_stage $eco_out
 
 # Judge the result on new extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$eco_out.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/$eco_out.spef
-}
-puts [format "flow: eco: after, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
-  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+eco_judge $eco_out
 set report_stage $eco_out
 source $root/flow/lib/report.tcl

@@ -1,0 +1,104 @@
+# Steps that every timing ECO on a routed database shares
+# The partitions' rounds (flow/lib/eco.tcl) and the top's (flow/router_top/eco.tcl) both source this file after opening their stage.
+
+# Extract the routed wires, then take every signal wire off and route globally again
+# Repair on a routed database reads the nets that it changes from global routes, which only a global route in this session builds: with the stored guides alone it stops (RSZ-0074) or crashes.
+# The extraction then replaces the global-route estimates on every net, and repair estimates only the nets that it changes. One set of extraction rules serves both corners.
+proc eco_extract_and_reroute {spef} {
+  global platform_dir corners
+  set block [ord::get_db_block]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  puts [format "flow: eco: extracted, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+
+# Note the location, orientation and master of every cell
+proc eco_note_placed {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $placed
+}
+
+# Legalize the new and resized cells alone
+# Every other cell is locked, so that the placement that the extraction describes stays as it was. Extra arguments go to detailed_placement.
+proc eco_legalize_new {placed args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} {
+      continue
+    }
+    if {[lindex [dict get $placed $name] 3] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Count the cells that are new or whose place or master changed
+proc eco_count_changed {placed} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
+      incr changed
+    }
+  }
+  puts "flow: eco: $changed cells new or resized"
+  return $changed
+}
+
+# Route in detail and stop on any violation that the router leaves
+# A log without the router's count is an error, never a clean route. A failed route is saved under the stage name with _failed.
+proc eco_detail_route {stage} {
+  global build
+  tee -variable detail_log "detailed_route \
+    -output_drc $build/reports/${stage}_drc.rpt \
+    -verbose 1"
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $detail_log]
+  if {![llength $counts]} {
+    error "no violation count in the detailed route log"
+  }
+  set violations [lindex $counts end]
+  puts "flow: eco: detailed route: $violations violations"
+  if {$violations} {
+    save_stage ${stage}_failed
+    error "detailed route left $violations violations after the ECO"
+  }
+}
+
+# Judge the result on new extracted parasitics and report the stage
+# The caller saves the stage first, since the extraction drops the router's patches from the database.
+proc eco_judge {stage} {
+  global platform_dir corners build
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/$stage.spef
+  }
+  puts [format "flow: eco: after, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
