@@ -8,9 +8,7 @@ read_constraints
 set_dont_use $dont_use
 
 # Place
-# The timing-driven passes repair the design virtually, and by default keep that repair from the first pass, while the cells still overlap (overflow 0.63). In hop_port_ew it kept 349 buffers on 12 nets, of which 327 stood in the final layout (75 um2, mostly chains of BUFx12f along scan_en, where hop_port_ns kept 40 of 8 um2), and the final utilization came to 54.4% against 54% (hpr-6).
-# Those changes are dropped here, and placement's own repair buffers the legal placement.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # Stitch scan chains by location
 # Flops are taken along bands of 5 um, in alternate directions, and the order is cut into equal chains.

@@ -77,18 +77,15 @@ set_output_delay {*}$outside -max $link_delay $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Switch-side interface
-# Every such path runs register to register across the boundary. The partition keeps 40% of the period for an input and a third for an output, and the top's wire and logic get the rest.
-# Each output comes straight from a register and its buffers, so a third covers it: with 40% the partition drove sw_credit_vc 290 ps after its register's clock, and the top's allocator logic behind it missed setup by 40 ps (top-route-6).
+# Every such path runs register to register across the boundary. The partition keeps 40% of the period on each side, and the top's wire and logic get the rest.
 if {$mode eq "func"} {
   set switch_delay [expr {round(0.6 * $period)}]
-  set switch_output_delay [expr {round(2.0 * $period / 3.0)}]
 } else {
   set switch_delay 3000
-  set switch_output_delay 3000
 }
 set_input_delay {*}$outside -max $switch_delay $switch_inputs
 set_input_delay {*}$outside -min 0 $switch_inputs
-set_output_delay {*}$outside -max $switch_output_delay $switch_outputs
+set_output_delay {*}$outside -max $switch_delay $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Scan enable
