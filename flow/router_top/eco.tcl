@@ -24,8 +24,9 @@ set placed [eco_note_placed]
 
 # Repair slew and hold on extracted parasitics
 # Setup repair is left out, as after the tree, where it stalled in the timer.
+# Slew keeps 30% of margin, because the fast corner's input capacitances lie about 25% above the slow corner's (SDFHx1 SE: 0.92 and 1.15 fF), and with 20% a BUFx24 on 74 scan enable pins read 0.3203 ns against 0.32 at the fast corner only (top-route-6).
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
 
 # Legalize the new and resized cells alone

@@ -203,6 +203,12 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
 set_output_delay {*}$fabric_outside -max $scan_out_delay $fabric_scan_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
 
+# Scan inputs in the functional modes
+# Sign-off's functional modes hold scan_en at 0, so every scan flop takes D and nothing reads a chain input. Setup from the chain inputs is false there, which scripts/check_scan_inputs.tcl proves on each routed level (only buffers lead to SI pins whose SE is held at 0, and SDFH ignores SI then). Hold stays timed, and the flow, which leaves scan_en free, times them all.
+if {!$scan_free && $mode ne "shift"} {
+  set_false_path -setup -from [concat $router_scan_inputs $fabric_scan_inputs]
+}
+
 # Resets
 # rst_n and fabric_rst_n assert asynchronously into their reset synchronizers. The bound of one own-clock period keeps the assertion inside a cycle, and hold is void because the release is resampled by the synchronizer.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
