@@ -22,10 +22,45 @@ eco_extract_and_reroute $build/eco_input.spef
 # Note every placed cell
 set placed [eco_note_placed]
 
+# Delay the clock leaves that routing left early
+# Routed clock wires reach some leaves well before the tree's estimate: the allocator's ready flags clocked at 490 ps against the 540 ps target and missed setup by 40 ps (top-route-6). The leaves of the top's own registers are delayed again towards the target on the extracted parasitics, as after the tree.
+global_route -start_incremental
+source [file join [file dirname [info script]] leaf_delay.tcl]
+set groups [dict create registers {} control {} region {}]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$inst getGroup] eq $fence_group} {
+    dict lappend groups region $name
+  } elseif {[string match u_ctrl.* [$inst getName]]} {
+    dict lappend groups control $name
+  } else {
+    dict lappend groups registers $name
+  }
+}
+set leaf_skip [dict create]
+set leaf_buffers {}
+foreach group {registers control region} {
+  if {![llength [dict get $groups $group]]} {
+    error "eco: no clock pins in the $group group"
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set added [delay_leaves $group $clock_target_ps]
+    set removed [undo_late_leaves $clock_target_ps]
+    puts [format "flow: eco: leaf round %d of %s (%d pins): %d delay buffers, %d pins taken back" \
+      $round $group [llength [dict get $groups $group]] $added $removed]
+    if {$added == 0} {
+      break
+    }
+  }
+}
+
 # Repair slew and hold on extracted parasitics
 # Setup repair is left out, as after the tree, where it stalled in the timer.
 # Slew keeps 30% of margin, because the fast corner's input capacitances lie about 25% above the slow corner's (SDFHx1 SE: 0.92 and 1.15 fF), and with 20% a BUFx24 on 74 scan enable pins read 0.3203 ns against 0.32 at the fast corner only (top-route-6).
-global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
 
