@@ -27,13 +27,18 @@ while (($#)); do
       plusargs+=("+corrupt_record")
       variant=_corrupt_record
       ;;
+    --unseeded)
+      plusargs+=("+unseeded")
+      variant=_unseeded
+      ;;
     *)
-      echo "usage: scripts/xcheck_isolation.sh [--netlist] [--open-clamp | --corrupt-record]"
+      echo "usage: scripts/xcheck_isolation.sh [--netlist] [--open-clamp | --corrupt-record | --unseeded]"
       fail "unknown option $1"
       ;;
   esac
   shift
 done
+[[ $variant == _unseeded ]] && ((!netlist)) && fail "--unseeded applies to the routed netlists only"
 if ((netlist)); then
   form="routed netlists"
   out=${OUT:-build/xcheck_net}/isolation$variant
@@ -54,20 +59,24 @@ CELLS_OUT=$out/kit_cells.v yosys -q -c scripts/xcheck_cells.tcl > "$out/cells.lo
 
 if ((netlist)); then
   # Write the routed netlists of the top and both partitions without physical cells
-  # ODB may name another database of the top. The partitions' final databases must be the ones whose views it was built on.
+  # ODB may name another database of the top, and NS_ODB and EW_ODB those of the partitions. The partitions' databases must be the ones whose views the top was built on.
   top_odb=${ODB:-build/router_top/final.odb}
   pids=()
   for level in router_top hop_port_ns hop_port_ew; do
-    odb=build/$level/final.odb
-    [[ $level == router_top ]] && odb=$top_odb
+    case $level in
+      router_top) odb=$top_odb ;;
+      hop_port_ns) odb=${NS_ODB:-build/hop_port_ns/final.odb} ;;
+      hop_port_ew) odb=${EW_ODB:-build/hop_port_ew/final.odb} ;;
+    esac
     [[ -f $odb ]] || fail "no routed database $odb"
     echo "check: netlist of $level from $odb"
     env ODB="$odb" NETLIST="$out/$level.v" openroad -exit -no_init scripts/scan_flush_netlist.tcl > "$out/netlist_$level.log" 2>&1 &
     pids+=($!)
   done
-  env ODB="$top_odb" FORCE_OUT="$out/region_outputs.svh" openroad -exit -no_init scripts/xcheck_region_nets.tcl \
-    > "$out/region_nets.log" 2>&1 || { tail -3 "$out/region_nets.log"; fail "the nets leaving the region could not be listed"; }
-  grep "^check:" "$out/region_nets.log" | tail -1
+  env ODB="$top_odb" FORCE_OUT="$out/region_outputs.svh" SEED_OUT="$out/seeded_flags.svh" openroad -exit -no_init \
+    scripts/xcheck_region_nets.tcl > "$out/region_nets.log" 2>&1 \
+    || { tail -3 "$out/region_nets.log"; fail "the nets leaving the region or the flags to seed could not be listed"; }
+  grep "^check:" "$out/region_nets.log" | tail -2
   for pid in "${pids[@]}"; do
     wait "$pid" || fail "openroad could not write a netlist, see $out/netlist_*.log"
   done
@@ -96,8 +105,9 @@ iverilog -g2012 "${defines[@]}" -o "$out/isolation.vvp" -s xcheck_isolation_tb -
 echo "check: compiled in $((SECONDS - start)) s"
 
 # Run with the port off after reset, then off after a power cycle through the register port
-# Both runs go at once, which halves the time on the netlists.
+# Both runs go at once, which halves the time on the netlists. SEED changes the values given to the allocator flags without reset in the netlists.
 limit=$((netlist ? 3600 : 1800))
+((netlist)) && plusargs+=("+seed=${SEED:-1}")
 pids=()
 for mode in reset power_cycle; do
   echo "check: run with the port off after $mode"

@@ -1,4 +1,4 @@
-# Force list for the region outputs of the routed top
+# Force and seed lists for the routed top
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -74,3 +74,44 @@ foreach name $forced {
 puts $include "  endtask"
 close $include
 puts "check: [llength $forced] nets leave $switched_rail, forced unknown in $::env(FORCE_OUT)"
+
+# List the allocator flags that have no reset
+# alloc_input leaves its ready, head drop and target registers without a reset, and the reset clears them only through their next-state logic. In the gate netlist that logic reads the flags themselves, so an unknown start never clears in four-state simulation, and the bench gives these flops a random value once the reset has cleared the rest.
+set seeded {}
+set registers [dict create ready 0 head_drop 0 target 0]
+foreach inst [$block getInsts] {
+  set plain [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_alloc\.g_input\[[0-9]+\]\.u_input\.(ready|head_drop|target)\[[0-9]+\]} $plain -> register]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[on_switched_rail $inst] || ![regexp {^(SDFH|DFFHQN)x} $master]} {
+    puts "check: $plain is a $master in the region or without a QN model, not an always-on flop to seed"
+    exit 1
+  }
+  dict incr registers $register
+  lappend seeded [$inst getName]
+}
+dict for {register count} $registers {
+  if {!$count} {
+    puts "check: no flop of the allocator register $register found"
+    exit 1
+  }
+}
+
+# Write the tasks that seed and check them
+set include [open $::env(SEED_OUT) w]
+puts $include "// Allocator flags without reset, written by scripts/xcheck_region_nets.tcl from $::env(ODB)\n"
+puts $include "  task seed_flags();"
+foreach name $seeded {
+  puts $include "    dut.[verilog_name $name].IQN = \$random(flag_seed);"
+}
+puts $include "  endtask\n"
+puts $include "  // Report a seeded flop that the reset left unknown"
+puts $include "  task automatic check_flags_known();"
+foreach name $seeded {
+  puts $include "    if (\$isunknown(dut.[verilog_name $name].IQN)) error(\"[string map {\\ {}} $name] is unknown after reset\");"
+}
+puts $include "  endtask"
+close $include
+puts "check: [llength $seeded] allocator flags without reset ([join [dict values $registers] " "] of [join [dict keys $registers] ", "]) listed for seeding in $::env(SEED_OUT)"

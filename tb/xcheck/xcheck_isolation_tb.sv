@@ -167,15 +167,19 @@ module xcheck_isolation_tb;
   end
 
   // Scan outputs judged outside shift
-  // In the routed netlists every chain is stitched, and each scan_out bit but the region's (bit 9, behind its clamp)
-  // shows the last flop of a chain. Some of those flops have no reset, so those bits are only counted when unknown.
+  // In the routed netlists every chain is stitched, and each scan_out bit shows the last flop of a chain. Some of those
+  // flops have no reset, so an unknown there is only counted. The region's bit 9 comes through its clamp and must still
+  // read 0 while the port is off.
 `ifdef XCHECK_NETLIST
   localparam logic [10:0] SCAN_JUDGED = 11'b010_0000_0000;
+  localparam logic [10:0] SCAN_JUDGED_UP = 11'd0;
 `else
   localparam logic [10:0] SCAN_JUDGED = '1;
+  localparam logic [10:0] SCAN_JUDGED_UP = '1;
 `endif
   int chain_end_unknown;
   logic [10:0] chain_end_bits;
+  logic [10:0] scan_unjudged;
 
   // The clamped pins must hold the clamp value while the port is off, and be known while it is up
   always @(loc_ready or loc_stop_req or loc_in_credit or loc_in_credit_vc or loc_out_valid or loc_out_flit or scan_out
@@ -189,15 +193,16 @@ module xcheck_isolation_tb;
       if (loc_out_flit !== 128'd0) error($sformatf("loc_out_flit = %h, not the clamp value", loc_out_flit));
       if ((scan_out & SCAN_JUDGED) !== 11'd0) error($sformatf("scan_out = %b, not 0 outside scan", scan_out));
     end else if (router_checked) begin
-      if ($isunknown({loc_ready, loc_stop_req, loc_in_credit, loc_out_valid, scan_out & SCAN_JUDGED})) begin
+      if ($isunknown({loc_ready, loc_stop_req, loc_in_credit, loc_out_valid, scan_out & SCAN_JUDGED_UP})) begin
         error($sformatf("a local port control pin is unknown while the port is up: ready %b stop %b credit %b valid %b",
                         loc_ready, loc_stop_req, loc_in_credit, loc_out_valid));
       end
     end
-    if (router_checked && $isunknown(scan_out & ~SCAN_JUDGED)) begin
+    scan_unjudged = port_off ? ~SCAN_JUDGED : ~SCAN_JUDGED_UP;
+    if (router_checked && $isunknown(scan_out & scan_unjudged)) begin
       chain_end_unknown++;
       for (int bit_index = 0; bit_index < 11; bit_index++) begin
-        if ($isunknown(scan_out[bit_index])) begin
+        if (scan_unjudged[bit_index] && $isunknown(scan_out[bit_index])) begin
           chain_end_bits[bit_index] = 1'b1;
         end
       end
@@ -236,6 +241,27 @@ module xcheck_isolation_tb;
 
   // Region outputs forced unknown from the start
   `include "region_outputs.svh"
+
+  // Seed the allocator flags without reset halfway through the reset
+  // Seeded at time 0 they would load unknowns again from the flops that the reset has not yet cleared.
+`ifdef XCHECK_NETLIST
+  integer flag_seed;
+  `include "seeded_flags.svh"
+
+  initial begin
+    if (!$value$plusargs("seed=%d", flag_seed)) begin
+      flag_seed = 1;
+    end
+    repeat (RESET_CLK_CYCLES / 2) @(posedge clk);
+    @(negedge clk);
+    if ($test$plusargs("unseeded")) begin
+      $display("check: [%t] allocator flags without reset left unknown", $realtime);
+    end else begin
+      $display("check: [%t] allocator flags without reset seeded from seed %0d", $realtime, flag_seed);
+      seed_flags();
+    end
+  end
+`endif
 
   function automatic int key_of(input logic [127:0] flit);
     return (int'(flit[127:125]) * 8 + int'(flit[121:119])) * 4 + int'(flit[124:122]);
@@ -444,6 +470,9 @@ module xcheck_isolation_tb;
       end
     join
     $display("check: [%t] resets ended, always-on outputs watched", $realtime);
+`ifdef XCHECK_NETLIST
+    check_flags_known();
+`endif
 
     // Learn the VC count and check that the port is off
     ahb_read(ADDR_NODE, data);
@@ -540,9 +569,9 @@ module xcheck_isolation_tb;
     end
     $display("check: %0d flits sent, %0d received, %0d LOC_STATUS reads, %0d router and %0d fabric cycles watched",
              flits_sent, flits_received, status_reads, router_samples, fabric_samples);
-    if (SCAN_JUDGED != '1) begin
-      $display("check: scan_out judged on bits %b, %0d changes with an unknown chain end (bits %b) not judged",
-               SCAN_JUDGED, chain_end_unknown, chain_end_bits);
+    if (SCAN_JUDGED != '1 || SCAN_JUDGED_UP != '1) begin
+      $display("check: scan_out judged on bits %b while the port is off and %b while it is up, %0d changes %s (bits %b)",
+               SCAN_JUDGED, SCAN_JUDGED_UP, chain_end_unknown, "with an unknown chain end not judged", chain_end_bits);
     end
     $display("xcheck_isolation: flits %0d errors %0d", flits_received, errors);
     $finish;
