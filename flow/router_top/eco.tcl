@@ -28,11 +28,11 @@ global_route -start_incremental
 source [file join [file dirname [info script]] leaf_delay.tcl]
 set groups [dict create registers {} control {} region {}]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set name [get_full_name $pin]
-  set inst [$block findInst [get_full_name [$pin instance]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match SDFH* [[$inst getMaster] getName]]} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  set name "[$inst getName]/CLK"
   if {[$inst getGroup] eq $fence_group} {
     dict lappend groups region $name
   } elseif {[string match u_ctrl.* [$inst getName]]} {
