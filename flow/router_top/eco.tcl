@@ -23,7 +23,7 @@ eco_extract_and_reroute $build/eco_input.spef
 set placed [eco_note_placed]
 
 # Delay the clock leaves that routing left early
-# Routed clock wires reach some leaves well before the tree's estimate: the allocator's ready flags clocked at 490 ps against the 540 ps target and missed setup by 40 ps (top-route-6). The leaves of the top's own registers are delayed again towards the target on the extracted parasitics, as after the tree.
+# The tree's leaves were balanced on estimated clock wires, so the leaf rounds run again on the extracted parasitics, for the top's own registers, the controller and the region.
 global_route -start_incremental
 source [file join [file dirname [info script]] leaf_delay.tcl]
 set groups [dict create registers {} control {} region {}]
@@ -58,8 +58,19 @@ foreach group {registers control region} {
   }
 }
 
+# Repair setup at the slow corner in sign-off's functional mode
+# The flow's own mode leaves scan_en free and times the chain inputs at their functional budget, and its worst paths (-431.7 ps on top-route-6's extraction) would hold the repair. Sign-off's func mode holds scan_en and test_mode at 0 and sets the chain inputs false for setup, so this step reads it, and the flow's mode comes back for hold.
+set ::env(SIGNOFF_MODE) func
+read_constraints
+puts [format "flow: eco: func mode, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
+repair_timing -setup -setup_margin 5 -repair_tns 20 -verbose
+puts [format "flow: eco: func mode after setup repair, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
+unset ::env(SIGNOFF_MODE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+read_constraints
+
 # Repair slew and hold on extracted parasitics
-# Setup repair is left out, as after the tree, where it stalled in the timer.
 # Slew keeps 30% of margin, because the fast corner's input capacitances lie about 25% above the slow corner's (SDFHx1 SE: 0.92 and 1.15 fF), and with 20% a BUFx24 on 74 scan enable pins read 0.3203 ns against 0.32 at the fast corner only (top-route-6).
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
