@@ -26,6 +26,20 @@ set placed [eco_note_placed]
 # The tree's leaves were balanced on estimated clock wires, so the leaf rounds run again on the extracted parasitics, for the top's own registers, the controller and the region.
 global_route -start_incremental
 source [file join [file dirname [info script]] leaf_delay.tcl]
+
+# Build the legalizer's grid before the first insert_buffer
+# insert_buffer legalizes each new buffer, and in a session that had not yet placed a cell it crashed in the legalizer (Opendp::pointOffMacro). With every cell locked, detailed_placement only builds the grid.
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
 set groups [dict create registers {} control {} region {}]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
