@@ -424,9 +424,9 @@ proc report_tree {label} {
 set centres [report_tree tree]
 
 # Balance every branch to one target arrival
-# Each partition's branch is delayed at its head until the mean of its registers meets the target, which lies clock_estimate_lead_ps before clock_target_ps on these estimated wires. The top's own branches are delayed only while their latest register stays within clock_late_ps of the target, and their early leaves are then delayed up to it below, so that the latest branch no longer sets the insertion.
+# Each partition's branch is delayed at its head until the mean of its registers meets clock_target_ps. The top's own branches are delayed only while their latest register stays within clock_late_ps of the target, and their early leaves are then delayed up to it below, so that the latest branch no longer sets the insertion.
 # No delay is added that would carry a partition's latest register past the insertion limit.
-set target [expr {$clock_target_ps - $clock_estimate_lead_ps}]
+set target $clock_target_ps
 set heads [dict create registers clk_regs control clk_control region clk_region]
 dict for {name head} $branch_heads {
   dict set heads $name $head

@@ -86,8 +86,6 @@ set macro_halo_um 1.08
 # Clock tree
 # Every register and register file clock pin in the hierarchy is built to one target arrival at the slow corner. The partitions' latest registers lie 28 ps (hop_port_ns) and 13 ps (hop_port_ew) after their mean, and the region's tree ends about 30 ps after its early leaves are delayed to the target, so 540 ps leaves the insertion limit of 595 ps about 25 ps of margin.
 set clock_target_ps 540.0
-# The tree stage reads clock wires from placement, and the routed tree came later than its estimate: 24 and 40 ps at the south and west partition pins and 43 ps at the top's latest register, so flat timing read 628.7 ps of insertion (run top-route-7). The tree stage therefore aims this much before the target, and the ECO balances its leaves to the target itself on the extracted wires.
-set clock_estimate_lead_ps 45.0
 # The top's own branches are delayed at their heads only while their latest register stays within this much of the target.
 set clock_late_ps 25.0
 # A leaf of the top's own trees whose registers reach their clock more than this before the target gets delay buffers. The local port's input registers sat on early leaves 90 ps before the mean (run top-route-2), against a port register limit of 47 ps.
