@@ -73,6 +73,8 @@ The clock periods are 941 ps for ``clk`` and 2.5 ns for ``fabric_clk`` in func a
 
 The local port's data pins are not timed in func_off, because the chiplet above is dark. The handshake pins stay on VDD and keep their budget.
 
+The scan inputs keep their hold check in func and func_off, but setup from them is a false path there. With ``scan_en`` at 0 every scan flop takes its functional input, and ``scripts/check_scan_inputs.tcl`` shows on each routed level that each ``scan_in`` reaches only scan inputs, through buffers, of flops whose scan enable is then held at 0, and that every SDFH next-state function ignores SI while SE is 0.
+
 Resets
 ------
 

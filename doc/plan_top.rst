@@ -80,7 +80,9 @@ Latest register allowed                        595
 
 A link word reaches a partition pin through the port buffer, and the top's hold repair adds hold buffers in the port strip where the partition's clock leaves too little hold at the fast corner.
 
-The region's inner clock gates stand ahead of their own subtrees, about 160 ps before their registers. A delay behind a gate would leave the gate early, and its enable, launched from a register that reaches the target, would lose that time, so a gate whose registers are early is delayed in front of its clock pin. A delay buffer that serves only part of a leaf and makes one of its registers more than 25 ps late is taken back. One such buffer, spread over a wide leaf, added 119 ps and took the region's latest register to 617 ps (run top-cts-7).
+The region's inner clock gates stand ahead of their own subtrees, about 160 ps before their registers. A delay behind a gate would leave the gate early, and its enable, launched from a register that reaches the target, would lose that time, so a gate whose registers are early is delayed in front of its clock pin. Where only part of a leaf is early, its early pins are split into groups of at most 12 within 15 um, and each group gets its own delay buffer at its centre. One buffer across the 29 early pins of a wide leaf gave them 90.9 ps of clock slew at the typical corner (run top-route-6), against the specification's 60 ps. A pin that a delay buffer makes more than 25 ps late goes back to its leaf, and the leaf gets no more delay. One buffer spread over a wide leaf had added 119 ps and taken the region's latest register to 617 ps (run top-cts-7).
+
+The timing ECO on the routed top runs the leaf rounds again on the extracted parasitics, since the tree was balanced on estimated clock wires. It then repairs setup with sign-off's func constraints, which hold ``scan_en`` and ``test_mode`` at 0 and set the chain inputs false for setup, before it returns to the flow's own mode for slew and hold repair.
 
 The branch arrivals after the tree stage at the slow corner, with placement parasitics, are those of run top-cts-8:
 

@@ -32,3 +32,16 @@ IR region on VSS,percent,2.31,1.9,top-route-6,partitions now draw their own runs
 IR region off VDD,percent,2.14,1.9,top-route-6,M7 at 2.16 um over the partitions (3.87% on top-route-3 once the script counted the register files)
 flat shift untimed registers,count,0,0,top-route-3,SEQ Liberty copies with the ICG arc condition dropped
 DRC V7.AUX.1,markers,150,0,top-route-6,vias at strap ends; removed by the final stage (28 vias)
+utilization hop_port_ew,percent,54.2,54,hpr-7,no kept virtual repair in global placement; hop_port_ns rose to 55.1%; not adopted
+setup func SS,WNS ps,-19.1,0,top-route-7,19 endpoints; partition outputs into the allocator's ready flags after the ECO's func-mode repair
+setup func_off SS,WNS ps,-19.1,0,top-route-7,15 endpoints; the scan entry paths are false for setup in the functional modes
+slew,pins over 0.32 ns,0,0,top-route-7,30% slew margin in the ECO
+port register skew SS,ps,54.6,47.05,top-route-7,local port input registers early
+clock slew TT,ps,85.8,60,top-route-7,u_local.u_inject.out_flit[23] on a six-load leaf; 67.9 ps at u_ctrl.drop_local in func_off
+clock insertion flat SS,ps,628.7,595,top-route-7,north partition; routed tree 24 to 43 ps later than the estimate
+clock skew flat SS,ps,120.7,100,top-route-7,scripts/flat_timing_all.sh
+setup flat SS,WNS ps,-13.4,0,top-route-7,scripts/flat_timing_all.sh; was -170.7 ps at the scan entry
+IR region on VDD,percent,2.27,1.9,top-route-7,sign-off (lumped partition current)
+IR region on VSS,percent,2.31,1.9,top-route-7,sign-off (lumped partition current)
+IR region off VDD,percent,2.13,1.9,top-route-7,scripts/ir_region_off.tcl
+four-state isolation netlist,runs failed,0 of 2,0,top-route-7,allocator flags without reset seeded halfway through reset

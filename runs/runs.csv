@@ -71,3 +71,9 @@ top-place-14,router_top,placement,,,,,,,fb6d790 variant with the strip region: t
 top-synth-6,router_top,synthesis,,,,,,6025,38139 cells; each input VC's ready flag and output port registered a cycle ahead (b738b8c)
 top-cts-9,router_top,clock tree,-70.4,-8870,-36.9,,,,b738b8c on top-fp-8 with the port strip region; flat estimate insertion 568.0 ps and skew 89.4 ps; placement +11.1 ps
 top-route-6,router_top,GDS,-40.4,-754,,0,0,6293,b738b8c on top-fp-8 with the strip region; global route overflow 0 (functional -28.2 and -15.7 ps); ECO 179 cells; final removes 28 M7 to M8 supply vias outside their straps; sign-off OPEN: setup -40.4 ps func and -40.9 ps func_off, hold met, 3 slew pins at FF, port register skew 53.5 ps, clock slew 90.9 ps, IR VDD 2.28% VSS 2.31% with the partitions' power (215 mW); flat insertion 619.4 ps skew 110.1 ps
+hpr-7,hop_port_ns,GDS,-3.4,,-2.8,0,0,,a third of the period for switch outputs and no kept virtual repair in global placement (commit 3bd6daf); utilization 55.1%; build/hop_port_ns_hpr7; not adopted
+hpr-7,hop_port_ew,GDS,0.1,,3.8,0,0,,as hop_port_ns; utilization 54.2% (54.4% at hpr-6); sw_credit_vc 18 ps sooner after its register clock; build/hop_port_ew_hpr7; not adopted
+top-cts-10,router_top,clock tree,-70.4,-8870,-36.9,,,,top-route-6's placement; leaf delays in groups of at most 12 pins within 15 um and late pins taken back alone (121 region buffers and 34 pins back in round 1); flat estimate insertion 568.0 ps and skew 89.4 ps
+top-route-7,router_top,GDS,-19.1,,,0,0,,top-cts-10; repair -28.8 ps; global route overflow 0 (functional -31.5 and -7.5 ps); ECO leaf rounds (6 region buffers) and setup repair in sign-off's func mode (-26.9 to -16.4 ps) with 30% slew margin; 436 cells; sign-off: setup -19.1 ps func and func_off; 0 slew pins; port register skew 54.6 ps; clock slew 85.8 ps; IR VDD 2.27% VSS 2.31%
+top-route-8,router_top,ECO,-7.1,,1.6,,0,,development run: top-route-6's routed database with top-route-7's ECO (func -30.7 to -7.1 ps before the reroute); not finished, because its tree keeps the wide leaf of 90.9 ps clock slew
+top-cts-11,router_top,clock tree,-74.5,-12380,-33.0,,,,development run: the tree stage aimed 45 ps before the target on estimated wires; the region (556.2 ps) and the east partition did not move, estimated skew 115.4 ps; stopped before routing

@@ -346,3 +346,43 @@ The project's checks on top-route-6: the layout check fails only on ``hop_port_e
 The four-state isolation run on the routed netlists (``xcheck_isolation.sh --netlist``), which passed on top-route-3, fails on top-route-6 in both of its runs. In the reset run the region outputs read unknown at 56 ns and the link word of port 0 is unknown from 112 ns (``xxXxXfc0...``), and no flit is sent. The RTL form passes. The cause has not been traced: the clamp search and the UPF check pass on the same database, so the unknown may come from the netlist form's set-up (the new port buffers or the renamed fenced cells) as well as from the layout.
 
 Flat timing of top-route-6 times 21,635 clock sinks with 0 untimed registers in every mode. Its worst setup at SS (-170.7 ps) is the scan entry of ``u_hop_e``'s chain inside the partition, which sign-off reads through the partition view at -40.9 ps. The routed insertion (619.4 ps) lies 51 ps above the tree stage's estimate (568.0 ps), so the target needs that margin or the estimate the routed wires.
+
+Fifth pass: leaf groups, the ECO's own setup repair and chain inputs (top-cts-10, top-route-7)
+---------------------------------------------------------------------------------------------
+
+This pass kept top-route-6's netlist, floorplan and placement and rebuilt the top from its clock tree, against the hpr-6 partition views. The stages ran by hand with ``TOP_BUILD`` set to ``/var/cache/quabbin-rtl/router_top_r8`` from a clean worktree, and the result was then copied to ``build/router_top``.
+
+Partitions (hpr-7, not adopted). Both partitions were rebuilt with a third of the cycle for their switch outputs instead of 40%, and without the timing-driven placer's kept virtual repair, which had left 327 ``BUFx12f`` chain buffers on ``scan_en`` in ``hop_port_ew``. ``hop_port_ew`` met timing at 54.2%, but ``hop_port_ns`` reached 55.1% and missed setup by 3.4 ps and hold by 2.8 ps, and ``sw_credit_vc`` left ``hop_port_ew`` only 18 ps sooner after its register clock. Both changes were taken back, and the partitions stay at hpr-6. The shared ECO steps (``flow/lib/eco_steps.tcl``) ran in both rounds of both partitions without a routing violation.
+
+Tree (top-cts-10). Early pins that share a leaf with later ones now get one delay buffer for each group of at most 12 pins within 15 um, and a pin that its buffer makes late goes back to the leaf alone. The estimate's figures stayed those of top-cts-9 (flat insertion 568.0 ps, skew 89.4 ps), with 121 delay buffers in the region's first round and 34 pins taken back. A further tree aimed 45 ps early on its estimated wires, to allow for the routed tree's lateness (top-cts-11). It moved the north, south and west branches and the top's registers, but not the region, whose gated subtree ends at 556 ps by itself, nor the east partition, which has no head delay to take out. Its estimated skew rose to 115.4 ps, and it was stopped before routing.
+
+ECO. Three steps are new. The leaf rounds run again on the extracted wires (6 region buffers, 26 pins taken back). Setup is repaired with sign-off's func constraints, where ``scan_en`` is held at 0 and the chain inputs are false for setup, because the flow's own mode (``scan_en`` free) has paths at -431.7 ps that held the repair. Slew keeps 30% margin, since the fast corner's input capacitances lie about 25% above the slow corner's. Two faults of the first version were fixed before this run: the groups were named from STA's unescaped names and held 26 of about 6,900 pins, and ``insert_buffer`` crashed in the legalizer (``Opendp::pointOffMacro``) until a locked ``detailed_placement`` had built its grid.
+
+::
+
+    flow: eco: func mode, setup WNS -26.9 ps (slow)
+    [INFO RSZ-0099] Repairing 22 out of 113 (20.00%) violating endpoints...
+    flow: eco: func mode after setup repair, setup WNS -16.4 ps (slow)
+    flow: eco: 436 cells new or resized
+    flow: eco: detailed route: 0 violations
+
+The same ECO on top-route-6's routed database (top-route-8, a development run in ``/var/cache/quabbin-rtl/router_top_r6e``) took func from -30.7 to -7.1 ps before its reroute. It was not finished, because its tree still has the wide leaf whose clock slew failed.
+
+Scan chain inputs. Sign-off's functional modes now set setup from ``scan_in`` false, with hold still timed, and ``scripts/check_scan_inputs.tcl`` shows on each level that each chain input reaches only scan inputs, through buffers, of flops whose scan enable is then held at 0, and that every SDFH next-state function ignores SI while SE is 0 (PASS on hop_port_ns, hop_port_ew and router_top; ``tests/cases/scan_inputs_faults.tcl`` makes it fail twice). The crossing search then takes the chain inputs as asynchronous, so ``signoff/router_top.toml`` lists them as a static crossing in func and func_off.
+
+=============================  ==========================  ==========================
+Item                           top-route-6                 top-route-7
+=============================  ==========================  ==========================
+Setup, func, SS                -40.4 ps, 68 endpoints      -19.1 ps, 19 endpoints
+Setup, func_off, SS            -40.9 ps (scan entry)       -19.1 ps, 15 endpoints
+Hold, every mode               met                         met
+Slew pins over 0.32 ns         3 at FF, 0.3203 ns          0
+Port register skew             53.5 ps                     54.6 ps
+Clock slew, TT                 90.9 ps, 29 pins            85.8 ps, 28 pins
+IR VDD / VSS (sign-off)        2.28 / 2.31%                2.27 / 2.31%
+Flat setup / hold              -170.7 / +1.0 ps            -13.4 / +1.0 ps
+Flat insertion / skew, SS      619.4 / 110.1 ps            628.7 / 120.7 ps
+Four-state run, netlists       fail                        pass
+=============================  ==========================  ==========================
+
+The remaining setup path runs from a partition's ``sw_credit_vc`` through about 16 gates of the allocator into a registered ready flag (``u_alloc.g_input[2].u_input.ready[2]``), where the repair found no further move. The clock slew now fails at ``u_local.u_inject.out_flit[23]``, on a leaf net of six loads driven by a ``BUFx8``, and at ``u_ctrl.drop_local`` in func_off. Why a leaf that small reads 85.8 ps has not been traced. Flat insertion is set by the north partition, whose branch reaches its pin 24 to 40 ps later routed than estimated, and the skew by that and the region's early pins.

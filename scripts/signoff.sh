@@ -51,6 +51,12 @@ step flat-timing scripts/flat_timing_all.sh router_top build/flat_timing
 step activity-func-off env ODB=build/router_top/final.odb OUT=build/activity_func_off scripts/activity_func_off.sh
 step ir-region-off env DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef \
     ACTIVITY=build/activity_func_off/activity.tcl openroad -exit -no_init scripts/ir_region_off.tcl
+step activity-func env ODB=build/router_top/final.odb OUT=build/activity_func TEST=+test=workload scripts/activity_func_off.sh
+step ir-spread env DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef MODE=func \
+    ACTIVITY=build/activity_func/activity.tcl openroad -exit -no_init scripts/ir_spread.tcl
+for level in hop_port_ns hop_port_ew router_top; do
+    step "scan-inputs-$level" env DESIGN="$level" ODB="build/$level/final.odb" openroad -exit -no_init scripts/check_scan_inputs.tcl
+done
 for level in hop_port_ns hop_port_ew router_top; do
     step "scan-flush-$level" scripts/scan_flush.sh "$level"
 done
