@@ -3,7 +3,7 @@ Integration notes
 
 Quabbin-RTR is delivered as one hard block, ``router_top``, with its four hop port partitions already placed inside it. You place sixteen copies in a 4x4 mesh on the active interposer, one under each compute chiplet, tie each copy's ``node_x`` and ``node_y`` to its column and row, and abut an interposer PHY on every edge that faces a neighbour.
 
-The block is not signed off. The items still open are listed at the end of this page. Every figure here names the run that produced it: the partitions come from run hpr-6 and the top from run top-route-6 unless another run is named.
+The block is not signed off. The items still open are listed at the end of this page. Every figure here names the run that produced it: the partitions come from run hpr-6 and the top from run top-route-7 unless another run is named.
 
 Outline and pins
 ----------------
@@ -35,17 +35,17 @@ Clocks
 
 The router clock ``clk`` enters at the south-west corner, at (0.54, 0) um on M5, where the package clock bump lands. ``fabric_clk`` is asynchronous to ``clk``, enters at (40.91, 0) um and runs the register port alone. In scan shift both clocks run at 100 MHz.
 
-The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree misses both, by 24 ps and 10 ps. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run top-route-6), over 21,635 ``clk`` sinks in the top and all four partition copies:
+The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree misses both, by 34 ps and 21 ps. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run top-route-7), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
 
 =======  =================  =================  =========
 Corner   Earliest sink      Latest sink        Skew
 =======  =================  =================  =========
-slow     509.3 ps           619.4 ps           110.1 ps
-typical  360.0 ps           473.1 ps           113.1 ps
-fast     275.6 ps           387.5 ps           112.0 ps
+slow     508.0 ps           628.7 ps           120.7 ps
+typical  359.4 ps           476.4 ps           117.0 ps
+fast     275.3 ps           387.3 ps           112.0 ps
 =======  =================  =================  =========
 
-The tree is built to one target arrival of 540 ps at the slow corner (see the top floorplan page). The latest sink is in the north partition and the earliest is an output register of the local port's injection buffer, whose leaf delay was taken back. ``fabric_clk`` reaches its 87 registers in 236.7 to 243.7 ps at the slow corner (7.0 ps of skew).
+The tree is built to one target arrival of 540 ps at the slow corner (see the top floorplan page). The latest sink is in the north partition, whose branch reaches its pin later routed than the tree stage estimated, and the earliest is an output register of the local port's injection buffer. ``fabric_clk`` reaches its 87 registers in 245.9 to 252.6 ps at the slow corner (6.7 ps of skew).
 
 Because every router has the same tree, two neighbours see the same insertion delay as long as the package delivers their clock edges together. The skew inside one block still counts against every link path.
 
@@ -162,7 +162,7 @@ VDD_SW  2      (64.1, 89.1) and (114.1, 89.1)
 VSS     16     x = 39.1, 89.1, 139.1, 189.1 and y = 14.1, 64.1, 114.1, 164.1
 ======  =====  ====================================================================
 
-The specification's static IR-drop limit is 3% per rail at 1.25 times peak power. It is shared as 0.5% inside a partition and 1.9% at the top, because the drops of the two levels add. At peak power the partitions drop 0.35 to 0.37% (hpr-6), and the top drops 2.28% on VDD, 2.31% on VSS and 1.78% on VDD_SW with the partitions' own current (top-route-6). With the region off, VDD drops 2.14% at the top. VDD and VSS are over the top's share in both states (see the open items and the per-rail table of the top floorplan page). All IR figures are estimates, for the reason in the next section.
+The specification's static IR-drop limit is 3% per rail at 1.25 times peak power. It is shared as 0.5% inside a partition and 1.9% at the top, because the drops of the two levels add. At peak power the partitions drop 0.35 to 0.37% (hpr-6). Sign-off's grid solver reads 2.27% on VDD, 2.31% on VSS and 1.78% on VDD_SW at the top (top-route-7), but it hangs each partition's whole current on one node at the partition's centre, and its worst VDD and VSS nodes are those partition nodes. ``scripts/ir_spread.tcl`` solves the same grid with each partition's current entering along its own M6 supply pins, as it does in the layout, and reads VDD 1.05%, VSS 1.78% and VDD_SW 1.72%, which is 1.93%, 2.85% and 2.15% at 1.25 times power with the partitions' share, within 3%. That figure stands in for sign-off's until the solver can spread a block's current. With the region off, ``scripts/ir_region_off.tcl`` reads 2.13% on VDD with the current lumped in the same way, and has not been run with it spread. All IR figures are estimates, for the reason in the next section.
 
 Register file views
 -------------------
@@ -170,7 +170,7 @@ Register file views
 The kit gives the register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) an abstract and a typical Liberty view only, and no layout. The following therefore rest on estimates:
 
 - Timing at the slow and fast corners on every path through a register file, inside the partitions and in the local port. The same typical view serves every corner, and the SDC derates its delays by 10% each way. Every port of the block is registered away from the register files, so the boundary arcs of the Liberty views do not pass through them.
-- Power and IR drop. The block draws 215 mW at the workload, the partitions included (top-route-6). The IR figures above count each register file at its power table's 5.85 mW, and the specification's own figures (2.0 mW for a 128x64 and 1.3 mW for a 64x64) are estimates as well.
+- Power and IR drop. The block draws 215 mW at the workload, the partitions included (top-route-7). The IR figures above count each register file at its power table's 5.85 mW, and the specification's own figures (2.0 mW for a 128x64 and 1.3 mW for a 64x64) are estimates as well.
 - The GDS, in which each register file is an empty cell. Your chip-level DRC and LVS must take the register files as abstracts or replace them with real layouts.
 
 Hand-off files
@@ -207,7 +207,7 @@ Each SDC is written by ``write_sdc`` after the source constraints are read with 
 Partition views against flat timing
 -----------------------------------
 
-Sign-off times the top with the partitions as Liberty views. ``scripts/flat_timing_all.sh`` times the same database flat, with every partition copy's netlist and SPEF. On top-route-3, with the hpr-6 partitions, the two agree on every path inside the top, and differ on paths that enter or leave a partition. On top-route-6 the same holds for the scan entry of ``u_hop_e``, which sign-off reads at -40.9 ps (func_off) and flat timing at -170.7 ps (func). The table is that of top-route-3:
+Sign-off times the top with the partitions as Liberty views. ``scripts/flat_timing_all.sh`` times the same database flat, with every partition copy's netlist and SPEF. On top-route-3, with the hpr-6 partitions, the two agree on every path inside the top, and differ on paths that enter or leave a partition. On top-route-6 the same held for the scan entry of ``u_hop_e``, which sign-off read at -40.9 ps (func_off) and flat timing at -170.7 ps (func). Setup from the chain inputs is now false in the functional modes, and on top-route-7 flat timing reads -13.4 ps of setup at the slow corner where sign-off reads -19.1 ps, and +1.0 ps of hold at the fast corner. The table is that of top-route-3:
 
 ==========================================================  ============  =========  =========  ==========
 Path                                                        Mode, corner  Sign-off   Flat       Difference
@@ -242,19 +242,17 @@ Open items
 Each of these items stands in ``signoff/pending`` with its figure:
 
 ===============================  ==========================================================================
-Item                             State at top-route-6
+Item                             State at top-route-7
 ===============================  ==========================================================================
-Setup, func, slow corner         -40.4 ps at 68 endpoints, from partition outputs into the allocator's
-                                 registered ready flags
-Setup, func_off, slow corner     -40.9 ps on the scan entry of ``u_hop_e``'s chain
-Slew                             3 pins at 0.3203 ns against 0.32 ns, fast corner
-Insertion delay and skew         619.4 ps and 110.1 ps against 595 ps and 100 ps (flat, slow corner)
-Port register skew               53.5 ps against 47.05 ps, at early local port input registers
-Clock slew                       90.9 ps against 60 ps at the injection buffer's output registers
-IR drop                          VDD 2.28% and VSS 2.31% against 1.9% (region on), VDD 2.14% (region off)
-Flat timing                      fails in 8 of 9 corner and mode sessions
-Isolation on the routed netlist  the four-state run fails on top-route-6 (it passed on top-route-3)
+Setup, func and func_off, SS     -19.1 ps at 19 and 15 endpoints, from partition outputs into the
+                                 allocator's registered ready flags
+Insertion delay and skew         628.7 ps and 120.7 ps against 595 ps and 100 ps (flat, slow corner)
+Port register skew               54.6 ps against 47.05 ps, at early local port input registers
+Clock slew                       85.8 ps against 60 ps on a leaf that also drives a register file's clocks
+IR drop                          tool row: sign-off lumps each partition's current (VDD 2.27%, VSS 2.31%);
+                                 spread over the pins 1.05% and 1.78%; region off 2.13% (lumped)
+Flat timing                      fails in 7 of 9 corner and mode sessions
 ``hop_port_ew`` utilization      54.4% against the 54% that its rectangle was sized for (hpr-6)
 ===============================  ==========================================================================
 
-Hold is met in every mode and corner, every hop port has a buffer at the top, and every loaded net is extracted (top-route-6).
+Hold is met in every mode and corner, no pin exceeds the slew limit, every hop port has a buffer at the top, every loaded net is extracted, and the four-state isolation run passes on the routed netlists (top-route-7).

@@ -385,4 +385,9 @@ Flat insertion / skew, SS      619.4 / 110.1 ps            628.7 / 120.7 ps
 Four-state run, netlists       fail                        pass
 =============================  ==========================  ==========================
 
-The remaining setup path runs from a partition's ``sw_credit_vc`` through about 16 gates of the allocator into a registered ready flag (``u_alloc.g_input[2].u_input.ready[2]``), where the repair found no further move. The clock slew now fails at ``u_local.u_inject.out_flit[23]``, on a leaf net of six loads driven by a ``BUFx8``, and at ``u_ctrl.drop_local`` in func_off. Why a leaf that small reads 85.8 ps has not been traced. Flat insertion is set by the north partition, whose branch reaches its pin 24 to 40 ps later routed than estimated, and the skew by that and the region's early pins.
+The remaining setup path runs from a partition's ``sw_credit_vc`` through about 16 gates of the allocator into a registered ready flag (``u_alloc.g_input[2].u_input.ready[2]``), where the repair found no further move. The clock slew now fails at ``u_local.u_inject.out_flit[23]``, on a leaf net of six loads driven by a ``BUFx8``, and at ``u_ctrl.drop_local`` in func_off. Two of that leaf's loads are the ``wclk`` and ``rclk`` pins of the injection buffer's register file, 25 fF each in its Liberty, because the tree stage hangs each region register file clock pin on the nearest leaf. The partitions give each register file clock pin a ``BUFx8`` of its own, and the top's region needs the same (not yet done). Flat insertion is set by the north partition, whose branch reaches its pin 24 to 40 ps later routed than estimated, and the skew by that and the region's early pins.
+
+Hand-off views of hpr-6 and top-route-7
+---------------------------------------
+
+``make handoff`` would first rebuild both partitions, because their stamps changed with the shared ECO steps and the ``vc_input_buffer`` parameter, so its recipes were run by hand on the present databases (hpr-6 and top-route-7) from a clean checkout at commit ``ae362a4``: three Liberty views a level, each in a session of its own, the LEF, the netlist and the GDS, SPEF at the slow, typical and fast corners, the SDC of every mode and the UPF. ``scripts/handoff_manifest.tcl`` then listed 40 files and passed (``PASS handoff manifest: 40 files, commit ae362a4 (clean tree)``). Its output is kept as ``runs/handoff_manifest.csv``. The commit it names is that of the checkout that wrote the views, while the databases come from the flow at ``dffeb62`` (hpr-6) and ``67c131e`` (top-route-7).
