@@ -331,8 +331,20 @@ foreach iterm $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "flow: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  # Give the pin a BUFx8 of its own beside the leaf's buffer
+  # Each register file clock pin loads 25 fF, and two of them on one BUFx8 leaf gave its flops 85.8 ps of clock slew against 60 (top-route-7).
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "flow: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a buffer from [$parent getName], beside leaf [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
 legalize
 global_connect
