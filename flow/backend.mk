@@ -9,7 +9,8 @@ $(call write_stamp,$(BUILD)/$(1)/cts.stamp,$(SETTINGS) $(LIB)/cts.tcl $(LIB)/rep
 $(call write_stamp,$(BUILD)/$(1)/route.stamp,$(SETTINGS) $(LIB)/route.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/cts.stamp)
 $(call write_stamp,$(BUILD)/$(1)/eco.stamp,$(SETTINGS) $(LIB)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/route.stamp)
 $(call write_stamp,$(BUILD)/$(1)/eco2.stamp,$(SETTINGS) $(LIB)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/eco.stamp)
-$(call write_stamp,$(BUILD)/$(1)/final.stamp,$(SETTINGS) $(LIB)/final.tcl flow/$(1)/setup.tcl,$(BUILD)/$(1)/eco2.stamp)
+$(call write_stamp,$(BUILD)/$(1)/eco3.stamp,$(SETTINGS) $(LIB)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/eco2.stamp)
+$(call write_stamp,$(BUILD)/$(1)/final.stamp,$(SETTINGS) $(LIB)/final.tcl flow/$(1)/setup.tcl,$(BUILD)/$(1)/eco3.stamp)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_stamps,$(partition))))
 
@@ -27,7 +28,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp $(BUILD)/%/cts.odb
 	@$(call run_logged,DESIGN=$* $(OPENROAD) $(LIB)/route.tcl,$(BUILD)/$*/route.log)
 
 # Timing ECOs
-# Both rounds run at four threads, so that the two partitions' rounds fit beside a top run and repeat exactly. The second round repairs what the first round's reroute left.
+# Every round runs at four threads, so that the two partitions' rounds fit beside a top run and repeat exactly. Each later round repairs what the round before it left after its reroute. A clean rebuild of both partitions ended its second round 5.7 ps short of hold at FF on hop_port_ew, at a register file input with 165 ps of setup to spare, so a third round follows.
 ECO_THREADS := 4
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/route.odb
@@ -38,7 +39,11 @@ $(BUILD)/%/eco2.odb: $(BUILD)/%/eco2.stamp $(BUILD)/%/eco.odb
 	@echo "timing eco, second round $*: log $(BUILD)/$*/eco2.log"
 	@$(call run_logged,DESIGN=$* THREADS=$(ECO_THREADS) ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) $(LIB)/eco.tcl,$(BUILD)/$*/eco2.log)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.stamp $(BUILD)/%/eco2.odb
+$(BUILD)/%/eco3.odb: $(BUILD)/%/eco3.stamp $(BUILD)/%/eco2.odb
+	@echo "timing eco, third round $*: log $(BUILD)/$*/eco3.log"
+	@$(call run_logged,DESIGN=$* THREADS=$(ECO_THREADS) ECO_IN=eco2 ECO_OUT=eco3 $(OPENROAD) $(LIB)/eco.tcl,$(BUILD)/$*/eco3.log)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.stamp $(BUILD)/%/eco3.odb
 	@echo "final $*: log $(BUILD)/$*/final.log"
 	@$(call run_logged,DESIGN=$* $(OPENROAD) $(LIB)/final.tcl,$(BUILD)/$*/final.log)
 
@@ -48,6 +53,7 @@ cts-%: $(BUILD)/%/cts.odb ;
 route-%: $(BUILD)/%/route.odb ;
 eco-%: $(BUILD)/%/eco.odb ;
 eco2-%: $(BUILD)/%/eco2.odb ;
+eco3-%: $(BUILD)/%/eco3.odb ;
 final-%: $(BUILD)/%/final.gds ;
 route: $(addprefix final-,$(PARTITIONS))
 

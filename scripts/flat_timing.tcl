@@ -229,7 +229,7 @@ puts "check: $stitched top ports abut a partition pin and get a stitch in $stitc
 
 # Read parasitics
 # The top goes first. The top's SPEF replaces a whole net, while a partition's SPEF adds its part to the top's net at each partition pin, so reading the partitions first loses their side of every boundary net.
-set spef_files {router_top final.spef hop_port_ns eco2.spef hop_port_ew eco2.spef}
+set spef_files {router_top final.spef hop_port_ns eco3.spef hop_port_ew eco3.spef}
 if {$stitched} {
   read_spef $stitch
 }

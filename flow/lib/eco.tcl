@@ -18,8 +18,8 @@ read_constraints
 set_dont_use $dont_use
 
 # Repair hold at the link inputs against an early input
-# At the top each link word comes straight from its port to the partition pin, with no room for a hold buffer, and the top read those inputs 25 to 40 ps worse than the partition alone at the fast corner (run top-cts-3). The second round therefore repairs them as if the word arrived 40 ps early. Sign-off and the views read the partition's own constraints.
-if {$eco_out eq "eco2"} {
+# At the top each link word comes straight from its port to the partition pin, with no room for a hold buffer, and the top read those inputs 25 to 40 ps worse than the partition alone at the fast corner (run top-cts-3). The later rounds therefore repair them as if the word arrived 40 ps early. Sign-off and the views read the partition's own constraints.
+if {$eco_out in {eco2 eco3}} {
   source /opt/signoff/sdc.tcl
   set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports link_rx_word*]
 }
@@ -43,6 +43,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
+
+# Mend the hold misses that repair left, against the partition's own constraints
+# Hold repair never buffered the nets behind the sw_out_flit port buffers, and a clean rebuild of hop_port_ns left three skid entries there 1.8 ps short of hold at FF, with 189 ps of setup to spare. The early link word of the later rounds is dropped first, because it stands for the top, and sign-off reads the partition alone.
+read_constraints
+eco_mend_hold 3 HB1xp67_ASAP7_75t_R 40
 
 # Legalize the new and resized cells alone
 eco_legalize_new $placed

@@ -102,3 +102,42 @@ proc eco_judge {stage} {
   puts [format "flow: eco: after, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
+
+# Put a hold cell in front of each data pin that repair left short
+# repair_timing leaves a few endpoints in every round (RSZ-0064), and it never buffers some nets, such as a port buffer's output. Each endpoint under margin_ps of hold at the fast corner gets one cell in front of its pin, beside its register, where setup at the slow corner keeps setup_room_ps. A cell takes load off the net, which speeds up the other pins on it, so the search repeats. Call it before legalizing, so that the new cells are placed with the rest.
+proc eco_mend_hold {margin_ps cell setup_room_ps} {
+  set block [ord::get_db_block]
+  set mended 0
+  set left {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_property $path_end endpoint]
+    }
+    set added 0
+    foreach pin $ends {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [dict exists $left $name]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup < $setup_room_ps} {
+        dict set left $name $setup
+        continue
+      }
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_mend -net_name hold_mend_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr added
+    }
+    incr mended $added
+    puts [format "flow: eco: hold mend round %d: %d cells, hold WNS %.1f ps (fast)" $round $added [sta::worst_slack -corner fast -min]]
+    if {$added == 0} {
+      break
+    }
+  }
+  dict for {name setup} $left {
+    puts "flow: eco: hold at $name left, setup $setup ps"
+  }
+  return $mended
+}

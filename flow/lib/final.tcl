@@ -1,13 +1,13 @@
 # Fill, final database and GDS
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage eco2
+open_stage eco3
 set block [ord::get_db_block]
 
 # Swap Vt on the paths that still miss setup
 # The second ECO round's reroute can leave a few ps of setup, which another reroute would only move. A faster flavour keeps the cell's footprint and pins, so the routed wires and their extraction stay valid. A cell or register is swapped only while its output keeps 8 ps of hold.
 foreach corner $corners {
-  read_spef -corner $corner $build/eco2.spef
+  read_spef -corner $corner $build/eco3.spef
 }
 set ::clock_tree_built 1
 read_constraints

@@ -22,7 +22,7 @@ read_db $build/$stage.odb
 
 # Take wire parasitics from the extraction of the routed level, or estimate them before routing
 # A routed level's views carry its propagated tree, so the level above sees its insertion delay in every arc.
-set final_spef eco2.spef
+set final_spef eco3.spef
 if {$design eq "router_top"} {
   set final_spef final.spef
 }
