@@ -77,6 +77,28 @@ foreach group {registers control region} {
 set ::env(SIGNOFF_MODE) func
 read_constraints
 puts [format "flow: eco: func mode, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
+
+# Bring the registers on port paths to the mean clock arrival
+# Sign-off holds them within 5% of the period (47 ps) of the mean arrival of all registers, while the leaf rounds aim at the tree's target. In top-route-7 the leaf rounds left five of the local port's input registers 54.6 ps before the mean, so their leaves are delayed here against the mean itself. A leaf whose pins then pass the mean by clock_late_ps gets them back.
+dict set groups ports [port_register_pins clk]
+set leaf_skip [dict create]
+set tree_tolerance_ps $leaf_tolerance_ps
+set leaf_tolerance_ps $port_tolerance_ps
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [mean_register_arrival clk] port_goal register_count
+  set added [delay_leaves ports $port_goal]
+  set removed [undo_late_leaves $port_goal]
+  puts [format "flow: eco: port round %d (%d port registers, mean %.1f ps over %d registers): %d delay buffers, %d pins taken back" \
+    $round [llength [dict get $groups ports]] $port_goal $register_count $added $removed]
+  if {$added == 0} {
+    break
+  }
+}
+set leaf_tolerance_ps $tree_tolerance_ps
+if {![llength [dict get $groups ports]]} {
+  error "eco: no registers on port paths"
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 20 -verbose
 puts [format "flow: eco: func mode after setup repair, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
 unset ::env(SIGNOFF_MODE)

@@ -130,3 +130,59 @@ proc undo_late_leaves {goal} {
   set ::leaf_buffers {}
   return $removed
 }
+
+# Clock pins of the registers on port paths
+# These are the registers that sign-off holds near the mean clock arrival: the endpoints of paths from data inputs and the startpoints of paths to outputs. Partition pins are left out, as sign-off leaves out hardened blocks.
+proc port_register_pins {clock} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[llength [get_clocks -quiet [get_name $port]]] == 0} {
+      lappend inputs $port
+    }
+  }
+  # Keep only the pins of the path ends, since any later timing query frees the ends
+  set pins {}
+  foreach search [list \
+    [list -from $inputs -endpoint_path_count 1] \
+    [list -to [all_outputs] -endpoint_path_count 1000 -unique_paths_to_endpoint]] {
+    foreach path_end [find_timing_paths {*}$search -path_delay max -group_path_count 100000] {
+      lappend pins [get_property $path_end startpoint] [get_property $path_end endpoint]
+    }
+  }
+  set found [dict create]
+  foreach pin $pins {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    if {[lsearch -exact [get_name [get_property $clock_pin clocks]] $clock] >= 0} {
+      dict set found "[$inst getName]/CLK" 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# Mean clock arrival of every register of a clock at the slow corner
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || $time eq "INF" || abs($time) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no timed register of $clock"
+  }
+  return [list [expr {$sum / $count}] $count]
+}

@@ -90,6 +90,8 @@ set clock_target_ps 540.0
 set clock_late_ps 25.0
 # A leaf of the top's own trees whose registers reach their clock more than this before the target gets delay buffers. The local port's input registers sat on early leaves 90 ps before the mean (run top-route-2), against a port register limit of 47 ps.
 set leaf_tolerance_ps 15.0
+# A register on a port path that reaches its clock more than this before the mean of all registers gets delay buffers in the ECO. Sign-off allows 47 ps, and this window, wider than the leaf tolerance, leaves alone the 143 port registers that top-route-7 held between 15 and 30 ps early.
+set port_tolerance_ps 25.0
 
 # Power grid
 set bump_pitch_um 50.0
