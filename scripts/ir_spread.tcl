@@ -3,6 +3,14 @@
 set check_name "IR drop with spread partition current"
 source [file join [file dirname [info script]] ir_setup.tcl]
 
+# Take the mode
+# In func_off the region is off, so VDD_SW is not solved and nothing on it draws current.
+set mode [setting MODE func]
+if {$mode ni {func func_off}} {
+  stop "mode $mode, this check takes func or func_off"
+}
+set solved_rails [expr {$mode eq "func" ? {VDD VSS VDD_SW} : {VDD VSS}}]
+
 # Read the database
 read_design [setting ODB $build/final.odb]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,26 +24,112 @@ foreach rail $rails {
 # Wire parasitics
 read_parasitics
 
-# Functional mode with the region on
-# With the region off its register files would still draw their macro_mw on VSS, so that state is left to the region-off script.
-set mode [setting MODE func]
-if {$mode ne "func"} {
-  stop "mode $mode, this check takes the region-on workload only"
-}
+# Read the workload
 read_workload $mode
 
+# List the supply nets of an instance
+proc supply_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Register file power
-# The solver adds a power set by hand to the Liberty figure of the cell, so each register file gets the locked macro_mw on top of its Liberty power, as in sign-off.
+# The solver adds a power set by hand to the Liberty figure of the cell, so each register file gets the locked macro_mw on top of its Liberty power, as in sign-off. With the region off, those on VDD_SW get none.
 set top_macro_mw [macro_powers $design]
 set register_files 0
+set switched_files 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $top_macro_mw $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $top_macro_mw $master] / 1000.0}] -corner $corner
-    incr register_files
+  if {![dict exists $top_macro_mw $master]} {
+    continue
   }
+  if {$mode eq "func_off" && "VDD_SW" in [supply_nets $inst]} {
+    incr switched_files
+    continue
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $top_macro_mw $master] / 1000.0}] -corner $corner
+  incr register_files
 }
 puts "check: macro_mw added to $register_files register files of the top"
+if {$mode eq "func_off"} {
+  puts "check: no macro_mw on the $switched_files register files on VDD_SW"
+}
+
+# Switch the region off
+# Every cell on VDD_SW then draws nothing, from VSS as well. The solver adds a power set by hand to the Liberty figure, so each one is given the negative of its Liberty power, which cancels exactly on its own terminals. Its macro_mw was left out above.
+set switched_off {}
+if {$mode eq "func_off"} {
+  set region [$block findRegion $region_name]
+  if {$region eq "NULL" || [llength [$region getGroups]] == 0} {
+    stop "no fence group of the region $region_name"
+  }
+  set fence_group [lindex [$region getGroups] 0]
+  set scene [sta::cmd_scene]
+  set members 0
+  set member_macros 0
+  set off_members 0
+  set off_macros 0
+  set off_others 0
+  set left_on 0
+  set cancelled_watts 0.0
+  foreach instance [sta::network_leaf_instances] {
+    if {[$instance liberty_cell] eq "NULL"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $instance]
+    set name [$inst getName]
+    set nets [supply_nets $inst]
+    set member [expr {[$inst getGroup] eq $fence_group || [regexp "^${region_scope}\[./\]" $name]}]
+    set macro [[$inst getMaster] isBlock]
+    if {$member} {
+      incr members
+      incr member_macros $macro
+    }
+    if {"VDD_SW" ni $nets} {
+      if {$member} {
+        incr left_on
+        if {$left_on <= 10} {
+          fail "region cell $name is on [expr {[llength $nets] ? [join $nets { and }] : {no supply}}], not VDD_SW, so it keeps drawing with the region off"
+        }
+      }
+      continue
+    }
+    if {"VDD" in $nets} {
+      fail "$name is on VDD and VDD_SW, so its share of VDD is not known"
+      continue
+    }
+    set watts [lindex [sta::instance_power $instance $scene] end]
+    set_pdnsim_inst_power -inst $name -power [expr {-$watts}] -corner $corner
+    dict set switched_off $name [list $instance $watts]
+    set cancelled_watts [expr {$cancelled_watts + $watts}]
+    if {$member} {
+      incr off_members
+      incr off_macros $macro
+    } else {
+      incr off_others
+    }
+  }
+  if {$members == 0 || $off_members == 0} {
+    stop "no region cell on VDD_SW, $members fenced cells"
+  }
+  if {$cancelled_watts <= 0} {
+    stop "the cells on VDD_SW show no power to take away"
+  }
+  puts [format "check: region off: %d of %d fenced cells, %d of %d of them register files, and %d other cells on VDD_SW set to draw nothing, %.3f mW of Liberty power taken away" \
+    $off_members $members $off_macros $member_macros $off_others [expr {1000 * $cancelled_watts}]]
+  if {$left_on > 10} {
+    fail "[expr {$left_on - 10}] more region cells not on VDD_SW"
+  }
+  if {$off_members != $members || $off_macros != $member_macros} {
+    fail "[expr {$members - $off_members}] fenced cells and [expr {$member_macros - $off_macros}] register files of the region still draw current"
+  }
+}
 
 # Partition power
 set partition_watts {}
@@ -310,7 +404,7 @@ set bumps [setting BUMPS $root/signoff/router_top.toml]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VDD_SW -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
-foreach rail $rails {
+foreach rail $solved_rails {
   write_feeds $bumps $rail 2.0 [expr {$rail eq "VSS" ? 0 : $supply}]
 }
 
@@ -374,6 +468,26 @@ proc show {rail model worst} {
   }
 }
 
+# Check that the region draws nothing
+# Each cell on VDD_SW is taken again at its Liberty power now, which must still cancel the power set for it.
+if {$mode eq "func_off"} {
+  set at_zero 0
+  set drawing 0
+  dict for {name entry} $switched_off {
+    lassign $entry instance watts
+    set now [lindex [sta::instance_power $instance $scene] end]
+    if {$now - $watts == 0.0} {
+      incr at_zero
+    } elseif {[incr drawing] <= 10} {
+      fail [format "%s on VDD_SW draws %.3g W with the region off" $name [expr {$now - $watts}]]
+    }
+  }
+  puts "check: $at_zero of [dict size $switched_off] cells on VDD_SW at 0 W"
+  if {$drawing > 10} {
+    fail "[expr {$drawing - 10}] more cells on VDD_SW draw current with the region off"
+  }
+}
+
 # Solve with the partitions' current lumped
 # Each partition's current enters at its own terminal, which the solver ties to the middle of every pin shape, as in sign-off.
 foreach {instance info} $partitions {
@@ -387,8 +501,12 @@ foreach rail {VDD VSS} {
 
 # Solve the switched rail
 # No partition draws from VDD_SW, so every model gives the same figure.
-dict set results VDD_SW placed [solve VDD_SW region]
-show VDD_SW region [dict get $results VDD_SW placed]
+if {"VDD_SW" in $solved_rails} {
+  dict set results VDD_SW placed [solve VDD_SW region]
+  show VDD_SW region [dict get $results VDD_SW placed]
+} else {
+  puts "check: VDD_SW off, not solved"
+}
 
 # Solve with the current spread over the pins
 # The solvers keep their grids, so the models differ in the currents alone. The even model spreads each partition's power by pin length, the placed model by where its cells are.
@@ -409,7 +527,7 @@ foreach model {even placed} {
 # Judge the placed model
 # The grid is linear and every terminal is a fixed current, so the drop at 1.25 times power is 1.25 times the drop found here. The partitions' share is added on the rails that their current passes.
 set figures {}
-foreach rail $rails {
+foreach rail $solved_rails {
   set drop_pct [percent [lindex [dict get $results $rail placed all] 0]]
   set stacked_pct [expr {$power_scale * $drop_pct}]
   if {$rail ne "VDD_SW"} {
@@ -432,6 +550,11 @@ foreach rail $rails {
     fail [format "%s drop with the partitions' share %.2f%% at %.2f times power is above %.1f%%" \
       $rail $stacked_pct $power_scale $total_limit_pct]
   }
+}
+
+# Name the switched rail when it is off
+if {"VDD_SW" ni $solved_rails} {
+  lappend figures "VDD_SW off"
 }
 
 # Verdict

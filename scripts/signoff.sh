@@ -93,11 +93,13 @@ if [ -f "$logs/build-router_top.rc" ] && [ "$(cat "$logs/build-router_top.rc")" 
     pids+=($!)
     {
         step activity-func-off env ODB=build/router_top/final.odb OUT=build/activity_func_off scripts/activity_func_off.sh
-        step ir-region-off env DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef \
+        step ir-region-off env THREADS=2 DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef \
             ACTIVITY=build/activity_func_off/activity.tcl openroad -exit -no_init scripts/ir_region_off.tcl
         step activity-func env ODB=build/router_top/final.odb OUT=build/activity_func TEST=+test=workload scripts/activity_func_off.sh
-        step ir-spread env DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef MODE=func \
+        step ir-spread env THREADS=2 DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef MODE=func \
             ACTIVITY=build/activity_func/activity.tcl openroad -exit -no_init scripts/ir_spread.tcl
+        step ir-spread-off env THREADS=2 DESIGN=router_top ODB=build/router_top/final.odb SPEF=build/router_top/final.spef MODE=func_off \
+            WORK=build/ir_spread_off ACTIVITY=build/activity_func_off/activity.tcl openroad -exit -no_init scripts/ir_spread.tcl
     } &
     pids+=($!)
     step scan-flush-router_top scripts/scan_flush.sh router_top &
@@ -118,7 +120,7 @@ expected=(build-partitions build-router_top
     signoff-hop_port_ns layout-hop_port_ns scan-inputs-hop_port_ns upf-hop_port_ns scan-flush-hop_port_ns handoff-hop_port_ns
     signoff-hop_port_ew layout-hop_port_ew scan-inputs-hop_port_ew upf-hop_port_ew scan-flush-hop_port_ew handoff-hop_port_ew
     signoff-router_top layout-router_top scan-inputs-router_top clamps upf-router_top handoff flat-timing
-    activity-func-off ir-region-off activity-func ir-spread scan-flush-router_top xcheck-reset xcheck-isolation xcheck-isolation-netlist)
+    activity-func-off ir-region-off activity-func ir-spread ir-spread-off scan-flush-router_top xcheck-reset xcheck-isolation xcheck-isolation-netlist)
 passed=0
 failures=()
 for name in "${expected[@]}"; do
