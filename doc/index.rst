@@ -13,3 +13,4 @@ Quabbin-RTR is a five-port interposer router with per-hop link retry, built on A
    models
    integration
    design_review
+   release

@@ -152,23 +152,24 @@ The specification's limit is 3% per rail at 1.25 times peak power, which is 2.4%
 
 The region's own grid takes VDD_SW from the two bump sites over the fence alone. Each site feeds the three M9 straps of VDD_SW under its pad, the fence's M8 straps join them, and the fence grid carries the current down through its M7, M6 straps at 4.32 um and M5 straps at 2.16 um to the rails and the register files.
 
-The drops per rail follow. Region-on figures come from sign-off and from ``scripts/ir_spread.tcl``, region-off figures from ``scripts/ir_region_off.tcl`` on the bench's ``func_off`` workload, and the 1.25 times figures scale the static drop with the current and add the partition's own drop at 1.25 times where its current passes. Sign-off's grid solver and the region-off script hang each partition's whole current on one node at the partition's centre ("lumped"). ``scripts/ir_spread.tcl`` solves the same grid, feed points and power with each partition cell's current at the nearest point of its partition's M6 supply pins and each register file's over its outline ("spread"). Every figure rests on the register files' typical-only power and is an estimate.
+The drops per rail follow, all from the release run rel-2. Region-on figures come from sign-off and from ``scripts/ir_spread.tcl`` on the bench's workload, region-off figures from ``scripts/ir_spread.tcl`` and ``scripts/ir_region_off.tcl`` on the bench's ``func_off`` workload, and the 1.25 times figures scale the static drop with the current and add the partitions' 0.5% share at 1.25 times where their current passes. Sign-off's grid solver and the region-off script hang each partition's whole current on one node at the partition's centre ("lumped"). ``scripts/ir_spread.tcl`` solves the same grid, feed points and power with each partition cell's current at the nearest point of its partition's M6 supply pins and each register file's over its outline ("spread"). With the region off, every cell and register file on VDD_SW draws nothing, VSS included. Every figure rests on the register files' typical-only power and is an estimate.
 
-=========================  ======  ===========  ==============  ==================  ===========
-Level, state, model        Rail    At workload  At 1.25 times   With partition at   Run
+=========================  ======  ===========  ==============  ==================
+Level, state, model        Rail    At workload  At 1.25 times   With partition at
                                                                 1.25 times, vs 3%
-=========================  ======  ===========  ==============  ==================  ===========
-``hop_port_ns``            VDD     0.35%        0.43%                               hpr-6
-``hop_port_ns``            VSS     0.37%        0.47%                               hpr-6
-``hop_port_ew``            VDD     0.37%        0.46%                               hpr-6
-``hop_port_ew``            VSS     0.37%        0.47%                               hpr-6
-Top, on, lumped (sign-off) VDD     2.27%        2.84%           3.30%               top-route-7
-Top, on, lumped (sign-off) VSS     2.31%        2.89%           3.36%               top-route-7
-Top, on, spread            VDD     1.05%                        1.93%               top-route-7
-Top, on, spread            VSS     1.78%                        2.85%               top-route-7
-Top, on                    VDD_SW  1.72%                        2.15%               top-route-7
-Top, off, lumped           VDD     2.13%        2.66%           3.29%               top-route-7
-Top, off                   VSS     not run
-=========================  ======  ===========  ==============  ==================  ===========
+=========================  ======  ===========  ==============  ==================
+``hop_port_ns``            VDD     0.35%        0.43%
+``hop_port_ns``            VSS     0.33%        0.41%
+``hop_port_ew``            VDD     0.37%        0.46%
+``hop_port_ew``            VSS     0.37%        0.47%
+Top, on, lumped (sign-off) VDD     2.28%        2.85%           3.47%
+Top, on, lumped (sign-off) VSS     2.32%        2.90%           3.52%
+Top, on, spread            VDD     1.05%        1.31%           1.93%
+Top, on, spread            VSS     1.78%        2.23%           2.85%
+Top, on                    VDD_SW  1.72%        2.15%           2.15%
+Top, off, lumped           VDD     2.14%        2.68%           3.30%
+Top, off, spread           VDD     1.04%        1.30%           1.93%
+Top, off, spread           VSS     0.84%        1.05%           1.68%
+=========================  ======  ===========  ==============  ==================
 
-The region-off script judges VDD alone, so VSS with the region off has not been computed. With the current lumped, the top misses its 1.9% share on VDD and VSS, and the worst node of each is a partition's own node, while the top's own cells read at most 1.37% on VDD. With the current spread over the pins, VDD and VSS meet the share and the 3% limit, and the worst VSS point moves to a register file of the region. The spread model has not been run with the region off. Sign-off's figure stays a listed tool limitation until its solver can spread a block's current, and the spread figure stands in for it.
+With the current lumped, the top misses its 1.9% share on VDD and VSS in both states, and the worst node of each is a partition's own node. With the current spread over the pins, VDD and VSS meet the share and the 3% limit in both states, and with the region on the worst VSS point is a register file of the region. VDD_SW draws no partition current, so the models agree on it, and sign-off reads 1.78% there. Sign-off's figure stays a listed tool limitation until its solver can spread a block's current, and the spread figure stands in for it.

@@ -45,3 +45,21 @@ IR region on VDD,percent,2.27,1.9,top-route-7,sign-off (lumped partition current
 IR region on VSS,percent,2.31,1.9,top-route-7,sign-off (lumped partition current)
 IR region off VDD,percent,2.13,1.9,top-route-7,scripts/ir_region_off.tcl
 four-state isolation netlist,runs failed,0 of 2,0,top-route-7,allocator flags without reset seeded halfway through reset
+hold FF hop_port_ns,WNS ps,-1.8,0,rel-1,skid entries behind the sw_out_flit port buffers; hold repair left them
+hold FF hop_port_ew,WNS ps,-5.7,0,rel-1,register file input after the second round's reroute
+hold FF partitions,WNS ps,met,0,rel-2,hold cell in front of each pin left short; third ECO round
+setup func SS,WNS ps,-36.1,0,rel-2,21 endpoints; partition switch outputs into the allocator's ready flags
+hold SS,WNS ps,-1.9,0,rel-2,u_local.in_flit_q[7] behind two clock lag buffers
+slew,pins over 0.32 ns,1 (0.3462 ns),0,rel-2,port buffer of loc_in_flit[120] 129 um from its pin
+port register skew SS,ps,25.8,47.05,rel-2,a buffer per region register file clock pin (31.0 ps at rel-1)
+clock slew TT,ps,69.7,60,rel-2,u_ctrl.drop_local on a 58 x 64 um controller leaf (68.1 ps at rel-1)
+clock insertion flat SS,ps,634.5,595,rel-2,north partition
+clock skew flat SS,ps,91.2,100,rel-2,passes (103.2 ps at rel-1)
+setup flat SS,WNS ps,-34.7,0,rel-2,scripts/flat_timing_all.sh
+hold flat FF,WNS ps,-0.8,0,rel-2,scripts/flat_timing_all.sh (-8.8 ps at rel-1)
+IR region on VDD,percent,2.28,1.9,rel-2,sign-off (lumped partition current); spread 1.05%
+IR region on VSS,percent,2.32,1.9,rel-2,sign-off (lumped partition current); spread 1.78%
+IR region off VDD,percent,2.14,1.9,rel-2,scripts/ir_region_off.tcl (lumped); spread 1.04%
+IR region off VSS,percent,0.84,1.9,rel-2,scripts/ir_spread.tcl MODE=func_off (spread); first figure
+utilization hop_port_ns,percent,55.1,54,rel-2,14920 synthesized cells against 14805 at hpr-6
+utilization hop_port_ew,percent,53.5,54,rel-2,passes

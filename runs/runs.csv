@@ -53,7 +53,7 @@ top-place-11,router_top,placement,-92.1,-21537,-0.4,,,,soft blockages over the p
 top-cts-3,router_top,clock tree,,,,,,,stopped in setup repair after 40 minutes; region clock gate left 90 um east of the trunk made the region's tree 631 ps
 top-cts-4,router_top,global route,-402.8,,-44.2,0,not routed,39310,region gate at the channel mouth; no setup repair after the tree; after the tree setup -129.5 ps hold +5.7 ps; flat insertion 612.4 ps and skew 134.8 ps (estimate)
 top-route-1,router_top,GDS,-156.3,,-24.8,0,0,5845,first routed top: detailed route clean; sign-off setup -154.8 ps (allocator) and -156.3 ps (clamp enables to loc_out_flit); hold -24.8 ps; 560 slew pins; port register skew 81 ps; rtl differs round a recoded state register; DRC LVS IR power crossings gatesim pass; 51.5 mW; region 59.6%
-top-route-2,router_top,GDS,-161.5,,-6.8,0,0,,slew and hold ECO after routing (512 cells changed, 197 in the fence); sign-off OPEN: setup -153.7 ps func, -105.7 ps at outputs, -161.5 ps func_off; 129 slew pins; port register skew 90.4 ps; IR VSS 2.94% and VDD_SW 3.40% at the bumps; region 60.05%
+top-route-2,router_top,GDS,-161.5,,-6.8,0,0,,"slew and hold ECO after routing (512 cells changed, 197 in the fence); sign-off OPEN: setup -153.7 ps func, -105.7 ps at outputs, -161.5 ps func_off; 129 slew pins; port register skew 90.4 ps; IR VSS 2.94% and VDD_SW 3.40% at the bumps; region 60.05%"
 top-synth-4,router_top,synthesis,,,,,,5750,34857 cells; state registers kept in their RTL encoding (-nofsm)
 top-fp-7,router_top,power grid,,,,,,,M8 and M9 straps at 7.142 um; each bump feeds the three straps of its rail under its pad; fence 69.12 x 69.12 um for 14% growth; 18 VSS bridges
 top-place-12,router_top,placement,-75.7,-20665,-4.4,,,,buffers whose loads are all fenced join the fence
@@ -70,10 +70,18 @@ top-route-5,router_top,global route,,,,23982,not routed,,first build with port s
 top-place-14,router_top,placement,,,,,,,fb6d790 variant with the strip region: the placement check failed on one clamp outside its band; cells outside their region are now pulled back before a second legalization; variant not continued
 top-synth-6,router_top,synthesis,,,,,,6025,38139 cells; each input VC's ready flag and output port registered a cycle ahead (b738b8c)
 top-cts-9,router_top,clock tree,-70.4,-8870,-36.9,,,,b738b8c on top-fp-8 with the port strip region; flat estimate insertion 568.0 ps and skew 89.4 ps; placement +11.1 ps
-top-route-6,router_top,GDS,-40.4,-754,,0,0,6293,b738b8c on top-fp-8 with the strip region; global route overflow 0 (functional -28.2 and -15.7 ps); ECO 179 cells; final removes 28 M7 to M8 supply vias outside their straps; sign-off OPEN: setup -40.4 ps func and -40.9 ps func_off, hold met, 3 slew pins at FF, port register skew 53.5 ps, clock slew 90.9 ps, IR VDD 2.28% VSS 2.31% with the partitions' power (215 mW); flat insertion 619.4 ps skew 110.1 ps
+top-route-6,router_top,GDS,-40.4,-754,,0,0,6293,"b738b8c on top-fp-8 with the strip region; global route overflow 0 (functional -28.2 and -15.7 ps); ECO 179 cells; final removes 28 M7 to M8 supply vias outside their straps; sign-off OPEN: setup -40.4 ps func and -40.9 ps func_off, hold met, 3 slew pins at FF, port register skew 53.5 ps, clock slew 90.9 ps, IR VDD 2.28% VSS 2.31% with the partitions' power (215 mW); flat insertion 619.4 ps skew 110.1 ps"
 hpr-7,hop_port_ns,GDS,-3.4,,-2.8,0,0,,a third of the period for switch outputs and no kept virtual repair in global placement (commit 3bd6daf); utilization 55.1%; build/hop_port_ns_hpr7; not adopted
 hpr-7,hop_port_ew,GDS,0.1,,3.8,0,0,,as hop_port_ns; utilization 54.2% (54.4% at hpr-6); sw_credit_vc 18 ps sooner after its register clock; build/hop_port_ew_hpr7; not adopted
 top-cts-10,router_top,clock tree,-70.4,-8870,-36.9,,,,top-route-6's placement; leaf delays in groups of at most 12 pins within 15 um and late pins taken back alone (121 region buffers and 34 pins back in round 1); flat estimate insertion 568.0 ps and skew 89.4 ps
 top-route-7,router_top,GDS,-19.1,,,0,0,,top-cts-10; repair -28.8 ps; global route overflow 0 (functional -31.5 and -7.5 ps); ECO leaf rounds (6 region buffers) and setup repair in sign-off's func mode (-26.9 to -16.4 ps) with 30% slew margin; 436 cells; sign-off: setup -19.1 ps func and func_off; 0 slew pins; port register skew 54.6 ps; clock slew 85.8 ps; IR VDD 2.27% VSS 2.31%
-top-route-8,router_top,ECO,-7.1,,1.6,,0,,development run: top-route-6's routed database with top-route-7's ECO (func -30.7 to -7.1 ps before the reroute); not finished, because its tree keeps the wide leaf of 90.9 ps clock slew
-top-cts-11,router_top,clock tree,-74.5,-12380,-33.0,,,,development run: the tree stage aimed 45 ps before the target on estimated wires; the region (556.2 ps) and the east partition did not move, estimated skew 115.4 ps; stopped before routing
+top-route-8,router_top,ECO,-7.1,,1.6,,0,,"development run: top-route-6's routed database with top-route-7's ECO (func -30.7 to -7.1 ps before the reroute); not finished, because its tree keeps the wide leaf of 90.9 ps clock slew"
+top-cts-11,router_top,clock tree,-74.5,-12380,-33.0,,,,"development run: the tree stage aimed 45 ps before the target on estimated wires; the region (556.2 ps) and the east partition did not move, estimated skew 115.4 ps; stopped before routing"
+rel-1,hop_port_ns,GDS,8.9,,-1.8,0,0,3004.5,first clean make signoff (commit 2a7fd75); synthesis 14920 cells against hpr-6's 14805 on the same logic; SIGNOFF FAIL on hold at FF (3 skid entries behind the sw_out_flit port buffers); utilization 55.0%
+rel-1,hop_port_ew,GDS,,,-5.7,0,0,,first clean make signoff (commit 2a7fd75); SIGNOFF FAIL on hold at FF at a register file input after the second ECO round's reroute; utilization 53.5%
+rel-1,router_top,GDS,-36.3,,2.2,0,0,,"first clean make signoff (commit 2a7fd75) with a buffer per region register file clock pin; SIGNOFF FAIL on levels, open slack, clocks (clock slew 68.1 ps at u_ctrl.drop_local; port register skew 31.0 ps passes), ir; flat insertion 629.4 ps, skew 103.2 ps"
+hpr-8,hop_port_ns,GDS,,,-1.0,0,0,,development run from rel-1's first ECO round: second and third rounds repairing the switch inputs 10 ps early; sign-off hold -1.0 ps at the same skid entry; not adopted
+top-route-9,router_top,ECO,-16.4,,5.1,,0,,development run: top-route-7's routed database with the port register step (11 delay buffers on early local port input registers) before the func-mode setup repair; routed with 0 violations; not signed off
+rel-2,hop_port_ns,GDS,2.4,0,1.0,0,0,3010.0,release run (commit 71edc15); hold mend and third ECO round; SIGNOFF PASS and PASS with --release; utilization 55.1% (own check FAIL against 54%); IR 0.35%
+rel-2,hop_port_ew,GDS,7.2,0,0.8,0,0,2888.2,release run (commit 71edc15); SIGNOFF PASS and PASS with --release; utilization 53.5%; IR 0.37%
+rel-2,router_top,GDS,-36.1,,-1.9,0,0,6312.4,"release run (commit 71edc15); SIGNOFF FAIL on one slew pin (input716/A 0.3462 ns), open slack (setup -36.1 ps, hold -1.9 ps at SS), clocks (clock slew 69.7 ps; port register skew 25.8 ps passes), ir (tool); flat insertion 634.5 ps, skew 91.2 ps; 215 mW"

@@ -1,0 +1,43 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is the router as built at commit ``71edc15`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-2), with the sign-off figures of that run recorded in ``runs/signoff.csv`` at commit ``102238a``. The release runs, ``signoff run signoff/NAME.toml --release`` at every level, were made in the same clone at commit ``dbfa6a3``, which adds the pending rows of every miss. The run record is ``runs/release_1_0.rst``.
+
+======================  ==================  ==================  ==================================================
+Level                   make signoff        --release           State
+======================  ==================  ==================  ==================================================
+``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``router_top``          SIGNOFF FAIL        SIGNOFF FAIL        not signed off
+======================  ==================  ==================  ==================================================
+
+Both partitions are signed off. The top is not. Its sign-off fails on one pin over the slew limit (0.3462 ns against 0.32 ns, at the input of a local port input buffer that placement left 129 um from its pin), and setup (-36.1 ps at the slow corner), hold at the slow corner (-1.9 ps at one local port input register), clock slew (69.7 ps at four controller registers) and IR drop stand open. IR drop is a listed tool limitation: the sign-off grid solver hangs each partition's whole current on one node, and the project's spread-current check passes in both power states (VDD 1.05%, VSS 1.78% and VDD_SW 1.72% with the region on, VDD 1.04% and VSS 0.84% with it off, against the top's 1.9% share). The release therefore ships the top from the release run's routed database, as the best one built from the released commit.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote 40 files to ``build/handoff/`` in the release run: for each level the GDS, the LEF, Liberty at the slow, typical and fast corners (one corner a session), the netlist, SPEF at each corner, the SDC of each mode and the UPF. ``build/handoff/manifest.csv`` lists each file with its level, corner or mode, size, SHA-256 and the commit, and a copy is kept as ``runs/handoff_manifest.csv`` (written by ``scripts/handoff_manifest.tcl``). The manifest names commit ``8785b3b``, which differs from ``71edc15`` only in ``runs/signoff.csv``, because the clone had been brought to the commit that recorded the partitions' sign-off before the hand-off step ran. The integration notes say how to use these files.
+
+What is open
+~~~~~~~~~~~~
+
+===============================  ==========================================================================
+Item                             Figure and cause
+===============================  ==========================================================================
+Top setup, SS                    -36.1 ps at 21 endpoints in func, 17 in func_off, from partition switch
+                                 outputs through about 16 allocator gates into its ready flags; the
+                                 partitions are built for 8 fF on those outputs and see 22 fF at the top
+Top hold, SS                     -1.9 ps at ``u_local.in_flit_q[7]``, whose clock passes two lag buffers
+Top slew                         0.3462 ns at ``input716/A``, a port buffer 129 um from its pin
+Top clock slew                   69.7 ps at four controller registers on one 58 x 64 um leaf
+Top IR drop (``tool:``)          sign-off lumps each partition's current: VDD 2.28%, VSS 2.32%
+Flat insertion delay             634.5 ps against 595 ps at the slow corner (skew 91.2 ps passes)
+Flat timing                      setup -34.7 ps at slow, hold -0.8 ps at fast
+Region-off IR, lumped model      VDD 2.14% (the spread model passes)
+``hop_port_ns`` utilization      55.1% against the 54% that its rectangle was sized for
+===============================  ==========================================================================
+
+Every open item stands in ``signoff/pending`` with its figure and cause.
