@@ -71,7 +71,7 @@ IR, spread, VDD / VSS            1.05% / 1.78%      1.05% / 1.78%      1.05% / 1
 Each new miss has a cause in the reports:
 
 - The slew pin is the input of the port buffer of ``loc_in_flit[120]``, which placement left at (53.9, 128.8) um, beside its load in the region, 129 um from its pin on the south edge. The flow places no top-level port buffer at its pin except in the hop port strips.
-- The hold miss at the slow corner is a local port input register whose clock passes a lag buffer of the tree stage and one of the ECO's leaf rounds, so it captures at 0.587 ns against a mean of 0.497 ns. Why the ECO's hold repair left it has not been traced.
+- The hold miss at the slow corner is a local port input register whose clock passes two lag buffers of the tree stage's leaf rounds, so it captures at 0.587 ns against a mean of 0.497 ns. Why the ECO's hold repair left it has not been traced.
 - The setup miss grew from -19.1 to -36.1 ps with the new partitions. Their switch outputs are built for the 8 fF of the partition SDC, and ``u_hop_s/sw_credit_vc[0]`` drives 22.4 fF at the top, so the path into the allocator starts later.
 - The clock slew is on the controller's tree, whose two leaves were split by the tree builder so that ``clknet_1_1__leaf_clk_control`` spans 58 x 64 um. Its far register, ``u_ctrl.drop_local``, stands beside the driver of the other leaf.
 

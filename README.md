@@ -57,7 +57,7 @@ The RTL was frozen at commit `19f61a9`. After the freeze an RTL change needs a r
 ## What is open
 
 - Setup: -36.1 ps at 21 endpoints in func and 17 in func_off, from partition switch outputs (`sw_credit_valid`, `sw_credit_vc`) through about 16 gates of the allocator into its registered ready flags (-19.1 ps at top-route-7, against partitions whose switch outputs reached their pins sooner). The partitions are built for 8 fF on their switch outputs and see 22 fF at the top.
-- Hold at the slow corner: -1.9 ps at `u_local.in_flit_q[7]`, whose clock passes a tree lag buffer and an ECO lag buffer. Why the ECO's hold repair left it has not been traced.
+- Hold at the slow corner: -1.9 ps at `u_local.in_flit_q[7]`, whose clock passes two lag buffers of the tree stage's leaf rounds. Why the ECO's hold repair left it has not been traced.
 - Slew: 0.3462 ns at `input716/A`, the port buffer of `loc_in_flit[120]`, which placement left 129 um from its pin.
 - Clocks: flat insertion 634.5 ps against 595 ps (skew passes at 91.2 ps). Clock slew 69.7 ps at four controller registers on one wide leaf of the controller's two-leaf tree.
 - IR: a `tool:` row. Sign-off reads 2.28% on VDD and 2.32% on VSS at the partitions' own lumped nodes, and the spread model 1.05% and 1.78% with the region on and 1.04% and 0.84% with it off.
