@@ -85,3 +85,4 @@ top-route-9,router_top,ECO,-16.4,,5.1,,0,,development run: top-route-7's routed 
 rel-2,hop_port_ns,GDS,2.4,0,1.0,0,0,3010.0,release run (commit 71edc15); hold mend and third ECO round; SIGNOFF PASS and PASS with --release; utilization 55.1% (own check FAIL against 54%); IR 0.35%
 rel-2,hop_port_ew,GDS,7.2,0,0.8,0,0,2888.2,release run (commit 71edc15); SIGNOFF PASS and PASS with --release; utilization 53.5%; IR 0.37%
 rel-2,router_top,GDS,-36.1,,-1.9,0,0,6312.4,"release run (commit 71edc15); SIGNOFF FAIL on one slew pin (input716/A 0.3462 ns), open slack (setup -36.1 ps, hold -1.9 ps at SS), clocks (clock slew 69.7 ps; port register skew 25.8 ps passes), ir (tool); flat insertion 634.5 ps, skew 91.2 ps; 215 mW"
+top-route-10,router_top,GDS,-30.6,,,,0,,development run on branch top-fixes (commit c9ccc60) from rel-2's routed top: 33 inputs buffered at their pins and the hold mend at both corners in the ECO; sign-off of electrical and slack and clocks only: slew passes (the pending row then fails as stale) and hold at SS passes; setup -30.6 ps; a new output setup miss of -0.2 ps at loc_out_flit[126] from u_ctrl.clamp_open[9]; clock slew unchanged; not merged
