@@ -104,14 +104,14 @@ proc eco_judge {stage} {
 }
 
 # Put a hold cell in front of each data pin that repair left short
-# repair_timing leaves a few endpoints in every round (RSZ-0064), and it never buffers some nets, such as a port buffer's output. Each endpoint under margin_ps of hold at the fast corner gets one cell in front of its pin, beside its register, where setup at the slow corner keeps setup_room_ps. A cell takes load off the net, which speeds up the other pins on it, so the search repeats. Call it before legalizing, so that the new cells are placed with the rest.
-proc eco_mend_hold {margin_ps cell setup_room_ps} {
+# repair_timing leaves a few endpoints in every round (RSZ-0064), and it never buffers some nets, such as a port buffer's output. Each endpoint under margin_ps of hold at the corner gets one cell in front of its pin, beside its register, where setup at the slow corner keeps setup_room_ps. A cell takes load off the net, which speeds up the other pins on it, so the search repeats. Call it before legalizing, so that the new cells are placed with the rest.
+proc eco_mend_hold {margin_ps cell setup_room_ps {corner fast}} {
   set block [ord::get_db_block]
   set mended 0
   set left {}
   for {set round 1} {$round <= 4} {incr round} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1] {
       lappend ends [get_property $path_end endpoint]
     }
     set added 0
@@ -131,7 +131,7 @@ proc eco_mend_hold {margin_ps cell setup_room_ps} {
       incr added
     }
     incr mended $added
-    puts [format "flow: eco: hold mend round %d: %d cells, hold WNS %.1f ps (fast)" $round $added [sta::worst_slack -corner fast -min]]
+    puts [format "flow: eco: hold mend round %d at the %s corner: %d cells, hold WNS %.1f ps" $round $corner $added [sta::worst_slack -corner $corner -min]]
     if {$added == 0} {
       break
     }

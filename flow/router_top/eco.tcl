@@ -106,10 +106,52 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 read_constraints
 
+# Buffer each input whose loads stand far from its pin
+# Placement puts a local port input's buffer beside its register, and in rel-2 that left input716 129 um from the pin of loc_in_flit[120], where the SDC's driving cell gave it 0.3462 ns of slew at SS. Repair leaves a port's own net alone, so each input with a load more than port_load_limit_um from its pin gets a buffer at the pin, unless a load is fenced or in a port strip, where the buffer would join that group.
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [llength [get_clocks -quiet [$bterm getName]]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set load_pins {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getInst] getGroup] ne "NULL"} {
+      set farthest -1
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {$farthest <= [ord::microns_to_dbu $port_load_limit_um]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_pin_buffer -load_pins $load_pins -buffer_name port_pin -net_name port_pin_net \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  incr pin_buffers
+}
+puts "flow: eco: $pin_buffers inputs buffered at their pins"
+
 # Repair slew and hold on extracted parasitics
 # Slew keeps 30% of margin, because the fast corner's input capacitances lie about 25% above the slow corner's (SDFHx1 SE: 0.92 and 1.15 fF), and with 20% a BUFx24 on 74 scan enable pins read 0.3203 ns against 0.32 at the fast corner only (top-route-6).
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
+
+# Mend the hold misses that repair left, at both corners
+# In rel-2 sign-off read -1.9 ps of hold at SS at u_local.in_flit_q[7], whose clock passes two lag buffers.
+eco_mend_hold 3 HB1xp67_ASAP7_75t_R 40 slow
+eco_mend_hold 3 HB1xp67_ASAP7_75t_R 40 fast
 
 # Legalize the new and resized cells alone
 # New cells on region nets join the fence first, and new cells on the nets of a port strip join the strips.

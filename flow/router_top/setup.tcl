@@ -92,6 +92,9 @@ set clock_late_ps 25.0
 set leaf_tolerance_ps 15.0
 # A register on a port path that reaches its clock more than this before the mean of all registers gets delay buffers in the ECO. Sign-off allows 47 ps, and this window, wider than the leaf tolerance, leaves alone the 143 port registers that top-route-7 held between 15 and 30 ps early.
 set port_tolerance_ps 25.0
+# An input whose farthest load lies more than this from its pin gets a buffer at the pin in the ECO.
+set port_load_limit_um 60.0
+set port_pin_buffer BUFx4_ASAP7_75t_R
 
 # Power grid
 set bump_pitch_um 50.0
