@@ -171,6 +171,10 @@ puts [format "flow: trunk from (%.1f, 0) along y %.1f to x %.1f and up to y %.1f
 # The soft blockage over the channel keeps the placer from leaving it there, and beside the controller, 90 um east, it made the region's tree the latest branch (631 ps, run top-cts-3).
 $region_gate setLocation [ord::microns_to_dbu $channel_x] [ord::microns_to_dbu [expr {$mouth_y - 4.0}]]
 
+# Give the region's clock gate the strength of its load
+# Synthesis mapped it to ICGx1, which drove the region tree's two root buffers, 18 and 37 um away, with 181 ps of slew at SS and made the region the latest branch before any delay (558.0 ps at the tree stage of rel-2). The partitions' gates use ICGx4 for the same reason.
+$region_gate swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
+
 # Build the trunk
 # The root drives the 100 um to the mouth in one stage, because a buffer's own delay at the slow corner outweighs the wire's. The region's clock gate stands in the channel and is tapped off this stage.
 set trunk_master BUFx16f_ASAP7_75t_R
@@ -253,6 +257,40 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr none
+
+# Hang each controller register on the nearest leaf of its tree
+# The controller's registers are scattered (clamp enable copies round the fence, loc_stop_req beside its pin), and the tree builder gave them two leaves, one of which spanned 58 x 64 um to u_ctrl.drop_local while the other leaf's buffer stood beside it: 69.7 ps of clock slew against 60 at TT (rel-2). A pin moves only to a leaf with the same parent, one stage deep alike, so the branch's balance stays as it was.
+set control_leaves {}
+foreach iterm $control_pins {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [lsearch -exact $control_leaves $net] < 0} {
+    lappend control_leaves $net
+  }
+}
+set moved 0
+foreach iterm $control_pins {
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set best [$iterm getNet]
+  set best_distance -1
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  foreach net $control_leaves {
+    if {[[[[$net getFirstOutput] getInst] findITerm A] getNet] ne $parent} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "flow: [llength $control_leaves] controller leaves, $moved controller clock pins moved to their nearest leaf"
 
 # Put the region's tree on VDD_SW
 # Every buffer below the region's clock gate drives fenced cells only, so it joins the fence. No always-on buffer is left in the fence.

@@ -146,7 +146,8 @@ puts "flow: eco: $pin_buffers inputs buffered at their pins"
 # Repair slew and hold on extracted parasitics
 # Slew keeps 30% of margin, because the fast corner's input capacitances lie about 25% above the slow corner's (SDFHx1 SE: 0.92 and 1.15 fF), and with 20% a BUFx24 on 74 scan enable pins read 0.3203 ns against 0.32 at the fast corner only (top-route-6).
 repair_design -slew_margin 30 -cap_margin 10
-repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
+# Hold repair keeps the setup repair's margin: with none, top-route-10 ended with -0.2 ps of output setup at loc_out_flit[126].
+repair_timing -hold -hold_margin 6 -setup_margin 5 -repair_tns 100
 
 # Mend the hold misses that repair left, at both corners
 # In rel-2 sign-off read -1.9 ps of hold at SS at u_local.in_flit_q[7], whose clock passes two lag buffers.

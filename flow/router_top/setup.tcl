@@ -84,8 +84,8 @@ set macro_gap_um 6.48
 set macro_halo_um 1.08
 
 # Clock tree
-# Every register and register file clock pin in the hierarchy is built to one target arrival at the slow corner. The partitions' latest registers lie 28 ps (hop_port_ns) and 13 ps (hop_port_ew) after their mean, and the region's tree ends about 30 ps after its early leaves are delayed to the target, so 540 ps leaves the insertion limit of 595 ps about 25 ps of margin.
-set clock_target_ps 540.0
+# Every register and register file clock pin in the hierarchy is built to one target arrival at the slow corner. The partitions' latest registers lie about 28 ps after their mean at the tree stage, and the routed, extracted tree reads later than the tree stage's estimate: in rel-2 (target 540 ps) flat timing put u_hop_n's latest register at 634.5 ps against 571.2 ps at the tree stage, 63 ps later, and the top's at 616.8 against 563.1. A target of 500 ps puts the latest partition register at about 500 + 28 + 63 = 591 ps against the insertion limit of 595. Each branch reaches it without delay: the partitions' own means put their branches at 458 to 501 ps undelayed, the top's registers end by 497 ps, and the region, whose gate is now an ICGx4, ended at 558 ps behind an ICGx1.
+set clock_target_ps 500.0
 # The top's own branches are delayed at their heads only while their latest register stays within this much of the target.
 set clock_late_ps 25.0
 # A leaf of the top's own trees whose registers reach their clock more than this before the target gets delay buffers. The local port's input registers sat on early leaves 90 ps before the mean (run top-route-2), against a port register limit of 47 ps.
