@@ -72,22 +72,9 @@ proc eco_count_changed {placed} {
 }
 
 # Route in detail and stop on any violation that the router leaves
-# A log without the router's count is an error, never a clean route. A failed route is saved under the stage name with _failed.
+source [file join [file dirname [info script]] route_steps.tcl]
 proc eco_detail_route {stage} {
-  global build
-  tee -variable detail_log "detailed_route \
-    -output_drc $build/reports/${stage}_drc.rpt \
-    -verbose 1"
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $detail_log]
-  if {![llength $counts]} {
-    error "no violation count in the detailed route log"
-  }
-  set violations [lindex $counts end]
-  puts "flow: eco: detailed route: $violations violations"
-  if {$violations} {
-    save_stage ${stage}_failed
-    error "detailed route left $violations violations after the ECO"
-  }
+  route_detail $stage "eco: "
 }
 
 # Judge the result on new extracted parasitics and report the stage

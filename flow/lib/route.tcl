@@ -11,18 +11,12 @@ set report_dir $build/reports
 file mkdir $report_dir
 
 # Route globally
-pin_access
-tee -variable global_log "global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $report_dir/route_congestion.rpt \
-  -verbose"
+source $root/flow/lib/route_steps.tcl
+lassign [route_global $report_dir/route_congestion.rpt] horizontal vertical overflow
 
 # Judge the global route before detailed routing
 # Incremental repair is left out here. Where the tree stage still misses setup, it misses on clock gate enables by more than repair on global-route parasitics recovers, and that repair is slow.
 # A route with overflow is stopped, since the detailed router would not converge on it.
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $global_log -> horizontal vertical overflow]} {
-  error "no overflow total in the global route report"
-}
 estimate_parasitics -global_routing
 set global_wns [sta::worst_slack -corner slow -max]
 set global_hold [sta::worst_slack -corner fast -min]
@@ -33,22 +27,7 @@ if {$overflow} {
 }
 
 # Route in detail
-tee -variable detail_log "detailed_route \
-  -output_drc $report_dir/route_drc.rpt \
-  -output_maze $build/route_maze.log \
-  -verbose 1"
-
-# Count what the router left
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $detail_log]
-if {![llength $counts]} {
-  error "no violation count in the detailed route log"
-}
-set violations [lindex $counts end]
-puts "flow: detailed route: $violations violations"
-if {$violations} {
-  save_stage route_failed
-  error "detailed route left $violations violations"
-}
+route_detail route "" -output_maze $build/route_maze.log
 
 # Report
 # Wire parasitics here are still estimates from the global route guides.

@@ -12,19 +12,13 @@ file mkdir $report_dir
 
 # Route globally
 # Signals use M2 to M7. M8 and M9 carry the bump grid alone.
-pin_access
-tee -variable global_log "global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $report_dir/route_congestion.rpt \
-  -verbose"
+source $root/flow/lib/route_steps.tcl
+lassign [route_global $report_dir/route_congestion.rpt] horizontal vertical overflow
 
 # Judge the global route before detailed routing
 # A route with overflow is stopped, since the detailed router would not converge on it. So is one that misses timing by more than repair on the routed wires can recover.
 set setup_floor_ps $route_setup_floor_ps
 set hold_floor_ps $route_hold_floor_ps
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $global_log -> horizontal vertical overflow]} {
-  error "no overflow total in the global route report"
-}
 estimate_parasitics -global_routing
 
 # Judge timing in the functional mode
@@ -49,22 +43,7 @@ if {$global_wns < $setup_floor_ps || $global_hold < $hold_floor_ps} {
 
 # Route in detail
 # The layers come from set_routing_layers, since this router refuses its own layer options.
-tee -variable detail_log "detailed_route \
-  -output_drc $report_dir/route_drc.rpt \
-  -output_maze $build/route_maze.log \
-  -verbose 1"
-
-# Count what the router left
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $detail_log]
-if {![llength $counts]} {
-  error "no violation count in the detailed route log"
-}
-set violations [lindex $counts end]
-puts "flow: detailed route: $violations violations"
-if {$violations} {
-  save_stage route_failed
-  error "detailed route left $violations violations"
-}
+route_detail route "" -output_maze $build/route_maze.log
 
 # Report
 # Wire parasitics here are still estimates from the global route guides.
