@@ -73,6 +73,8 @@ switch side, ``rst_n``, node, scan       565 ps           3,000 ps          BUFx
 
 The link budget is the specification's 376 ps for the PHY plus 20 ps for the top's port buffer and the short wire from the die edge, which the partition abuts. On a switch-side path the hop port keeps 40% of the 941 ps period (376 ps) on its own side, from clock to pin or from pin to setup, and the outside delay is the other 60% (565 ps). The top's side of a partition-to-top path gets its own 40%, and the remaining 20% (188 ps) covers the top's wire between the segment and the crossbar. The load of 8 fF is a top register or buffer and about 40 um of wire. In shift every port gets the 3 ns of the top's scan ports.
 
+The credit flags (``sw_credit_valid`` and ``sw_credit_vc``) are the exception. They start the top's longest paths, about 16 gates through the allocator into its registered ready flags, and in the release run rel-2 every failing setup endpoint of the top started at one of them (-36.1 ps), while the partition met its 40% at ``sw_credit_valid`` with 26.6 ps to spare. There the flag's register drove four loads, an inverter and a buffer over about 40 um of wire to the port buffer: 320 ps from its clock pin to the partition pin, which repair left alone because the budget was met. The partition now keeps 35% of the period (329 ps) for the credit flags and the outside delay is 65% (612 ps), so that the top's logic gets the time that the partition had spare. Their load is 20 fF, since they see 15 to 19 fF at the top (measured on rel-2's routed top, where they cross about 50 um of channel to the allocator).
+
 In the functional mode ``scan_en`` is held at 0 and in shift at 1. The flow leaves it free so that repair sees the shift paths, and gives its setup ten cycles, because it changes only between shift cycles.
 
 Layers and power grid
