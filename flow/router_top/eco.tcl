@@ -1,7 +1,16 @@
 # Router top timing ECO on the routed database
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
-open_stage route
+
+# Stages in and out
+# The first round starts from the routed database, and the second from the first's, repairing what the first round's reroute left: in a development run (top-route-11) the first round's hold mend left u_local.in_flit_q[96] at 4.1 ps at SS, and its reroute took it to -7.2 ps.
+set eco_in route
+set eco_out eco
+if {[info exists ::env(ECO_IN)]} {
+  set eco_in $::env(ECO_IN)
+  set eco_out $::env(ECO_OUT)
+}
+open_stage $eco_in
 source $build/floorplan_shapes.tcl
 set block [ord::get_db_block]
 set_parasitics
@@ -17,7 +26,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Extract the routed wires and route globally again
 # As in the partitions' ECO, repair reads the nets that it changes from global routes built in this session, and the extraction stands for every other net.
 source $root/flow/lib/eco_steps.tcl
-eco_extract_and_reroute $build/eco_input.spef
+eco_extract_and_reroute $build/${eco_out}_input.spef
 
 # Note every placed cell
 set placed [eco_note_placed]
@@ -151,8 +160,9 @@ repair_timing -hold -hold_margin 6 -setup_margin 5 -repair_tns 100
 
 # Mend the hold misses that repair left, at both corners
 # In rel-2 sign-off read -1.9 ps of hold at SS at u_local.in_flit_q[7], whose clock passes two lag buffers.
-eco_mend_hold 3 HB1xp67_ASAP7_75t_R 40 slow
-eco_mend_hold 3 HB1xp67_ASAP7_75t_R 40 fast
+# The margin is 8 ps, as in the partitions' rounds, because the reroute moves these endpoints.
+eco_mend_hold 8 HB1xp67_ASAP7_75t_R 40 slow
+eco_mend_hold 8 HB1xp67_ASAP7_75t_R 40 fast
 
 # Legalize the new and resized cells alone
 # New cells on region nets join the fence first, and new cells on the nets of a port strip join the strips.
@@ -161,19 +171,19 @@ strip_new_cells
 eco_legalize_new $placed -max_displacement {60 60}
 global_connect
 connect_switched
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_out}_congestion.rpt
 eco_count_changed $placed
 
 # Check the fence
 check_fence
 
 # Route in detail
-eco_detail_route eco
+eco_detail_route $eco_out
 
 # Save before the extraction, which drops the router's patches from the database
-save_stage eco
+save_stage $eco_out
 
 # Judge the result on new extracted parasitics
-eco_judge eco
-set report_stage eco
+eco_judge $eco_out
+set report_stage $eco_out
 source $root/flow/lib/report.tcl

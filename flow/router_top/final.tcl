@@ -1,7 +1,7 @@
 # Router top fill, final views and GDS
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
-open_stage eco
+open_stage eco2
 source $build/floorplan_shapes.tcl
 set block [ord::get_db_block]
 

@@ -70,9 +70,10 @@ $(call write_stamp,$(TOP_BUILD)/cts.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/cts.tcl
 $(call write_stamp,$(TOP_BUILD)/repair.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/fence.tcl,$(TOP_BUILD)/cts.stamp)
 $(call write_stamp,$(TOP_BUILD)/route.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/route.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/repair.stamp)
 $(call write_stamp,$(TOP_BUILD)/eco.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl,$(TOP_BUILD)/route.stamp)
-$(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/eco.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
+$(call write_stamp,$(TOP_BUILD)/eco2.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl,$(TOP_BUILD)/eco.stamp)
+$(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/eco2.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
 
-.PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top final-router_top
+.PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top eco2-router_top final-router_top
 
 # Scan chains
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp $(TOP_BUILD)/place.odb
@@ -99,8 +100,13 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	@echo "timing eco router_top: log $(TOP_BUILD)/eco.log"
 	@$(call run_logged,DESIGN=router_top $(OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
 
+# A second round repairs what the first round's reroute left
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb
+	@echo "timing eco, second round router_top: log $(TOP_BUILD)/eco2.log"
+	@$(call run_logged,DESIGN=router_top ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco2.log)
+
 # Fill and GDS with the partitions merged
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco2.odb $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
 	@echo "final router_top: log $(TOP_BUILD)/final.log"
 	@$(call run_logged,DESIGN=router_top $(OPENROAD) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log)
 
@@ -109,4 +115,5 @@ cts-router_top: $(TOP_BUILD)/cts.odb
 repair-router_top: $(TOP_BUILD)/repair.odb
 route-router_top: $(TOP_BUILD)/route.odb
 eco-router_top: $(TOP_BUILD)/eco.odb
+eco2-router_top: $(TOP_BUILD)/eco2.odb
 final-router_top: $(TOP_BUILD)/final.gds
