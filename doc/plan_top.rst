@@ -60,23 +60,27 @@ The strip is 7.56 um (28 rows) tall at ``top-fp-6`` and runs along the south edg
 
 The clock trunk runs from the corner along the strip and up the W-S channel into the centre, and branches there to the four partition clock pins on their inner edges and to the top's own registers. The fence is never crossed by an always-on buffer. The region's registers and macros hang below their own always-on clock gate ``u_region_clock_gate``, which stands outside the fence at the mouth of the W-S channel. The strip and the channel carry soft placement blockages, because the logic that the placer put there overflowed global routing at the channel's mouth (run top-place-10), so the tree stage places the region's gate there itself.
 
-Every register and register file clock pin in the hierarchy is built to one target arrival of 540 ps at the slow corner. A partition's registers are reached at the arrival at its clock pin plus its own tree, whose mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. Each partition's branch is delayed at its head until that mean meets the target. The top's own branches are the registers, the controller and the region. Each is delayed at its head only while its latest register stays within 25 ps of the target, and every leaf whose registers reach their clock more than 15 ps before the target then gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
+Every register and register file clock pin in the hierarchy is built to one target arrival of 500 ps at the slow corner. A partition's registers are reached at the arrival at its clock pin plus its own tree, whose mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. Each partition's branch is delayed at its head until that mean meets the target. The top's own branches are the registers, the controller and the region. Each is delayed at its head only while its latest register stays within 25 ps of the target, and every leaf whose registers reach their clock more than 15 ps before the target then gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
 
-The controller's registers have a branch of their own. Its clamp enable copies stand beside their clamps round the fence and ``loc_stop_req`` beside its pin, and on the registers' tree they hung from long nets and reached the clock about 100 ps after the port registers' mean (run top-route-3).
+The controller's registers have a branch of their own. Its clamp enable copies stand beside their clamps round the fence and ``loc_stop_req`` beside its pin, and on the registers' tree they hung from long nets and reached the clock about 100 ps after the port registers' mean (run top-route-3). The tree builder gives that branch two leaves, and each controller pin is then moved to the nearer of the two, which share a parent and so one depth: in rel-2 one leaf ran 58 x 64 um to ``u_ctrl.drop_local`` past the other leaf's buffer and gave it 69.7 ps of clock slew at TT against 60.
+
+The region's clock gate is swapped to ICGx4 before the tree is built. Synthesis mapped it to ICGx1, which drove the region tree's two root buffers, 18 and 37 um away, with 181 ps of slew at SS, and the region was the latest branch before any delay (558.0 ps at the tree stage of rel-2). With ICGx4 it ends at 515.3 ps undelayed (top-route-11).
+
+The target was 540 ps until release 1.0. The routed, extracted tree reads later than the tree stage's estimate: in rel-2 flat timing put ``u_hop_n``'s latest register at 634.5 ps against 571.2 ps at the tree stage, 63 ps later, and the top's at 616.8 against 563.1. At 500 ps the latest partition register comes to about 500 + 28 + 63 = 591 ps against the limit of 595, and every branch reaches the target undelayed or with delay: the partitions' own means put their branches at 458 to 501 ps, the top's registers end by 497 ps and the region by 515 ps. Development run top-route-11 (rel-2's placed top and partition views) read 532.8 ps of insertion and 95.7 ps of skew at its tree stage, and 580.6 ps and 96.3 ps in flat timing of the routed top.
 
 The target follows from the partitions' own trees and the insertion limit:
 
-=============================================  =================  ==========
-Item                                           Value (ps, SS)     Run
-=============================================  =================  ==========
-``hop_port_ns`` own tree, min / mean / max     176.5 / 232.0 / 259.8  hpr-6
-``hop_port_ew`` own tree, min / mean / max     215.7 / 266.6 / 279.9  hpr-6
-Latest partition register after the target     +27.8              hpr-6
-Region tree before balancing, max              572.2              top-cts-5
-Target arrival                                 540
-Earliest partition register                    484.5
-Latest register allowed                        595
-=============================================  =================  ==========
+=================================================  ============================  =================
+Item                                               Value (ps, SS)                Run
+=================================================  ============================  =================
+``hop_port_ns`` own tree, min / mean / max         173.2 / 236.6 / 262.0         rel-2
+``hop_port_ew`` own tree, min / mean / max         180.2 / 243.6 / 271.6         rel-2
+Latest partition register after its mean           +28                           rel-2, tree stage
+Routed flat arrival over the tree stage's, latest  +63 (634.5 against 571.2)     rel-2
+Region tree before balancing, max                  515.3                         top-route-11
+Target arrival                                     500
+Latest register allowed                            595
+=================================================  ============================  =================
 
 A link word reaches a partition pin through the port buffer, and the top's hold repair adds hold buffers in the port strip where the partition's clock leaves too little hold at the fast corner.
 
