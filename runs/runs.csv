@@ -88,3 +88,4 @@ rel-2,router_top,GDS,-36.1,,-1.9,0,0,6312.4,"release run (commit 71edc15); SIGNO
 top-route-10,router_top,GDS,-30.6,,,,0,,development run on branch top-fixes (commit c9ccc60) from rel-2's routed top: 33 inputs buffered at their pins and the hold mend at both corners in the ECO; sign-off of electrical and slack and clocks only: slew passes (the pending row then fails as stale) and hold at SS passes; setup -30.6 ps; a new output setup miss of -0.2 ps at loc_out_flit[126] from u_ctrl.clamp_open[9]; clock slew unchanged; not merged
 part-11,hop_port_ns,GDS,0.5,,-4.0,0,0,,"development run (commit 3e6b2bb, 6 threads, from rel-2's synthesis and floorplan): credit flags at 65% outside delay and 20 fF, recover_power after the tree stage's setup repair; utilization 53.7% (55.1% at rel-2); sign-off of slack, clocks, electrical, sdc and parasitics only: hold -4.0 ps at FF at three skid entries behind sw_out_flit[51], so the mend margin went from 3 to 8 ps (commit 08fb548); sw_credit_* outputs 3.9 to 30.3 ps inside the 612 ps budget"
 part-11,hop_port_ew,GDS,1.1,,4.1,0,0,,"development run as hop_port_ns; utilization 53.8% (53.5% at rel-2); sign-off of slack, clocks, electrical, sdc and parasitics passes"
+top-route-11,router_top,GDS,-45.0,,,0,0,,"development run (commits 9e08836 and 93adb71, 4 threads) from rel-2's placed top and partition views: region gate ICGx4, controller pins on their nearest leaf, target 500 ps; tree stage insertion 532.8 ps and skew 95.7 ps; sign-off of slack, clocks, electrical and parasitics: first ECO round left hold -8.9 ps at SS at u_local.in_flit_q[96], a second round (hold mend at 8 ps) cleared hold at every corner; clocks pass (clock slew cleared); electrical passes; setup -45.0 ps on rel-2's partition views (credit flags); flat timing after the first round: insertion 580.6 ps, skew 96.3 ps"
