@@ -5,36 +5,36 @@ hop_port_ew,bench_power_window_end_ns,6641
 hop_port_ew,bench_power_window_start_ns,4757
 hop_port_ew,bench_single_vc_flits_per_kcycle,860
 hop_port_ew,bench_zero_load_latency_cycles,11
-hop_port_ew,cell_area_um2,2888.2
+hop_port_ew,cell_area_um2,2913.19
 hop_port_ew,core_area_um2,7400.81
 hop_port_ew,die_area_um2,7618.92
 hop_port_ew,excepted_endpoints,0
 hop_port_ew,exceptions,2
-hop_port_ew,hold_slack_ns,0.000768
+hop_port_ew,hold_slack_ns,0.008078
 hop_port_ew,period_ns,0.941
-hop_port_ew,power_mw,40.4599
-hop_port_ew,setup_slack_ns,0.007232
+hop_port_ew,power_mw,40.4439
+hop_port_ew,setup_slack_ns,0.005198
 hop_port_ew,synth_cells,14920
-hop_port_ew,timed_endpoints,16622
-hop_port_ew,wire_length_um,137091
+hop_port_ew,timed_endpoints,16634
+hop_port_ew,wire_length_um,136765
 hop_port_ns,bench_cycles,7526
 hop_port_ns,bench_flits_per_kcycle,1000
 hop_port_ns,bench_power_window_end_ns,6641
 hop_port_ns,bench_power_window_start_ns,4757
 hop_port_ns,bench_single_vc_flits_per_kcycle,860
 hop_port_ns,bench_zero_load_latency_cycles,11
-hop_port_ns,cell_area_um2,3009.98
+hop_port_ns,cell_area_um2,2914.92
 hop_port_ns,core_area_um2,7400.81
 hop_port_ns,die_area_um2,7618.92
 hop_port_ns,excepted_endpoints,0
 hop_port_ns,exceptions,2
-hop_port_ns,hold_slack_ns,0.00104
+hop_port_ns,hold_slack_ns,0.003809
 hop_port_ns,period_ns,0.941
-hop_port_ns,power_mw,40.5318
-hop_port_ns,setup_slack_ns,0.00235
+hop_port_ns,power_mw,40.3424
+hop_port_ns,setup_slack_ns,0.001519
 hop_port_ns,synth_cells,14920
-hop_port_ns,timed_endpoints,16802
-hop_port_ns,wire_length_um,136203
+hop_port_ns,timed_endpoints,16752
+hop_port_ns,wire_length_um,132795
 router_top,bench_cycles,7526
 router_top,bench_flits_per_kcycle,1000
 router_top,bench_power_window_end_ns,6641
