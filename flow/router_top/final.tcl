@@ -1,7 +1,12 @@
 # Router top fill, final views and GDS
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
-open_stage eco2
+# The last ECO round's database; a development run may name another
+if {[info exists ::env(ECO_LAST)]} {
+  open_stage $::env(ECO_LAST)
+} else {
+  open_stage eco2
+}
 source $build/floorplan_shapes.tcl
 set block [ord::get_db_block]
 
