@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is the router as built at commit ``d18b186`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-3). The partitions' sign-off figures were recorded in ``runs/signoff.csv`` at commit ``3c9bad3``, where ``signoff run signoff/NAME.toml --release`` ran for both partitions in the same clone. The run record is ``runs/release_1_1.rst``.
+
+======================  ==================  ==================  ==================================================
+Level                   make signoff        --release           State
+======================  ==================  ==================  ==================================================
+``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``router_top``          SIGNOFF FAIL        see the run record  not signed off
+======================  ==================  ==================  ==================================================
+
+Both partitions are signed off and now pass every project check, utilization included (53.8% each). The top is not signed off. Its sign-off failed only on a pending row that no longer matched (the clocks group passes: clock slew 41.4 ps, port register skew 34.1 ps), with setup (-19.0 ps at SS, from -36.1 ps), hold (-15.3 ps at FF at 58 register file inputs of the eject buffer, -4.8 ps at TT at five local port input registers) and IR drop (the ``tool:`` row) open. Slew and the top's electrical checks pass. The release ships the top from the run's routed database, as the best one built from the released commit.
+
+What is open
+~~~~~~~~~~~~
+
+===============================  ==========================================================================
+Item                             Figure and cause
+===============================  ==========================================================================
+Top setup, SS                    -19.0 ps at 36 endpoints in func, 32 in func_off, from the partitions'
+                                 credit flags through about 16 allocator gates into its ready flags
+Top hold, FF and TT              -15.3 ps at 58 eject buffer register file inputs after the second ECO
+                                 round's reroute; -4.8 ps at TT at five local port input registers
+Top IR drop (``tool:``)          sign-off lumps each partition's current: VDD 2.27%, VSS 2.31%
+Flat insertion and skew          600.1 ps and 116.0 ps against 595 and 100 at SS: the long branches to
+                                 ``u_hop_e`` and ``u_hop_n`` come 48 ps later routed than estimated
+Flat timing                      setup -9.8 ps at slow, hold -15.3 ps at fast, -4.4 ps at typical
+Region-off IR, lumped model      VDD 2.13% (the spread model passes)
+===============================  ==========================================================================
+
+Every open item stands in ``signoff/pending`` with its figure and cause. The hand-off files were written by ``make handoff`` in the run, as for release 1.0, and the top's views come from a top that is not signed off.
+
 Release 1.0
 -----------
 

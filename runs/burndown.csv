@@ -63,3 +63,19 @@ IR region off VDD,percent,2.14,1.9,rel-2,scripts/ir_region_off.tcl (lumped); spr
 IR region off VSS,percent,0.84,1.9,rel-2,scripts/ir_spread.tcl MODE=func_off (spread); first figure
 utilization hop_port_ns,percent,55.1,54,rel-2,14920 synthesized cells against 14805 at hpr-6
 utilization hop_port_ew,percent,53.5,54,rel-2,passes
+setup func SS,WNS ps,-19.0,0,rel-3,36 endpoints; credit flags at 35% in the partitions (from -36.1 at rel-2)
+hold SS,WNS ps,met,0,rel-3,second top ECO round
+hold FF top,WNS ps,-15.3,0,rel-3,58 eject buffer register file inputs after the second round's reroute
+hold TT top,WNS ps,-4.8,0,rel-3,five local port input registers
+slew,pins over 0.32 ns,0,0,rel-3,input buffers at their pins in the top ECO
+port register skew SS,ps,34.1,47.05,rel-3,passes
+clock slew TT,ps,41.4,60,rel-3,controller pins on their nearest leaf (69.7 at rel-2)
+clock insertion flat SS,ps,600.1,595,rel-3,target 500 ps and an ICGx4 region gate (634.5 at rel-2); u_hop_e branch late
+clock skew flat SS,ps,116.0,100,rel-3,routed branches to u_hop_e and u_hop_n 48 ps later than to u_hop_s and u_hop_w (91.2 at rel-2)
+setup flat SS,WNS ps,-9.8,0,rel-3,scripts/flat_timing_all.sh
+hold flat FF,WNS ps,-15.3,0,rel-3,scripts/flat_timing_all.sh
+IR region on VDD,percent,2.27,1.9,rel-3,sign-off (lumped partition current); spread 1.05%
+IR region on VSS,percent,2.31,1.9,rel-3,sign-off (lumped partition current); spread 1.78%
+IR region off VDD,percent,2.13,1.9,rel-3,scripts/ir_region_off.tcl (lumped); spread 1.04%
+utilization hop_port_ns,percent,53.8,54,rel-3,passes; area recovery after the tree stage's setup repair (55.1 at rel-2)
+utilization hop_port_ew,percent,53.8,54,rel-3,passes

@@ -89,3 +89,6 @@ top-route-10,router_top,GDS,-30.6,,,,0,,development run on branch top-fixes (com
 part-11,hop_port_ns,GDS,0.5,,-4.0,0,0,,"development run (commit 3e6b2bb, 6 threads, from rel-2's synthesis and floorplan): credit flags at 65% outside delay and 20 fF, recover_power after the tree stage's setup repair; utilization 53.7% (55.1% at rel-2); sign-off of slack, clocks, electrical, sdc and parasitics only: hold -4.0 ps at FF at three skid entries behind sw_out_flit[51], so the mend margin went from 3 to 8 ps (commit 08fb548); sw_credit_* outputs 3.9 to 30.3 ps inside the 612 ps budget"
 part-11,hop_port_ew,GDS,1.1,,4.1,0,0,,"development run as hop_port_ns; utilization 53.8% (53.5% at rel-2); sign-off of slack, clocks, electrical, sdc and parasitics passes"
 top-route-11,router_top,GDS,-45.0,,,0,0,,"development run (commits 9e08836 and 93adb71, 4 threads) from rel-2's placed top and partition views: region gate ICGx4, controller pins on their nearest leaf, target 500 ps; tree stage insertion 532.8 ps and skew 95.7 ps; sign-off of slack, clocks, electrical and parasitics: first ECO round left hold -8.9 ps at SS at u_local.in_flit_q[96], a second round (hold mend at 8 ps) cleared hold at every corner; clocks pass (clock slew cleared); electrical passes; setup -45.0 ps on rel-2's partition views (credit flags); flat timing after the first round: insertion 580.6 ps, skew 96.3 ps"
+rel-3,hop_port_ns,GDS,1.5,0,3.8,0,0,2914.9,"full run (make signoff in a clean clone at commit d18b186, 2 h 59 min): credit flags at 35% and 20 fF, area recovery, hold mend at 8 ps; SIGNOFF PASS, and PASS with --release at 3c9bad3; utilization 53.8% (own check passes); IR 0.35%; 40.3 mW"
+rel-3,hop_port_ew,GDS,5.2,0,8.1,0,0,2913.2,"full run as hop_port_ns; SIGNOFF PASS, and PASS with --release; utilization 53.8%; IR 0.37%; the flow's own summary after the third round read -12.3 ps of setup (u_port.u_skid.read_pointer[0] to u_port.tx_word[62]) where sign-off read +5.2 ps, not traced"
+rel-3,router_top,GDS,-19.0,,-15.3,0,0,6383.3,"full run (commit d18b186): SIGNOFF FAIL only on the stale pending row router_top:clocks (clock slew 41.4 ps and port register skew 34.1 ps pass); open slack (setup -19.0 ps at SS, hold -15.3 ps at FF at 58 eject buffer register file inputs after the second ECO round, -4.8 ps at TT) and ir (tool, VDD 2.27%, VSS 2.31%); electrical passes; flat insertion 600.1 ps, skew 116.0 ps; 215.4 mW"
