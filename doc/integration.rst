@@ -3,7 +3,7 @@ Integration notes
 
 Quabbin-RTR is delivered as one hard block, ``router_top``, with its four hop port partitions already placed inside it. You place sixteen copies in a 4x4 mesh on the active interposer, one under each compute chiplet, tie each copy's ``node_x`` and ``node_y`` to its column and row, and abut an interposer PHY on every edge that faces a neighbour.
 
-This page describes release 1.0 (see the releases page). Its partitions are signed off and the top is not. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-2 unless another run is named.
+This page describes release 1.1 (see the releases page). Its partitions are signed off and the top is not. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-3 unless another run is named.
 
 Outline and pins
 ----------------
@@ -35,17 +35,17 @@ Clocks
 
 The router clock ``clk`` enters at the south-west corner, at (0.54, 0) um on M5, where the package clock bump lands. ``fabric_clk`` is asynchronous to ``clk``, enters at (40.91, 0) um and runs the register port alone. In scan shift both clocks run at 100 MHz.
 
-The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree meets the skew and misses the insertion delay by 39.5 ps. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-2), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
+The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree misses both at the slow corner, insertion by 5.1 ps and skew by 16.0 ps. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-3), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
 
 =======  =================  =================  =========
 Corner   Earliest sink      Latest sink        Skew
 =======  =================  =================  =========
-slow     543.2 ps           634.5 ps           91.2 ps
-typical  401.0 ps           482.2 ps           81.2 ps
-fast     310.9 ps           393.2 ps           82.2 ps
+slow     484.1 ps           600.1 ps           116.0 ps
+typical  357.5 ps           464.2 ps           106.7 ps
+fast     284.7 ps           383.0 ps           98.4 ps
 =======  =================  =================  =========
 
-The tree is built to one target arrival of 540 ps at the slow corner (see the top floorplan page). The latest sink is in the north partition, whose branch reaches its pin later routed than the tree stage estimated. The earliest is a read clock of a register file in the south partition at the slow and typical corners, and a write clock of the injection buffer's register file at the fast corner. ``fabric_clk`` reaches its registers in 230.4 to 237.7 ps at the slow corner (7.3 ps of skew).
+The tree is built to one target arrival of 500 ps at the slow corner (see the top floorplan page). The latest sink is in the east partition and the earliest is a write clock of a register file in the south partition at every corner: the routed branches to the east and north partitions, the longest, reach their pins about 48 ps later than those to the south and west, which the tree stage balanced on estimated wires. In release 1.0 (target 540 ps) the slow corner read 543.2 to 634.5 ps, 91.2 ps of skew.
 
 Because every router has the same tree, two neighbours see the same insertion delay as long as the package delivers their clock edges together. The skew inside one block still counts against every link path.
 
@@ -162,7 +162,7 @@ VDD_SW  2      (64.1, 89.1) and (114.1, 89.1)
 VSS     16     x = 39.1, 89.1, 139.1, 189.1 and y = 14.1, 64.1, 114.1, 164.1
 ======  =====  ====================================================================
 
-The specification's static IR-drop limit is 3% per rail at 1.25 times peak power. It is shared as 0.5% inside a partition and 1.9% at the top, because the drops of the two levels add. At peak power the partitions drop 0.33 to 0.37% (rel-2). Sign-off's grid solver reads 2.28% on VDD, 2.32% on VSS and 1.78% on VDD_SW at the top (rel-2), but it hangs each partition's whole current on one node at the partition's centre, and its worst VDD and VSS nodes are those partition nodes. ``scripts/ir_spread.tcl`` solves the same grid with each partition's current entering along its own M6 supply pins, as it does in the layout, and reads VDD 1.05%, VSS 1.78% and VDD_SW 1.72%, which is 1.93%, 2.85% and 2.15% at 1.25 times power with the partitions' share, within 3%. That figure stands in for sign-off's until the solver can spread a block's current. With the region off, the spread model reads 1.04% on VDD and 0.84% on VSS (1.93% and 1.68% at 1.25 times power with the partitions' share), and ``scripts/ir_region_off.tcl``, which lumps the current as sign-off does, reads 2.14% on VDD. All IR figures are estimates, for the reason in the next section.
+The specification's static IR-drop limit is 3% per rail at 1.25 times peak power. It is shared as 0.5% inside a partition and 1.9% at the top, because the drops of the two levels add. At peak power the partitions drop 0.35 to 0.37% (rel-3). Sign-off's grid solver reads 2.27% on VDD and 2.31% on VSS at the top (rel-3), but it hangs each partition's whole current on one node at the partition's centre, and its worst VDD and VSS nodes are those partition nodes. ``scripts/ir_spread.tcl`` solves the same grid with each partition's current entering along its own M6 supply pins, as it does in the layout, and reads VDD 1.05%, VSS 1.78% and VDD_SW 1.72% (rel-3, as in rel-2), which is 1.93%, 2.85% and 2.15% at 1.25 times power with the partitions' share, within 3%. That figure stands in for sign-off's until the solver can spread a block's current. With the region off, the spread model reads 1.04% on VDD and 0.84% on VSS, and ``scripts/ir_region_off.tcl``, which lumps the current as sign-off does, reads 2.13% on VDD. All IR figures are estimates, for the reason in the next section.
 
 Register file views
 -------------------
@@ -170,7 +170,7 @@ Register file views
 The kit gives the register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) an abstract and a typical Liberty view only, and no layout. The following therefore rest on estimates:
 
 - Timing at the slow and fast corners on every path through a register file, inside the partitions and in the local port. The same typical view serves every corner, and the SDC derates its delays by 10% each way. Every port of the block is registered away from the register files, so the boundary arcs of the Liberty views do not pass through them.
-- Power and IR drop. The block draws 215 mW at the workload, the partitions included (rel-2). The IR figures above count each register file at its power table's 5.85 mW, and the specification's own figures (2.0 mW for a 128x64 and 1.3 mW for a 64x64) are estimates as well.
+- Power and IR drop. The block draws 215 mW at the workload, the partitions included (rel-3). The IR figures above count each register file at its power table's 5.85 mW, and the specification's own figures (2.0 mW for a 128x64 and 1.3 mW for a 64x64) are estimates as well.
 - The GDS, in which each register file is an empty cell. Your chip-level DRC and LVS must take the register files as abstracts or replace them with real layouts.
 
 Hand-off files
@@ -207,18 +207,20 @@ Each SDC is written by ``write_sdc`` after the source constraints are read with 
 Partition views against flat timing
 -----------------------------------
 
-Sign-off times the top with the partitions as Liberty views. ``scripts/flat_timing_all.sh`` times the same database flat, with every partition copy's netlist and SPEF. On top-route-3, with the hpr-6 partitions, the two agree on every path inside the top, and differ on paths that enter or leave a partition. On top-route-6 the same held for the scan entry of ``u_hop_e``, which sign-off read at -40.9 ps (func_off) and flat timing at -170.7 ps (func). Setup from the chain inputs is now false in the functional modes. On rel-2 the two timers read the worst figures below, so across the whole block the views differ from flat timing by at most 23 ps of setup and 8.4 ps of hold, and sign-off's hold is the lower at the slow corner and the higher at the fast corner:
+Sign-off times the top with the partitions as Liberty views. ``scripts/flat_timing_all.sh`` times the same database flat, with every partition copy's netlist and SPEF. On top-route-3, with the hpr-6 partitions, the two agree on every path inside the top, and differ on paths that enter or leave a partition. On top-route-6 the same held for the scan entry of ``u_hop_e``, which sign-off read at -40.9 ps (func_off) and flat timing at -170.7 ps (func). Setup from the chain inputs is now false in the functional modes. On rel-3 the two timers read the worst figures below, so across the whole block the views read setup up to 9.2 ps worse than flat timing at the slow corner and up to 18.1 ps better at the typical and fast corners, and hold within 11.1 ps:
 
 ========  =======  ===============  ===========  ==============  ==========
 Mode      Corner   Setup, sign-off  Setup, flat  Hold, sign-off  Hold, flat
 ========  =======  ===============  ===========  ==============  ==========
-func      slow     -36.1 ps         -34.7 ps     -1.9 ps         +6.5 ps
-func      typical  +136.7 ps        +126.6 ps    +5.0 ps         +10.1 ps
-func      fast     +195.8 ps        +172.7 ps    +1.9 ps         -0.8 ps
-func_off  slow     -36.1 ps         -34.7 ps     +14.1 ps        +21.5 ps
-func_off  typical  +130.2 ps        +125.1 ps    +11.6 ps        +15.3 ps
-func_off  fast     +186.5 ps        +182.6 ps    +6.2 ps         -0.8 ps
+func      slow     -19.0 ps         -9.8 ps      +1.1 ps         +12.2 ps
+func      typical  +123.3 ps        +110.8 ps    -4.8 ps         -4.4 ps
+func      fast     +184.4 ps        +171.3 ps    -15.3 ps        -15.3 ps
+func_off  slow     -15.4 ps         -9.8 ps      +29.1 ps        +23.8 ps
+func_off  typical  +126.5 ps        +108.4 ps    +18.1 ps        +12.7 ps
+func_off  fast     +184.2 ps        +169.8 ps    +6.0 ps         +3.8 ps
 ========  =======  ===============  ===========  ==============  ==========
+
+In release 1.0 (rel-2) the views and flat timing differed by at most 23 ps of setup and 8.4 ps of hold.
 
 The path-by-path table is that of top-route-3:
 
@@ -255,20 +257,17 @@ Open items
 Each of these items stands in ``signoff/pending`` with its figure and cause:
 
 ===============================  ==========================================================================
-Item                             State at rel-2
+Item                             State at rel-3
 ===============================  ==========================================================================
-Setup, func and func_off, SS     -36.1 ps at 21 and 17 endpoints, from partition switch outputs into the
-                                 allocator's registered ready flags
-Hold, func and shift, SS         -1.9 ps at one local port input register, whose clock passes two lag
-                                 buffers
-Slew                             0.3462 ns against 0.32 ns at the input of one local port input buffer,
-                                 129 um from its pin
-Insertion delay                  634.5 ps against 595 ps (flat, slow corner); skew 91.2 ps passes
-Clock slew                       69.7 ps against 60 ps at four controller registers on one wide leaf
-IR drop                          tool row: sign-off lumps each partition's current (VDD 2.28%, VSS 2.32%);
+Setup, func and func_off, SS     -19.0 ps and -15.4 ps at 36 and 32 endpoints, from the partitions'
+                                 credit flags into the allocator's registered ready flags
+Hold, func and shift, FF and TT  -15.3 ps at FF at 58 register file inputs of the eject buffer, and
+                                 -4.8 ps at TT at five local port input registers
+Insertion delay and skew         600.1 ps against 595 ps and 116.0 ps against 100 ps (flat, slow corner)
+IR drop                          tool row: sign-off lumps each partition's current (VDD 2.27%, VSS 2.31%);
                                  spread over the pins 1.05% and 1.78%, and 1.04% and 0.84% region off
-Flat timing                      fails in 6 of 9 corner and mode sessions (setup, insertion, fast hold)
-``hop_port_ns`` utilization      55.1% against the 54% that its rectangle was sized for
+Flat timing                      fails in 8 of 9 corner and mode sessions (setup at slow, hold at fast
+                                 and typical, insertion and skew)
 ===============================  ==========================================================================
 
-Port register skew, hold at the fast and typical corners, every hop port buffer, the extraction of every loaded net, the clamps, the power intent, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-2).
+Slew, clock slew (41.4 ps), port register skew (34.1 ps), hold at the slow corner, every hop port buffer, the extraction of every loaded net, the clamps, the power intent, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-3).
