@@ -87,3 +87,16 @@ Project checks (rel-3)
 ----------------------
 
 ``make signoff`` ran 30 steps in 3 h 3 min (07:36 to 10:39), and 27 passed. The partitions' layout, scan inputs, power intent, scan flush and hand-off pass, and so do the top's layout check (region 59.2%, channels at most 11.66 um, SLVT 5.9% of 117,080 cells), scan inputs, power intent, clamps, reset and isolation runs on the RTL and the routed netlists, scan flush through its 11 chains (2,024 s), the hand-off, both activity runs and the spread IR model in both power states (VDD 1.05%, VSS 1.78%, VDD_SW 1.72% on; VDD 1.04%, VSS 0.84% off). The failing steps are the top's sign-off (above), flat timing (above) and ``scripts/ir_region_off.tcl``, whose lumped model reads VDD 2.13%.
+
+After the release
+-----------------
+
+Commit ``aba513b`` adds a mend-only mode to the top's ECO (``ECO_MEND_ONLY=1``): a round that only puts hold cells in front of short data pins, so that its reroute touches few nets. ``make`` does not run it yet. Development run top-route-12 ran it as a third round on rel-3's second-round database (126 cells), and sign-off of slack, electrical and parasitics read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.008875 ns (at least 0), u_hop_n/sw_credit_vc[1] to u_alloc.g_input[2].u_input.ready[3]$_DFF_P_/D; 13 of 15496 endpoints miss
+   fail output_setup/func/SS: -0.0134 ns (at least 0), u_ctrl.clamp_open[9]$_DFF_P_/QN to loc_out_flit[119]; 11 of 819 endpoints miss
+   fail hold/func/FF: -0.00044 ns (at least 0), u_local.u_inject.out_flit[31]$_DFF_P_/QN to u_xbar.out_flit[543]$_DFF_P_/D; 1 of 15503 endpoints miss
+
+Hold at TT passed, the register file inputs were cleared, and setup came to -8.9 ps. The local port outputs that now miss setup did not miss in rel-3. Why they lost setup has not been traced, and neither has why setup into the allocator improved.

@@ -92,3 +92,4 @@ top-route-11,router_top,GDS,-45.0,,,0,0,,"development run (commits 9e08836 and 9
 rel-3,hop_port_ns,GDS,1.5,0,3.8,0,0,2914.9,"full run (make signoff in a clean clone at commit d18b186, 2 h 59 min): credit flags at 35% and 20 fF, area recovery, hold mend at 8 ps; SIGNOFF PASS, and PASS with --release at 3c9bad3; utilization 53.8% (own check passes); IR 0.35%; 40.3 mW"
 rel-3,hop_port_ew,GDS,5.2,0,8.1,0,0,2913.2,"full run as hop_port_ns; SIGNOFF PASS, and PASS with --release; utilization 53.8%; IR 0.37%; the flow's own summary after the third round read -12.3 ps of setup (u_port.u_skid.read_pointer[0] to u_port.tx_word[62]) where sign-off read +5.2 ps, not traced"
 rel-3,router_top,GDS,-19.0,,-15.3,0,0,6383.3,"full run (commit d18b186): SIGNOFF FAIL only on the stale pending row router_top:clocks (clock slew 41.4 ps and port register skew 34.1 ps pass); open slack (setup -19.0 ps at SS, hold -15.3 ps at FF at 58 eject buffer register file inputs after the second ECO round, -4.8 ps at TT) and ir (tool, VDD 2.27%, VSS 2.31%); electrical passes; flat insertion 600.1 ps, skew 116.0 ps; 215.4 mW"
+top-route-12,router_top,GDS,-8.9,,-0.4,0,0,,"development run (commit aba513b, 6 threads) on rel-3's second-round database: a third, mend-only ECO round (ECO_MEND_ONLY=1, 126 cells, no tree, setup, slew or hold repair); sign-off of slack, electrical and parasitics: hold -0.4 ps at FF at one endpoint (from -15.3 ps at 58) and met at TT; setup -8.9 ps at SS (13 endpoints, from -19.0); a new output setup miss of -13.4 ps at loc_out_flit[119] from u_ctrl.clamp_open[9] (11 outputs); electrical passes; not in make"

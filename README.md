@@ -57,7 +57,7 @@ The RTL was frozen at commit `19f61a9`. After the freeze an RTL change needs a r
 ## What is open
 
 - Setup at the top: -19.0 ps at 36 endpoints in func and 32 in func_off, from the partitions' credit flags through about 16 gates of the allocator into its registered ready flags (-36.1 ps in rel-2). The ECO's setup repair in sign-off's func mode ended at -8.1 ps before the second round's reroute.
-- Hold at the top: -15.3 ps at FF at 58 register file inputs of the eject buffer, left by the second ECO round (its setup repair upsized their drivers, and its reroute made the region's clock gate 15 ps slower after the hold mend had read 8.0 ps), and -4.8 ps at TT at five local port input registers. Commit `aba513b` adds a mend-only ECO round for this, which only development run top-route-12 has tried (in `runs/runs.csv`).
+- Hold at the top: -15.3 ps at FF at 58 register file inputs of the eject buffer, left by the second ECO round (its setup repair upsized their drivers, and its reroute made the region's clock gate 15 ps slower after the hold mend had read 8.0 ps), and -4.8 ps at TT at five local port input registers. Commit `aba513b` adds a mend-only ECO round for this, which `make` does not run yet. Development run top-route-12 ran it on rel-3's database: hold came to -0.4 ps at one FF endpoint and setup to -8.9 ps, but 11 local port outputs then missed setup by up to 13.4 ps (in `runs/runs.csv`).
 - Clocks in flat timing: insertion 600.1 ps against 595 ps and skew 116.0 ps against 100 ps at SS. The routed branches to `u_hop_e` and `u_hop_n` (133 and 142 um) reach their partitions about 48 ps later than those to `u_hop_s` and `u_hop_w`, which the tree stage balanced on estimated wires, and the ECO rebalances only the top's own leaves. Sign-off's clocks group passes (clock slew 41.4 ps, port register skew 34.1 ps).
 - IR: a `tool:` row. Sign-off reads 2.27% on VDD and 2.31% on VSS at the partitions' own lumped nodes, and the spread model 1.05% and 1.78% with the region on and 1.04% and 0.84% with it off. `scripts/ir_region_off.tcl`, which lumps the current as sign-off does, reads 2.13% and fails.
 
