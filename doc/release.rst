@@ -4,14 +4,14 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is the router as built at commit ``d18b186`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-3). The partitions' sign-off figures were recorded in ``runs/signoff.csv`` at commit ``3c9bad3``, where ``signoff run signoff/NAME.toml --release`` ran for both partitions in the same clone. The run record is ``runs/release_1_1.rst``.
+Release 1.1 is the router as built at commit ``d18b186`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-3). The partitions' sign-off figures were recorded in ``runs/signoff.csv`` at commit ``3c9bad3``, where ``signoff run signoff/NAME.toml --release`` ran for both partitions in the same clone. It ran for the top at commit ``5761a25``, which adds the pending rows of every miss, and gave SIGNOFF FAIL with 28 checks passing, the record and clocks checks among them, and slack and ir failing, since the release bars allow no open item. The run record is ``runs/release_1_1.rst``.
 
 ======================  ==================  ==================  ==================================================
 Level                   make signoff        --release           State
 ======================  ==================  ==================  ==================================================
 ``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
 ``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
-``router_top``          SIGNOFF FAIL        see the run record  not signed off
+``router_top``          SIGNOFF FAIL        SIGNOFF FAIL        not signed off
 ======================  ==================  ==================  ==================================================
 
 Both partitions are signed off and now pass every project check, utilization included (53.8% each). The top is not signed off. Its sign-off failed only on a pending row that no longer matched (the clocks group passes: clock slew 41.4 ps, port register skew 34.1 ps), with setup (-19.0 ps at SS, from -36.1 ps), hold (-15.3 ps at FF at 58 register file inputs of the eject buffer, -4.8 ps at TT at five local port input registers) and IR drop (the ``tool:`` row) open. Slew and the top's electrical checks pass. The release ships the top from the run's routed database, as the best one built from the released commit.

@@ -83,6 +83,8 @@ Flat insertion / skew, SS        634.5 / 91.2 ps    580.6 / 96.3 (2)   600.1 / 1
 
 Flat timing failed in 8 of 9 sessions. Insertion (600.1 ps) came down from 634.5 ps, but the routed branches to ``u_hop_e`` and ``u_hop_n`` (133 and 142 um from the mouth) reach their partitions about 48 ps later than those to ``u_hop_s`` and ``u_hop_w`` (86 and 102 um), which the tree stage had balanced on estimated wires, so the skew rose to 116.0 ps. The ECO rebalances the top's own leaves on extracted wires but not the partition branches.
 
+``signoff run signoff/router_top.toml --release`` ran in the same clone at commit ``5761a25``, which holds rel-3's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``, and whose flow differs from ``d18b186`` only in the ECO's mend-only mode, which the run did not use: ``SIGNOFF FAIL router_top (not signed off): 28 passed; failed: ir, slack``. The clocks and record checks passed.
+
 Project checks (rel-3)
 ----------------------
 
