@@ -33,7 +33,7 @@ Flat timing                      setup -9.8 ps at slow, hold -15.3 ps at fast, -
 Region-off IR, lumped model      VDD 2.13% (the spread model passes)
 ===============================  ==========================================================================
 
-Every open item stands in ``signoff/pending`` with its figure and cause. The hand-off files were written by ``make handoff`` in the run, as for release 1.0, and the top's views come from a top that is not signed off.
+Every open item stands in ``signoff/pending`` with its figure and cause. ``make handoff`` wrote 40 files in the run, as for release 1.0, and the top's views come from a top that is not signed off. The manifest (copied to ``runs/handoff_manifest.csv``, written by ``scripts/handoff_manifest.tcl``) names commit ``3c9bad3``, which differs from ``d18b186`` only in ``doc/plan_top.rst``, ``runs/runs.csv`` and ``runs/signoff.csv``, because the clone had been brought to the commit that recorded the partitions' sign-off before the hand-off step ran.
 
 Release 1.0
 -----------
