@@ -10,14 +10,14 @@ The partition outlines are read from the partition LEF views, which are written 
 
 Each partition stands a port strip in from the die edge that its link pins face, so that every link port has a buffer of the top between the PHY and the partition pin:
 
-=========  ===========  ===========  ===============  ===========================
-Instance   Partition    Orientation  Corner (um)      Position
-=========  ===========  ===========  ===============  ===========================
-u_hop_n    hop_port_ns  R0           (0, 164.16)      north strip, west edge
-u_hop_e    hop_port_ew  R0           (165.024, 62.64) east strip, north edge
-u_hop_s    hop_port_ns  MX           (63.504, 2.16)   south strip, east edge
-u_hop_w    hop_port_ew  R180         (2.16, 7.56)     west strip, on the pin strip
-=========  ===========  ===========  ===============  ===========================
+==========  ===========  ===========  =================  ============================
+Instance    Partition    Orientation  Corner (um)        Position
+==========  ===========  ===========  =================  ============================
+u_hop_n     hop_port_ns  R0           (0, 164.16)        north strip, west edge
+u_hop_e     hop_port_ew  R0           (165.024, 62.64)   east strip, north edge
+u_hop_s     hop_port_ns  MX           (63.504, 2.16)     south strip, east edge
+u_hop_w     hop_port_ew  R180         (2.16, 7.56)       west strip, on the pin strip
+==========  ===========  ===========  =================  ============================
 
 The positions are those of run top-fp-8.
 
@@ -158,22 +158,22 @@ The region's own grid takes VDD_SW from the two bump sites over the fence alone.
 
 The drops per rail follow, all from the release run rel-2. Region-on figures come from sign-off and from ``scripts/ir_spread.tcl`` on the bench's workload, region-off figures from ``scripts/ir_spread.tcl`` and ``scripts/ir_region_off.tcl`` on the bench's ``func_off`` workload, and the 1.25 times figures scale the static drop with the current and add the partitions' 0.5% share at 1.25 times where their current passes. Sign-off's grid solver and the region-off script hang each partition's whole current on one node at the partition's centre ("lumped"). ``scripts/ir_spread.tcl`` solves the same grid, feed points and power with each partition cell's current at the nearest point of its partition's M6 supply pins and each register file's over its outline ("spread"). With the region off, every cell and register file on VDD_SW draws nothing, VSS included. Every figure rests on the register files' typical-only power and is an estimate.
 
-=========================  ======  ===========  ==============  ==================
-Level, state, model        Rail    At workload  At 1.25 times   With partition at
-                                                                1.25 times, vs 3%
-=========================  ======  ===========  ==============  ==================
-``hop_port_ns``            VDD     0.35%        0.43%
-``hop_port_ns``            VSS     0.33%        0.41%
-``hop_port_ew``            VDD     0.37%        0.46%
-``hop_port_ew``            VSS     0.37%        0.47%
-Top, on, lumped (sign-off) VDD     2.28%        2.85%           3.47%
-Top, on, lumped (sign-off) VSS     2.32%        2.90%           3.52%
-Top, on, spread            VDD     1.05%        1.31%           1.93%
-Top, on, spread            VSS     1.78%        2.23%           2.85%
-Top, on                    VDD_SW  1.72%        2.15%           2.15%
-Top, off, lumped           VDD     2.14%        2.68%           3.30%
-Top, off, spread           VDD     1.04%        1.30%           1.93%
-Top, off, spread           VSS     0.84%        1.05%           1.68%
-=========================  ======  ===========  ==============  ==================
+==========================  ======  ===========  ==============  ==================
+Level, state, model         Rail    At workload  At 1.25 times   With partition at
+                                                                 1.25 times, vs 3%
+==========================  ======  ===========  ==============  ==================
+``hop_port_ns``             VDD     0.35%        0.43%
+``hop_port_ns``             VSS     0.33%        0.41%
+``hop_port_ew``             VDD     0.37%        0.46%
+``hop_port_ew``             VSS     0.37%        0.47%
+Top, on, lumped (sign-off)  VDD     2.28%        2.85%           3.47%
+Top, on, lumped (sign-off)  VSS     2.32%        2.90%           3.52%
+Top, on, spread             VDD     1.05%        1.31%           1.93%
+Top, on, spread             VSS     1.78%        2.23%           2.85%
+Top, on                     VDD_SW  1.72%        2.15%           2.15%
+Top, off, lumped            VDD     2.14%        2.68%           3.30%
+Top, off, spread            VDD     1.04%        1.30%           1.93%
+Top, off, spread            VSS     0.84%        1.05%           1.68%
+==========================  ======  ===========  ==============  ==================
 
 With the current lumped, the top misses its 1.9% share on VDD and VSS in both states, and the worst node of each is a partition's own node. With the current spread over the pins, VDD and VSS meet the share and the 3% limit in both states, and with the region on the worst VSS point is a register file of the region. VDD_SW draws no partition current, so the models agree on it, and sign-off reads 1.78% there. Sign-off's figure stays a listed tool limitation until its solver can spread a block's current, and the spread figure stands in for it.

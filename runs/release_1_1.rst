@@ -35,19 +35,19 @@ Full run (rel-3, commit ``d18b186``)
 
 The full run carried both development runs' changes, the 8 ps mend in every ECO round and the top's second ECO round. The partitions took 54 min and pass sign-off, and now pass the project's layout check too:
 
-==========================  ===============  ===============
-Figure                      hop_port_ns      hop_port_ew
-==========================  ===============  ===============
-Verdict                     SIGNOFF PASS     SIGNOFF PASS
-``--release`` (``3c9bad3``)  SIGNOFF PASS     SIGNOFF PASS
-Setup WNS                   +1.5 ps          +5.2 ps
-Hold WNS                    +3.8 ps          +8.1 ps
-Cell area                   2,914.9 um2      2,913.2 um2
-Utilization                 53.8%            53.8%
-Placed cells                18,144           17,974
-Power                       40.3 mW          40.4 mW
-IR drop, VDD / VSS          0.35% / 0.36%    0.37% / 0.37%
-==========================  ===============  ===============
+==============================  ===============  ===============
+Figure                          hop_port_ns      hop_port_ew
+==============================  ===============  ===============
+Verdict                         SIGNOFF PASS     SIGNOFF PASS
+``--release`` (``3c9bad3``)     SIGNOFF PASS     SIGNOFF PASS
+Setup WNS                       +1.5 ps          +5.2 ps
+Hold WNS                        +3.8 ps          +8.1 ps
+Cell area                       2,914.9 um2      2,913.2 um2
+Utilization                     53.8%            53.8%
+Placed cells                    18,144           17,974
+Power                           40.3 mW          40.4 mW
+IR drop, VDD / VSS              0.35% / 0.36%    0.37% / 0.37%
+==============================  ===============  ===============
 
 The flow's own summary after the third ECO round of ``hop_port_ew`` read -12.3 ps of setup (``u_port.u_skid.read_pointer[0]`` to ``u_port.tx_word[62]``), where sign-off read +5.2 ps. The difference has not been traced.
 
