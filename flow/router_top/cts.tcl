@@ -41,66 +41,9 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $inner_gates] region clock gates in the fence"
 
-# Read each partition's own insertion delay from its slow view
-# The clk pin's clock tree path gives the earliest and latest arrival at the partition's registers, as the mean of rise and fall.
-# A view written before the partition had its tree gives the delay of the bare clock net, far above the whole limit, and stops the stage.
-set insertion_limit_ps 595.0
-proc clock_tree_delay {lib} {
-  set handle [open $lib]
-  set in_clk 0
-  set kind ""
-  set values [dict create]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
-      set in_clk [expr {$pin eq "clk"}]
-      set kind ""
-    } elseif {$in_clk && [regexp {timing_type : (\w+)} $line -> type]} {
-      set kind [lindex [regexp -inline {^(min|max)_clock_tree_path$} $type] 1]
-    } elseif {$kind ne "" && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
-      dict lappend values $kind $value
-    }
-  }
-  close $handle
-  set delays {}
-  foreach kind {min max} {
-    if {![dict exists $values $kind] || [llength [dict get $values $kind]] != 2} {
-      error "no $kind clock tree path on clk in $lib"
-    }
-    lassign [dict get $values $kind] rise fall
-    lappend delays [expr {($rise + $fall) / 2.0}]
-  }
-  return $delays
-}
-# The mean arrival at the partition's registers comes from the record written with its views, since the timing model gives only the ends.
-proc clock_tree_mean {record} {
-  if {![file exists $record]} {
-    error "no clock arrival record $record: the partition views predate it"
-  }
-  set handle [open $record]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^registers (\d+) mean ([-0-9.]+) min ([-0-9.]+) max ([-0-9.]+)$} $text -> count mean]} {
-    error "no mean clock arrival in $record"
-  }
-  return $mean
-}
-set partition_delay [dict create]
-set partition_mean [dict create]
-foreach name $partition_names {
-  set delays [clock_tree_delay $views/${name}_slow.lib]
-  lassign $delays earliest latest
-  if {$latest >= $insertion_limit_ps} {
-    error [format "%s view gives %.0f ps of clock tree, above the %.0f ps limit: it was written before the partition had a tree" \
-      $name $latest $insertion_limit_ps]
-  }
-  dict set partition_delay $name $delays
-  set mean [clock_tree_mean $views/${name}_clock.txt]
-  if {$mean < $earliest || $mean > $latest} {
-    error [format "%s mean clock arrival %.1f ps lies outside its view's %.1f to %.1f ps" $name $mean $earliest $latest]
-  }
-  dict set partition_mean $name $mean
-  puts [format "flow: %s own clock tree %.1f to %.1f ps, mean %.1f ps (slow view)" $name $earliest $latest $mean]
-}
+# Read each partition's own insertion delay from its views
+source [file join [file dirname [info script]] partition_clock.tcl]
+read_partition_clocks
 
 # Take the register files and partitions off the clock
 # The tree builder would give the register files a macro tree of their own, and the partitions must be reached ahead of the top's registers by their own insertion delay.
@@ -198,6 +141,17 @@ lassign [$region_gate getLocation] -> gate_y
 set region_root [add_buffer clk_region $head_master $channel_x [ord::dbu_to_microns $gate_y] $root_net]
 [$region_gate findITerm CLK] connect $region_root
 
+# A point just outside a partition, beside its pin at x y um
+# The pin lies on the partition's nearest edge, and the point stands gap um beyond it, where legalization finds the nearest free row.
+proc pin_outside {name x y gap} {
+  lassign [box_um $name] x1 y1 x2 y2
+  set sides [list [list [expr {abs($x - $x1)}] [expr {$x1 - $gap - 1.0}] $y] \
+    [list [expr {abs($x - $x2)}] [expr {$x2 + $gap}] $y] \
+    [list [expr {abs($y - $y1)}] $x [expr {$y1 - $gap - 0.27}]] \
+    [list [expr {abs($y - $y2)}] $x [expr {$y2 + $gap}]]]
+  return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+}
+
 # Branch to each partition clock pin
 # Each branch leaves the mouth along the clamp band, west of the fence for pins above it and south of it for the others, and has a repeater every 75 um at most.
 # Repeaters that fall on a partition or in the fence are legalized to the nearest free row.
@@ -239,8 +193,12 @@ dict for {name iterm} $partition_pins {
     }
     set net [add_buffer clk_${name}_repeater$index $head_master $repeater_x $repeater_y $net]
   }
+  # End the branch in a buffer at the partition's pin
+  # The pin loads 22 fF. At the end of a long wire it made the last stage the branch's slowest and least predictable: in rel-3 the routed repeater nets to u_hop_e and u_hop_n (about 61 um, 2.0 kohm) reached their pins 46 and 24 ps after their repeaters, against 4 ps to u_hop_s, and the branches came 30 to 45 ps later than the tree stage's estimate. u_hop_e's pin saw 145 ps of slew, which its own tree turned into 15 ps more delay than u_hop_w's. A buffer beside the pin leaves the long wire a light load.
+  lassign [pin_outside $name $x $y 1.0] pin_buffer_x pin_buffer_y
+  set net [add_buffer clk_${name}_pin $head_master $pin_buffer_x $pin_buffer_y $net]
   $iterm connect $net
-  puts [format "flow: clock branch to %s/clk, %.0f um with %d repeaters" $name $length $repeaters]
+  puts [format "flow: clock branch to %s/clk, %.0f um with %d repeaters and a buffer at the pin" $name $length $repeaters]
 }
 legalize
 

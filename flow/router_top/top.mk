@@ -66,11 +66,11 @@ early-placed-router_top: $(TOP_BUILD)/place.odb
 # As for the partitions, each stamp holds the hashes of its stage's scripts and the stamp before it. The GDS stamp also holds the partitions' own stamps, because their GDS is merged into the top's.
 TOP_STAGE_FILES := $(TOP_SETUP) $(LIB)/report.tcl flow/sdc/router_top.sdc
 $(call write_stamp,$(TOP_BUILD)/scan.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fence.tcl)
-$(call write_stamp,$(TOP_BUILD)/cts.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl,$(TOP_BUILD)/scan.stamp)
+$(call write_stamp,$(TOP_BUILD)/cts.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/scan.stamp)
 $(call write_stamp,$(TOP_BUILD)/repair.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/fence.tcl,$(TOP_BUILD)/cts.stamp)
 $(call write_stamp,$(TOP_BUILD)/route.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/route.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/repair.stamp)
-$(call write_stamp,$(TOP_BUILD)/eco.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl,$(TOP_BUILD)/route.stamp)
-$(call write_stamp,$(TOP_BUILD)/eco2.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl,$(TOP_BUILD)/eco.stamp)
+$(call write_stamp,$(TOP_BUILD)/eco.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/route.stamp)
+$(call write_stamp,$(TOP_BUILD)/eco2.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/eco.stamp)
 $(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/eco2.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
 
 .PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top eco2-router_top final-router_top

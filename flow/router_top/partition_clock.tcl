@@ -1,0 +1,137 @@
+# Partition clock trees at the top
+# Sourced by the tree stage (cts.tcl) and the timing ECO (eco.tcl).
+
+# Read each partition's own insertion delay from its slow view
+# The clk pin's clock tree path gives the earliest and latest arrival at the partition's registers, as the mean of rise and fall.
+# A view written before the partition had its tree gives the delay of the bare clock net, far above the whole limit, and stops the stage.
+set insertion_limit_ps 595.0
+proc clock_tree_delay {lib} {
+  set handle [open $lib]
+  set in_clk 0
+  set kind ""
+  set values [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+      set in_clk [expr {$pin eq "clk"}]
+      set kind ""
+    } elseif {$in_clk && [regexp {timing_type : (\w+)} $line -> type]} {
+      set kind [lindex [regexp -inline {^(min|max)_clock_tree_path$} $type] 1]
+    } elseif {$kind ne "" && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+      dict lappend values $kind $value
+    }
+  }
+  close $handle
+  set delays {}
+  foreach kind {min max} {
+    if {![dict exists $values $kind] || [llength [dict get $values $kind]] != 2} {
+      error "no $kind clock tree path on clk in $lib"
+    }
+    lassign [dict get $values $kind] rise fall
+    lappend delays [expr {($rise + $fall) / 2.0}]
+  }
+  return $delays
+}
+# The mean arrival at the partition's registers comes from the record written with its views, since the timing model gives only the ends.
+proc clock_tree_mean {record} {
+  return [lindex [clock_tree_record $record] 0]
+}
+# The record's mean, earliest and latest register arrival
+proc clock_tree_record {record} {
+  if {![file exists $record]} {
+    error "no clock arrival record $record: the partition views predate it"
+  }
+  set handle [open $record]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^registers (\d+) mean ([-0-9.]+) min ([-0-9.]+) max ([-0-9.]+)$} $text -> count mean low high]} {
+    error "no mean clock arrival in $record"
+  }
+  return [list $mean $low $high]
+}
+# Fill partition_delay (earliest and latest from the view), partition_mean and partition_latest (from the arrival record) for each partition master
+proc read_partition_clocks {} {
+  global partition_names views insertion_limit_ps partition_delay partition_mean partition_latest
+  set partition_latest [dict create]
+  set partition_delay [dict create]
+  set partition_mean [dict create]
+  foreach name $partition_names {
+    set delays [clock_tree_delay $views/${name}_slow.lib]
+    lassign $delays earliest latest
+    if {$latest >= $insertion_limit_ps} {
+      error [format "%s view gives %.0f ps of clock tree, above the %.0f ps limit: it was written before the partition had a tree" \
+        $name $latest $insertion_limit_ps]
+    }
+    dict set partition_delay $name $delays
+    set mean [clock_tree_mean $views/${name}_clock.txt]
+    if {$mean < $earliest || $mean > $latest} {
+      error [format "%s mean clock arrival %.1f ps lies outside its view's %.1f to %.1f ps" $name $mean $earliest $latest]
+    }
+    dict set partition_mean $name $mean
+    dict set partition_latest $name [lindex [clock_tree_record $views/${name}_clock.txt] 2]
+    puts [format "flow: %s own clock tree %.1f to %.1f ps, mean %.1f ps (slow view)" $name $earliest $latest $mean]
+  }
+}
+
+# Balance the partitions' clock branches on the routed wires
+# The tree stage balanced each branch on estimated wires, and the routed branches can come tens of ps later or earlier (rel-3: u_hop_e and u_hop_n about 48 ps after u_hop_s and u_hop_w). Each partition's mean register arrival, its pin arrival plus its own mean, is brought towards the goal a buffer at a time: a branch that is late by more than half a step loses one of the head's delay buffers, while any are left, and one that is early by more than early_ps gets a delay buffer at its head. Delay is added only for skew, because a later partition clock delays its outputs, and the allocator's paths from them set the top's setup: one buffer added to u_hop_w on rel-3's first round took sign-off's setup from u_hop_w/sw_restart to -28.2 ps. No delay is added that would carry the partition's latest register within guard_ps of the insertion limit.
+# It returns the number of buffers added and removed.
+proc balance_partition_branches {goal early_ps guard_ps master} {
+  global block partitions partition_mean partition_latest insertion_limit_ps
+  set changes 0
+  dict for {name spec} $partitions {
+    set part [lindex $spec 0]
+    set own_mean [dict get $partition_mean $part]
+    set own_latest [dict get $partition_latest $part]
+    set step 25.0
+    for {set round 1} {$round <= 4} {incr round} {
+      set pin [get_property [get_pins $name/clk] arrival_max_rise]
+      if {$pin eq "" || $pin eq "INF" || abs($pin) > 1e6} {
+        error "no clock arrival at $name/clk"
+      }
+      set mean [expr {$pin + $own_mean}]
+      set latest [expr {$pin + $own_latest}]
+      set delays [lsort [lmap inst [$block getInsts] {
+        if {[string match clk_${name}_head_*delay* [$inst getName]]} {set inst} else continue
+      }]]
+      if {$goal - $mean > max($early_ps, $step / 2.0) && $latest + $step <= $insertion_limit_ps - $guard_ps} {
+        set head [$block findNet clk_${name}_head]
+        if {$head eq "NULL"} {
+          error "no clock branch head net clk_${name}_head"
+        }
+        set driver [[$head getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        insert_buffer -net [$head getName] -buffer_cell $master -buffer_name clk_${name}_head_eco_delay \
+          -net_name clk_${name}_head_eco_delayed -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set action "a delay buffer added"
+      } elseif {$mean - $goal > $step / 2.0 && [llength $delays]} {
+        # Take the delay buffer out: its loads go back to its input net
+        set inst [lindex $delays end]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        set output_name [$output getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        # The head net keeps its name, which the next round looks for
+        if {$output_name eq "clk_${name}_head"} {
+          $input rename $output_name
+        }
+        set action "a delay buffer removed"
+      } else {
+        puts [format "flow: branch %s: pin %.1f ps, registers' mean %.1f ps and latest %.1f ps against a goal of %.1f ps, %d head delay buffers" \
+          $name $pin $mean $latest $goal [llength $delays]]
+        break
+      }
+      incr changes
+      set after [get_property [get_pins $name/clk] arrival_max_rise]
+      puts [format "flow: branch %s: %s, pin %.1f to %.1f ps" $name $action $pin $after]
+      set step [expr {max(abs($after - $pin), 5.0)}]
+    }
+  }
+  return $changes
+}
