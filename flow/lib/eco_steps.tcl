@@ -58,6 +58,109 @@ proc eco_legalize_new {placed args} {
   check_placement -verbose
 }
 
+# Note the pins of every signal net, as sorted instance/pin and port names
+proc eco_note_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set connections [$net getName] [net_pin_names $net]
+  }
+  return $connections
+}
+proc net_pin_names {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Note every signal net's route guides, as left by the route that made the database
+# Call it before eco_extract_and_reroute, whose global route replaces them.
+proc eco_note_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach guide [$net getGuides] {
+      lappend list [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $list]} {
+      dict set guides [$net getName] $list
+    }
+  }
+  return $guides
+}
+
+# Give every net that the round left unchanged its noted guides again
+# The detailed router routes each net inside its guides. This round's global route gave every net new ones, and with them the detailed router laid the whole block out anew: in rel-3 the second round's reroute moved setup by 10.9 ps and the region's clock gate by 15 ps. With its old guides an unchanged net is routed on the layers and through the cells that it had, and only the changed nets follow the new global route: development run top-route-15 repeated rel-3's second round so, and its hold mend's 8.0 ps at FF came out at 2.8 ps after the reroute (rel-3: -15.3 ps). A net is changed as in eco_changed_nets. The detailed router does not keep the wires themselves: with every unchanged net's wire left in place (top-route-14), it broke their connectivity and ended its first pass with 1.9 million violations.
+proc eco_restore_guides {placed connections guides} {
+  set block [ord::get_db_block]
+  set changed [eco_changed_nets $placed $connections]
+  set restored 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $changed $name] || ![dict exists $guides $name]} {
+      incr kept
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry [dict get $guides $name] {
+      lassign $entry layer via_layer box congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  puts "flow: eco: $restored unchanged nets take their old guides, $kept nets keep this round's ([dict size $changed] changed)"
+  return $restored
+}
+
+# The signal nets that a round changed, as a dict of names
+# A net is changed when it is new, when its pins differ from those noted, or when a cell on it is new or moved, turned or resized.
+proc eco_changed_nets {placed connections} {
+  set block [ord::get_db_block]
+  set changed_insts [dict create]
+  foreach inst [$block getInsts] {
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
+      dict set changed_insts [$inst getName] 1
+    }
+  }
+  set changed [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pin_names $net]} {
+      dict set changed $name 1
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        dict set changed $name 1
+        break
+      }
+    }
+  }
+  return $changed
+}
+
 # Count the cells that are new or whose place or master changed
 proc eco_count_changed {placed} {
   set changed 0

@@ -25,11 +25,14 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Extract the routed wires and route globally again
 # As in the partitions' ECO, repair reads the nets that it changes from global routes built in this session, and the extraction stands for every other net.
+# The guides of the route that made the database are noted first, so that the nets that this round leaves unchanged are routed in them again (eco_restore_guides below).
 source $root/flow/lib/eco_steps.tcl
+set guides [eco_note_guides]
 eco_extract_and_reroute $build/${eco_out}_input.spef
 
-# Note every placed cell
+# Note every placed cell and the pins of every net
 set placed [eco_note_placed]
+set connections [eco_note_connections]
 
 # Mend only, in a last round
 # With ECO_MEND_ONLY set, a round leaves the tree, setup, slew and hold repair alone and only mends hold, so that its reroute touches few nets.
@@ -55,6 +58,15 @@ if {!$mend_only} {
   # Delay the clock leaves that routing left early
   # The tree's leaves were balanced on estimated clock wires, so the leaf rounds run again on the extracted parasitics, for the top's own registers, the controller and the region.
   source [file join [file dirname [info script]] leaf_delay.tcl]
+
+  # Bring each partition's registers to the mean clock arrival of the top's own
+  # The branch heads take the tree stage's buffer. A partition gets delay only when its mean is 20 ps early, and no partition's latest register comes within 20 ps of the insertion limit, since the flat netlist reads a partition's tree a few ps later than its view.
+  source [file join [file dirname [info script]] partition_clock.tcl]
+  read_partition_clocks
+  lassign [mean_register_arrival clk] branch_goal register_count
+  puts [format "flow: eco: mean clock arrival of %d top registers %.1f ps" $register_count $branch_goal]
+  set branch_changes [balance_partition_branches $branch_goal 20.0 20.0 BUFx12f_ASAP7_75t_R]
+  puts "flow: eco: $branch_changes partition branch buffers added or removed"
 
   set groups [dict create registers {} control {} region {}]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -117,6 +129,11 @@ if {!$mend_only} {
 
   repair_timing -setup -setup_margin 5 -repair_tns 20 -verbose
   puts [format "flow: eco: func mode after setup repair, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
+
+  # Give the registers that setup repair left short the SLVT flavour
+  # The allocator's ready flags, at the end of about 16 gates from the partitions' credit flags, were the setup misses that repair could not close (rel-3: -8.1 ps after repair, -19.0 ps at sign-off after the reroute). They are RVT scan registers (SDFHx1_ASAP7_75t_R, 21.4 ps of setup time at SS on the worst path of the first round of development run top-route-13), at the end of paths that are SLVT already. A buffer in front of their clock pins (useful skew) was tried in that round and dropped: the paths from the flags had 8 to 37 ps, against the buffer's 37.8 ps, and the one register that took it became the latest in flat timing (604.8 ps against the insertion limit of 595). Hold repair follows, so the swap keeps only 5 ps of hold into the register and 10 ps out of it.
+  swap_setup_registers $setup_swap_margin_ps 5.0
+  puts [format "flow: eco: func mode after register swaps, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
   unset ::env(SIGNOFF_MODE)
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
@@ -182,6 +199,7 @@ global_connect
 connect_switched
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_out}_congestion.rpt
 eco_count_changed $placed
+eco_restore_guides $placed $connections $guides
 
 # Check the fence
 check_fence

@@ -94,6 +94,8 @@ set leaf_tolerance_ps 15.0
 set port_tolerance_ps 25.0
 # An input whose farthest load lies more than this from its pin gets a buffer at the pin in the ECO.
 set port_load_limit_um 60.0
+# A register whose setup slack in sign-off's functional mode stays under this after the ECO's setup repair is swapped to its SLVT flavour. The margin covers what the reroute moves such paths.
+set setup_swap_margin_ps 15.0
 set port_pin_buffer BUFx4_ASAP7_75t_R
 
 # Power grid
