@@ -60,25 +60,32 @@ The strip is 7.56 um (28 rows) tall at ``top-fp-6`` and runs along the south edg
 
 The clock trunk runs from the corner along the strip and up the W-S channel into the centre, and branches there to the four partition clock pins on their inner edges and to the top's own registers. The fence is never crossed by an always-on buffer. The region's registers and macros hang below their own always-on clock gate ``u_region_clock_gate``, which stands outside the fence at the mouth of the W-S channel. The strip and the channel carry soft placement blockages, because the logic that the placer put there overflowed global routing at the channel's mouth (run top-place-10), so the tree stage places the region's gate there itself.
 
-Every register and register file clock pin in the hierarchy is built to one target arrival of 500 ps at the slow corner. A partition's registers are reached at the arrival at its clock pin plus its own tree, whose mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. Each partition's branch is delayed at its head until that mean meets the target. The top's own branches are the registers, the controller and the region. Each is delayed at its head only while its latest register stays within 25 ps of the target, and every leaf whose registers reach their clock more than 15 ps before the target then gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
+Every register and register file clock pin in the hierarchy is built to one target arrival of 515 ps at the slow corner. A partition's registers are reached at the arrival at its clock pin plus its own tree, whose mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. Each partition's branch has a repeater every 75 um at most and ends in a buffer beside the partition's clock pin, and it is delayed at its head until that mean meets the target. The top's own branches are the registers, the controller and the region. Each is delayed at its head only while its latest register stays within 25 ps of the target, and every leaf whose registers reach their clock more than 15 ps before the target then gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
 
 The controller's registers have a branch of their own. Its clamp enable copies stand beside their clamps round the fence and ``loc_stop_req`` beside its pin, and on the registers' tree they hung from long nets and reached the clock about 100 ps after the port registers' mean (run top-route-3). The tree builder gives that branch two leaves, and each controller pin is then moved to the nearer of the two, which share a parent and so one depth: in rel-2 one leaf ran 58 x 64 um to ``u_ctrl.drop_local`` past the other leaf's buffer and gave it 69.7 ps of clock slew at TT against 60.
 
 The region's clock gate is swapped to ICGx4 before the tree is built. Synthesis mapped it to ICGx1, which drove the region tree's two root buffers, 18 and 37 um away, with 181 ps of slew at SS, and the region was the latest branch before any delay (558.0 ps at the tree stage of rel-2). With ICGx4 it ends at 515.3 ps undelayed (top-route-11).
 
-The target was 540 ps until release 1.0. The routed, extracted tree reads later than the tree stage's estimate: in rel-2 flat timing put ``u_hop_n``'s latest register at 634.5 ps against 571.2 ps at the tree stage, 63 ps later, and the top's at 616.8 against 563.1. At 500 ps the latest partition register comes to about 500 + 28 + 63 = 591 ps against the limit of 595, and every branch reaches the target undelayed or with delay: the partitions' own means put their branches at 458 to 501 ps, the top's registers end by 497 ps and the region by 515 ps. Development run top-route-11 (rel-2's placed top and partition views) read 532.8 ps of insertion and 95.7 ps of skew at its tree stage, and 580.6 ps and 96.3 ps in flat timing of the routed top.
+The buffer at each partition's clock pin came in after rel-3. There the last repeater of each branch drove the 22 fF pin from the far end of its wire: the routed nets to ``u_hop_e`` and ``u_hop_n`` (about 61 um and 2.0 kohm, on M2 and M3) took 46 and 24 ps from repeater to pin against 4 ps to ``u_hop_s``, ``u_hop_e``'s pin saw 145 ps of slew, and its own tree then reached its registers 15 ps later than ``u_hop_w``'s. Flat timing read those two partitions about 48 ps after the other two, and 116.0 ps of skew. With a buffer at the pin the long wire carries a light load, and the estimate on placement wires comes close to the routed branch.
+
+The timing ECO balances the partition branches again on the extracted parasitics (``flow/router_top/partition_clock.tcl``). Each partition's mean register arrival, its pin arrival plus its own mean, is compared with the mean clock arrival of the top's own registers. A partition that is late by more than half a buffer step loses one of its head's delay buffers, and one that is more than 20 ps early gets one, unless its latest register would come within 20 ps of the insertion limit. Delay is added only for skew, since a later partition clock delays the partition's outputs into the allocator: one buffer added to ``u_hop_w`` on rel-3's first round (development run top-route-15) took sign-off's setup from ``u_hop_w/sw_restart`` to -28.2 ps.
+
+The target was 540 ps until release 1.0, and 500 ps in release 1.1. The routed, extracted tree reads later than the tree stage's estimate: in rel-2 flat timing put ``u_hop_n``'s latest register at 634.5 ps against 571.2 ps at the tree stage, 63 ps later, and the top's at 616.8 against 563.1. At 500 ps the latest partition register comes to about 500 + 28 + 63 = 591 ps against the limit of 595, and every branch reaches the target undelayed or with delay: the partitions' own means put their branches at 458 to 501 ps, the top's registers end by 497 ps and the region by 515 ps. Development run top-route-11 (rel-2's placed top and partition views) read 532.8 ps of insertion and 95.7 ps of skew at its tree stage, and 580.6 ps and 96.3 ps in flat timing of the routed top.
+
+The target is 515 ps from release 1.2. With the buffers at the partition pins, the two ``hop_port_ew`` branches are the latest undelayed: at the tree stage of development run top-route-13 (rel-3's placed top and partition views) ``u_hop_w``'s registers reach their mean at 512.4 ps and ``u_hop_e``'s at 522.9 ps, and at 500 ps every other branch would sit 12 to 23 ps before them. Every other branch is now delayed to 515 ps. The routed tree reads about 40 ps later than the tree stage: after top-route-13's first ECO round flat timing put ``u_hop_e``'s latest register at 586.1 ps against 546.3 ps at the tree stage, 9 ps inside the limit.
 
 The target follows from the partitions' own trees and the insertion limit:
 
 =================================================  ============================  =================
 Item                                               Value (ps, SS)                Run
 =================================================  ============================  =================
-``hop_port_ns`` own tree, min / mean / max         173.2 / 236.6 / 262.0         rel-2
-``hop_port_ew`` own tree, min / mean / max         180.2 / 243.6 / 271.6         rel-2
-Latest partition register after its mean           +28                           rel-2, tree stage
-Routed flat arrival over the tree stage's, latest  +63 (634.5 against 571.2)     rel-2
+``hop_port_ns`` own tree, min / mean / max         189.8 / 230.7 / 255.2         rel-3
+``hop_port_ew`` own tree, min / mean / max         214.3 / 253.9 / 283.1         rel-3
+``u_hop_e`` undelayed at the tree stage, mean      522.9                         top-route-13
+Latest partition register after its mean           +29 (``hop_port_ew``)         rel-3
+Routed flat arrival over the tree stage's, latest  +40 (586.1 against 546.3)     top-route-13
 Region tree before balancing, max                  515.3                         top-route-11
-Target arrival                                     500
+Target arrival                                     515
 Latest register allowed                            595
 =================================================  ============================  =================
 
@@ -86,21 +93,21 @@ A link word reaches a partition pin through the port buffer, and the top's hold 
 
 The region's inner clock gates stand ahead of their own subtrees, about 160 ps before their registers. A delay behind a gate would leave the gate early, and its enable, launched from a register that reaches the target, would lose that time, so a gate whose registers are early is delayed in front of its clock pin. Where only part of a leaf is early, its early pins are split into groups of at most 12 within 15 um, and each group gets its own delay buffer at its centre. One buffer across the 29 early pins of a wide leaf gave them 90.9 ps of clock slew at the typical corner (run top-route-6), against the specification's 60 ps. A pin that a delay buffer makes more than 25 ps late goes back to its leaf, and the leaf gets no more delay. One buffer spread over a wide leaf had added 119 ps and taken the region's latest register to 617 ps (run top-cts-7).
 
-The timing ECO on the routed top runs the leaf rounds again on the extracted parasitics, since the tree was balanced on estimated clock wires. It then repairs setup with sign-off's func constraints, which hold ``scan_en`` and ``test_mode`` at 0 and set the chain inputs false for setup, before it returns to the flow's own mode for slew and hold repair.
+The timing ECO on the routed top runs the leaf rounds again on the extracted parasitics, since the tree was balanced on estimated clock wires. It then repairs setup with sign-off's func constraints, which hold ``scan_en`` and ``test_mode`` at 0 and set the chain inputs false for setup, before it returns to the flow's own mode for slew and hold repair. Each round reroutes globally, because repair reads the nets that it changes from global routes built in its own session, and the detailed router then routes every net again. The nets that a round leaves unchanged get their guides from the route before it back first, so that they are routed on the layers and through the cells that they had (``eco_restore_guides`` in ``flow/lib/eco_steps.tcl``): in rel-3, with new guides everywhere, the second round's reroute made the region's clock gate 15 ps slower and took hold at FF from the round's 8.0 ps to -15.3 ps at sign-off, and repeated with the old guides (top-route-15) the flow read 2.8 ps after the reroute and sign-off found no hold miss at any corner.
 
-The branch arrivals after the tree stage at the slow corner, with placement parasitics, are those of run top-cts-8:
+The branch arrivals after the tree stage at the slow corner, with placement parasitics, are those of development run top-route-13 (target 515 ps):
 
 ==========================  ==============  ====================================
 Branch                      Pin arrival     Registers, min / mean / max (ps)
 ==========================  ==============  ====================================
-Top registers                               523.1 / 539.1 / 561.4
-Controller                                  535.3 / 547.8 / 565.1
-Region (VDD_SW)                             511.9 / 547.9 / 560.8
-``u_hop_w``                 282.4 ps        498.1 to 562.3
-``u_hop_s``                 306.4 ps        482.9 to 566.2
-``u_hop_n``                 308.3 ps        484.8 to 568.1
-``u_hop_e``                 263.1 ps        478.7 to 543.0
-Flat estimate                               insertion 568.1, skew 89.4
+Top registers                               499.8 / 519.2 / 539.9
+Controller                                  518.6 / 527.2 / 533.8
+Region (VDD_SW)                             497.9 / 523.6 / 536.2
+``u_hop_w``                 257.9 ps        455.2 to 535.5
+``u_hop_s``                 286.3 ps        459.5 to 538.4
+``u_hop_n``                 285.9 ps        459.0 to 537.9
+``u_hop_e``                 268.7 ps        466.1 to 546.3
+Flat estimate                               insertion 546.3, skew 91.1
 ==========================  ==============  ====================================
 
 The flow's estimate uses each partition's slow view for its own tree. Flat timing with the routed parasitics of every level is the measure that counts (see the run records).
