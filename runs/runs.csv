@@ -93,3 +93,6 @@ rel-3,hop_port_ns,GDS,1.5,0,3.8,0,0,2914.9,"full run (make signoff in a clean cl
 rel-3,hop_port_ew,GDS,5.2,0,8.1,0,0,2913.2,"full run as hop_port_ns; SIGNOFF PASS, and PASS with --release; utilization 53.8%; IR 0.37%; the flow's own summary after the third round read -12.3 ps of setup (u_port.u_skid.read_pointer[0] to u_port.tx_word[62]) where sign-off read +5.2 ps, not traced"
 rel-3,router_top,GDS,-19.0,,-15.3,0,0,6383.3,"full run (commit d18b186): SIGNOFF FAIL only on the stale pending row router_top:clocks (clock slew 41.4 ps and port register skew 34.1 ps pass); open slack (setup -19.0 ps at SS, hold -15.3 ps at FF at 58 eject buffer register file inputs after the second ECO round, -4.8 ps at TT) and ir (tool, VDD 2.27%, VSS 2.31%); electrical passes; flat insertion 600.1 ps, skew 116.0 ps; 215.4 mW"
 top-route-12,router_top,GDS,-8.9,,-0.4,0,0,,"development run (commit aba513b, 6 threads) on rel-3's second-round database: a third, mend-only ECO round (ECO_MEND_ONLY=1, 126 cells, no tree, setup, slew or hold repair); sign-off of slack, electrical and parasitics: hold -0.4 ps at FF at one endpoint (from -15.3 ps at 58) and met at TT; setup -8.9 ps at SS (13 endpoints, from -19.0); a new output setup miss of -13.4 ps at loc_out_flit[119] from u_ctrl.clamp_open[9] (11 outputs); electrical passes; not in make"
+top-route-13,router_top,ECO,-4.4,,,0,0,,"development run (commits e4d6136 and a first form of d5255b8, 8 threads) from rel-3's placed top and partition views: a buffer at each partition clock pin, target 515 ps, the ECO's partition branch balance and guides kept on unchanged nets, and a useful-skew buffer on one allocator ready flag; tree stage insertion 546.3 ps and skew 91.1 ps; sign-off of slack and electrical after the first ECO round: setup -4.4 ps at SS (3 endpoints, u_hop_n/sw_credit_vc[1] to u_alloc.g_input[1].u_input.ready[3]), hold met at every corner, electrical passes; flat timing (func, slow) after that round: partitions 502.1 to 586.1 ps, top registers 514.0 to 604.8 ps (the useful-skew register, so the step was dropped), skew 102.7 ps"
+top-route-14,router_top,ECO,,,,,,,"development run (4 threads) on rel-3's routed rounds: the ECO kept every unchanged net's wire and took off only those of changed nets; with a fresh global route in the session, repair_design stopped on RSZ-0074 (a net routed to 1 of 2 pins) in a full round and the detailed router stopped on broken connectivity of kept wires in a mend-only round; with the stored guides and no global route (mend-only), the detailed router broke the kept wires' connectivity too and ended its first pass with 1.9 million violations; dropped"
+top-route-15,router_top,GDS,-28.2,,,0,0,,"development run (6 threads): rel-3's second ECO round repeated on its first round's database with the old guides given back to the 46,145 unchanged nets and the partition branch balance; the flow read hold 2.8 ps at FF after the reroute (rel-3: -15.3 ps); sign-off of slack, electrical and clocks: hold met at every corner, electrical passes, setup -28.2 ps at SS from u_hop_w/sw_restart, whose branch the balance had delayed by one buffer (23 ps), so the balance now adds delay only 20 ps early"
