@@ -29,20 +29,25 @@ if {$eco_out in {eco2 eco3}} {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Extract the routed wires and route globally again
+# The guides of the route that made the database are noted first, so that the nets that this round leaves unchanged are routed in them again (eco_restore_guides below).
 source $root/flow/lib/eco_steps.tcl
+set guides [eco_note_guides]
 eco_extract_and_reroute $build/${eco_out}_input.spef
 
-# Note every placed cell
+# Note every placed cell and the pins of every net
 set placed [eco_note_placed]
+set connections [eco_note_connections]
 
 # Repair on extracted parasitics
 # Slew comes first, because the clock gate copies load the scan enable tree after placement repair (0.35 ns against 0.32 at their SE pins in run hpr-3).
 # It keeps 20% of margin, because the reroute after repair left 37 pins up to 18 ps over the limit at sign-off (hop_port_ew, run hpr-5).
 # Setup keeps 5 ps and hold 6 ps of margin, since the first round on hop_port_ns ended 4.6 ps short of setup and hop_port_ew 1.8 ps short of hold at sign-off.
+# Registers that setup repair leaves within 15 ps of a miss take their SLVT flavour where hold leaves room (as at the top). Hold repair then keeps the same 5 ps of setup: with none, a clean rebuild of hop_port_ew (rel-4) ended its third round 1.4 ps short of setup at SS on the path from rst_n to link_tx_word[4]_reg.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6 -setup_margin 0 -repair_tns 100
+swap_setup_registers 15.0 5.0
+repair_timing -hold -hold_margin 6 -setup_margin 5 -repair_tns 100
 
 # Mend the hold misses that repair left, against the partition's own constraints
 # Hold repair never buffered the nets behind the sw_out_flit port buffers, and a clean rebuild of hop_port_ns left three skid entries there 1.8 ps short of hold at FF, with 189 ps of setup to spare. The early link word of the later rounds is dropped first, because it stands for the top, and sign-off reads the partition alone.
@@ -56,6 +61,7 @@ global_connect
 # The incremental route may leave a little overflow round the new cells, which the detailed router clears or the violation count below shows.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_out}_congestion.rpt
 eco_count_changed $placed
+eco_restore_guides $placed $connections $guides
 
 # Route in detail
 eco_detail_route $eco_out

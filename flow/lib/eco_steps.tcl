@@ -231,3 +231,55 @@ proc eco_mend_hold {margin_ps cell setup_room_ps {corner fast}} {
   }
   return $mended
 }
+
+# Faster registers at setup misses
+# A scan register at a setup miss is swapped to its SLVT flavour of the same drive and footprint, which has a shorter setup time and clock-to-output, where the paths into it keep hold_margin_ps of hold and the paths out of it twice as much, since the SLVT register launches them sooner. A register without that room is named and left. Synthesis and repair never choose a scan register (they are kept from the mapping), so only this step changes their threshold voltage. No swap is tried and undone: in development run top-route-13 a swap and its undo on one register left the timer's worst slack at -1313.4 ps with no path behind it.
+# Returns the number of registers swapped.
+proc swap_setup_registers {margin_ps hold_margin_ps} {
+  set db [ord::get_db]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_property $path_end endpoint] [get_property $path_end slack]
+  }
+  set swapped {}
+  foreach {pin slack} $ends {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+      continue
+    }
+    set fast [$db findMaster ${stem}SL]
+    if {$fast eq "NULL"} {
+      error "no SLVT flavour ${stem}SL of $master"
+    }
+    set hold_in [get_property $pin slack_min]
+    set hold_out 1e9
+    foreach output [get_pins -quiet "[$inst getName]/Q*"] {
+      set value [get_property $output slack_min]
+      if {$value ne "" && $value ne "INF"} {
+        set hold_out [expr {min($hold_out, $value)}]
+      }
+    }
+    if {$hold_in eq "" || $hold_in eq "INF"} {
+      set hold_in 1e9
+    }
+    if {$hold_in < $hold_margin_ps || $hold_out < 2 * $hold_margin_ps} {
+      puts [format "flow: eco: register %s kept %s: setup %.1f ps, hold %.1f ps in and %.1f ps out" $name $master $slack $hold_in $hold_out]
+      continue
+    }
+    lappend swapped $inst $fast $name $slack
+  }
+  foreach {inst fast name slack} $swapped {
+    $inst swapMaster $fast
+  }
+  foreach {inst fast name slack} $swapped {
+    puts [format "flow: eco: register %s to %s: setup %.1f to %.1f ps" $name [$fast getName] $slack [get_property [get_pins $name] slack_max]]
+  }
+  set count [expr {[llength $swapped] / 4}]
+  puts "flow: eco: $count registers at setup misses swapped to SLVT"
+  return $count
+}
