@@ -96,3 +96,5 @@ top-route-12,router_top,GDS,-8.9,,-0.4,0,0,,"development run (commit aba513b, 6 
 top-route-13,router_top,ECO,-4.4,,,0,0,,"development run (commits e4d6136 and a first form of d5255b8, 8 threads) from rel-3's placed top and partition views: a buffer at each partition clock pin, target 515 ps, the ECO's partition branch balance and guides kept on unchanged nets, and a useful-skew buffer on one allocator ready flag; tree stage insertion 546.3 ps and skew 91.1 ps; sign-off of slack and electrical after the first ECO round: setup -4.4 ps at SS (3 endpoints, u_hop_n/sw_credit_vc[1] to u_alloc.g_input[1].u_input.ready[3]), hold met at every corner, electrical passes; flat timing (func, slow) after that round: partitions 502.1 to 586.1 ps, top registers 514.0 to 604.8 ps (the useful-skew register, so the step was dropped), skew 102.7 ps"
 top-route-14,router_top,ECO,,,,,,,"development run (4 threads) on rel-3's routed rounds: the ECO kept every unchanged net's wire and took off only those of changed nets; with a fresh global route in the session, repair_design stopped on RSZ-0074 (a net routed to 1 of 2 pins) in a full round and the detailed router stopped on broken connectivity of kept wires in a mend-only round; with the stored guides and no global route (mend-only), the detailed router broke the kept wires' connectivity too and ended its first pass with 1.9 million violations; dropped"
 top-route-15,router_top,GDS,-28.2,,,0,0,,"development run (6 threads): rel-3's second ECO round repeated on its first round's database with the old guides given back to the 46,145 unchanged nets and the partition branch balance; the flow read hold 2.8 ps at FF after the reroute (rel-3: -15.3 ps); sign-off of slack, electrical and clocks: hold met at every corner, electrical passes, setup -28.2 ps at SS from u_hop_w/sw_restart, whose branch the balance had delayed by one buffer (23 ps), so the balance now adds delay only 20 ps early"
+top-route-16,router_top,GDS,-0.4,,7.2,0,0,,"development run (commit 4ded88d, 8 threads, at low priority beside rel-4) from top-route-13's routed database, both ECO rounds as released: the first round's setup repair in func mode reached +0.4 ps and its SLVT swap of 52 registers +5.2 ps in the session; sign-off after the first round: setup +2.6 ps, hold +6.9 ps, electrical passes; after the second round: setup -0.4 ps at SS at u_alloc.g_input[1].u_input.ready[3] (already SLVT; the round's repair had read +3.8 ps), hold met, electrical passes; flat timing after the second round passes in every corner and mode: insertion 594.3 ps (u_hop_e/u_port.u_replay_buffer.credit_code[31]_reg; 586.0 ps after the first round), skew 90.0 ps, setup +0.9 ps, hold +3.8 ps at fast"
+part-12,hop_port_ew,GDS,0.4,,6.4,0,0,,"development run (commit bb4ee84's partition ECO, 4 threads) on rel-4's routed hop_port_ew: three rounds with guides kept on unchanged nets, the SLVT swap at setup misses and 5 ps of setup kept in hold repair; the flow's figure after the third round -0.6 ps (rel-4: -25.4 ps); sign-off of slack, electrical and clocks passes (setup +0.4 ps, hold +6.4 ps); utilization 53.9%"
