@@ -3,7 +3,7 @@ Integration notes
 
 Quabbin-RTR is delivered as one hard block, ``router_top``, with its four hop port partitions already placed inside it. You place sixteen copies in a 4x4 mesh on the active interposer, one under each compute chiplet, tie each copy's ``node_x`` and ``node_y`` to its column and row, and abut an interposer PHY on every edge that faces a neighbour.
 
-This page describes release 1.1 (see the releases page). Its partitions are signed off and the top is not. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-3 unless another run is named.
+This page describes release 1.2 (see the releases page). Of its three levels only ``hop_port_ns`` is signed off. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-4 unless another run is named.
 
 Outline and pins
 ----------------
@@ -35,17 +35,17 @@ Clocks
 
 The router clock ``clk`` enters at the south-west corner, at (0.54, 0) um on M5, where the package clock bump lands. ``fabric_clk`` is asynchronous to ``clk``, enters at (40.91, 0) um and runs the register port alone. In scan shift both clocks run at 100 MHz.
 
-The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree misses both at the slow corner, insertion by 5.1 ps and skew by 16.0 ps. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-3), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
+The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree misses both at the slow corner, insertion by 1.0 ps and skew by 2.0 ps. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-4), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
 
 =======  =================  =================  =========
 Corner   Earliest sink      Latest sink        Skew
 =======  =================  =================  =========
-slow     484.1 ps           600.1 ps           116.0 ps
-typical  357.5 ps           464.2 ps           106.7 ps
-fast     284.7 ps           383.0 ps           98.4 ps
+slow     494.0 ps           596.0 ps           102.0 ps
+typical  368.3 ps           456.2 ps           87.9 ps
+fast     289.1 ps           373.4 ps           84.4 ps
 =======  =================  =================  =========
 
-The tree is built to one target arrival of 500 ps at the slow corner (see the top floorplan page). The latest sink is in the east partition and the earliest is a write clock of a register file in the south partition at every corner: the routed branches to the east and north partitions, the longest, reach their pins about 48 ps later than those to the south and west, which the tree stage balanced on estimated wires. In release 1.0 (target 540 ps) the slow corner read 543.2 to 634.5 ps, 91.2 ps of skew.
+The tree is built to one target arrival of 515 ps at the slow corner, each partition branch ends in a buffer beside the partition's clock pin, and the timing ECO balances the partition branches again on the routed wires (see the top floorplan page). The latest sink is in the east partition at every corner. Its branch, the longest of the four undelayed ones, reached the partition's pin at 311 ps in rel-4, 8 ps later than in development run top-route-16, whose flat timing read 504.3 to 594.3 ps at the slow corner (90.0 ps of skew). In release 1.1 (target 500 ps) the slow corner read 484.1 to 600.1 ps, 116.0 ps of skew, and in release 1.0 (target 540 ps) 543.2 to 634.5 ps.
 
 Because every router has the same tree, two neighbours see the same insertion delay as long as the package delivers their clock edges together. The skew inside one block still counts against every link path.
 
@@ -207,20 +207,20 @@ Each SDC is written by ``write_sdc`` after the source constraints are read with 
 Partition views against flat timing
 -----------------------------------
 
-Sign-off times the top with the partitions as Liberty views. ``scripts/flat_timing_all.sh`` times the same database flat, with every partition copy's netlist and SPEF. On top-route-3, with the hpr-6 partitions, the two agree on every path inside the top, and differ on paths that enter or leave a partition. On top-route-6 the same held for the scan entry of ``u_hop_e``, which sign-off read at -40.9 ps (func_off) and flat timing at -170.7 ps (func). Setup from the chain inputs is now false in the functional modes. On rel-3 the two timers read the worst figures below, so across the whole block the views read setup up to 9.2 ps worse than flat timing at the slow corner and up to 18.1 ps better at the typical and fast corners, and hold within 11.1 ps:
+Sign-off times the top with the partitions as Liberty views. ``scripts/flat_timing_all.sh`` times the same database flat, with every partition copy's netlist and SPEF. On top-route-3, with the hpr-6 partitions, the two agree on every path inside the top, and differ on paths that enter or leave a partition. On top-route-6 the same held for the scan entry of ``u_hop_e``, which sign-off read at -40.9 ps (func_off) and flat timing at -170.7 ps (func). Setup from the chain inputs is now false in the functional modes. On rel-4 the two timers read the worst figures below, so across the whole block the views read setup up to 1.5 ps worse than flat timing at the slow corner and up to 6.6 ps worse at the typical and fast corners, and hold within 4.5 ps:
 
 ========  =======  ===============  ===========  ==============  ==========
 Mode      Corner   Setup, sign-off  Setup, flat  Hold, sign-off  Hold, flat
 ========  =======  ===============  ===========  ==============  ==========
-func      slow     -19.0 ps         -9.8 ps      +1.1 ps         +12.2 ps
-func      typical  +123.3 ps        +110.8 ps    -4.8 ps         -4.4 ps
-func      fast     +184.4 ps        +171.3 ps    -15.3 ps        -15.3 ps
-func_off  slow     -15.4 ps         -9.8 ps      +29.1 ps        +23.8 ps
-func_off  typical  +126.5 ps        +108.4 ps    +18.1 ps        +12.7 ps
-func_off  fast     +184.2 ps        +169.8 ps    +6.0 ps         +3.8 ps
+func      slow     -0.03 ps         +1.5 ps      +11.2 ps        +13.1 ps
+func      typical  +119.8 ps        +120.6 ps    +9.2 ps         +8.6 ps
+func      fast     +157.5 ps        +157.7 ps    +5.8 ps         +3.8 ps
+func_off  slow     -0.03 ps         +1.5 ps      +23.8 ps        +22.2 ps
+func_off  typical  +145.4 ps        +149.8 ps    +14.9 ps        +14.9 ps
+func_off  fast     +200.1 ps        +206.7 ps    +8.3 ps         +3.8 ps
 ========  =======  ===============  ===========  ==============  ==========
 
-In release 1.0 (rel-2) the views and flat timing differed by at most 23 ps of setup and 8.4 ps of hold.
+In release 1.1 (rel-3) they differed by at most 18.1 ps of setup and 11.1 ps of hold, and in release 1.0 (rel-2) by at most 23 ps of setup and 8.4 ps of hold.
 
 The path-by-path table is that of top-route-3:
 
@@ -257,17 +257,16 @@ Open items
 Each of these items stands in ``signoff/pending`` with its figure and cause:
 
 ===============================  ==========================================================================
-Item                             State at rel-3
+Item                             State at rel-4
 ===============================  ==========================================================================
-Setup, func and func_off, SS     -19.0 ps and -15.4 ps at 36 and 32 endpoints, from the partitions'
-                                 credit flags into the allocator's registered ready flags
-Hold, func and shift, FF and TT  -15.3 ps at FF at 58 register file inputs of the eject buffer, and
-                                 -4.8 ps at TT at five local port input registers
-Insertion delay and skew         600.1 ps against 595 ps and 116.0 ps against 100 ps (flat, slow corner)
+Setup, top, func and func_off    -0.03 ps at SS at one endpoint, from a partition's credit flag into an
+                                 allocator ready flag
+Setup, ``hop_port_ew``           -1.4 ps at SS at ``rst_n`` into ``link_tx_word[4]_reg``; the partitions'
+                                 ECO change after the run (commit ``bb4ee84``) passed on rel-4's database
+Insertion delay and skew         596.0 ps against 595 ps and 102.0 ps against 100 ps (flat, slow corner)
 IR drop                          tool row: sign-off lumps each partition's current (VDD 2.27%, VSS 2.31%);
-                                 spread over the pins 1.05% and 1.78%, and 1.04% and 0.84% region off
-Flat timing                      fails in 8 of 9 corner and mode sessions (setup at slow, hold at fast
-                                 and typical, insertion and skew)
+                                 spread over the pins 1.05% and 1.78%
+Flat timing                      fails in the 3 slow-corner sessions, on insertion and skew alone
 ===============================  ==========================================================================
 
-Slew, clock slew (41.4 ps), port register skew (34.1 ps), hold at the slow corner, every hop port buffer, the extraction of every loaded net, the clamps, the power intent, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-3).
+Hold at every corner, slew, the clocks group (clock slew and port register skew), every hop port buffer, the extraction of every loaded net, the clamps, the power intent, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-4).

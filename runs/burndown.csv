@@ -79,3 +79,21 @@ IR region on VSS,percent,2.31,1.9,rel-3,sign-off (lumped partition current); spr
 IR region off VDD,percent,2.13,1.9,rel-3,scripts/ir_region_off.tcl (lumped); spread 1.04%
 utilization hop_port_ns,percent,53.8,54,rel-3,passes; area recovery after the tree stage's setup repair (55.1 at rel-2)
 utilization hop_port_ew,percent,53.8,54,rel-3,passes
+setup func SS,WNS ps,-0.4,0,top-route-16,development run: one endpoint; both ECO rounds with kept guides and the SLVT swap
+setup func SS,WNS ps,-0.03,0,rel-4,one endpoint (u_hop_s/sw_credit_vc[1] into an allocator ready flag); from -19.0 at rel-3
+hold FF top,WNS ps,met,0,rel-4,+5.8 ps; the ECO rounds give unchanged nets their old guides (-15.3 at rel-3)
+hold TT top,WNS ps,met,0,rel-4,+9.2 ps (-4.8 at rel-3)
+hold SS,WNS ps,met,0,rel-4,+11.2 ps
+clock insertion flat SS,ps,594.3,595,top-route-16,development run: a buffer at each partition clock pin and target 515 ps
+clock skew flat SS,ps,90.0,100,top-route-16,development run
+clock insertion flat SS,ps,596.0,595,rel-4,u_hop_e's undelayed branch 8 ps later than in top-route-16 (600.1 at rel-3)
+clock skew flat SS,ps,102.0,100,rel-4,from 116.0 at rel-3
+setup flat SS,WNS ps,+1.5,0,rel-4,scripts/flat_timing_all.sh (-9.8 at rel-3)
+hold flat FF,WNS ps,+3.8,0,rel-4,scripts/flat_timing_all.sh (-15.3 at rel-3)
+setup hop_port_ew SS,WNS ps,-1.4,0,rel-4,rst_n to link_tx_word[4]_reg; ECO rounds unlike rel-3's (+5.2 at rel-3)
+setup hop_port_ew SS,WNS ps,+0.4,0,part-12,development run on rel-4's routed database with the partition ECO change of bb4ee84
+IR region on VDD,percent,2.27,1.9,rel-4,sign-off (lumped partition current); spread 1.05%
+IR region on VSS,percent,2.31,1.9,rel-4,sign-off (lumped partition current); spread 1.78%
+IR region off VDD,percent,2.13,1.9,rel-4,scripts/ir_region_off.tcl (lumped); spread 1.04%
+utilization hop_port_ns,percent,53.8,54,rel-4,passes
+utilization hop_port_ew,percent,53.9,54,rel-4,passes

@@ -98,3 +98,6 @@ top-route-14,router_top,ECO,,,,,,,"development run (4 threads) on rel-3's routed
 top-route-15,router_top,GDS,-28.2,,,0,0,,"development run (6 threads): rel-3's second ECO round repeated on its first round's database with the old guides given back to the 46,145 unchanged nets and the partition branch balance; the flow read hold 2.8 ps at FF after the reroute (rel-3: -15.3 ps); sign-off of slack, electrical and clocks: hold met at every corner, electrical passes, setup -28.2 ps at SS from u_hop_w/sw_restart, whose branch the balance had delayed by one buffer (23 ps), so the balance now adds delay only 20 ps early"
 top-route-16,router_top,GDS,-0.4,,7.2,0,0,,"development run (commit 4ded88d, 8 threads, at low priority beside rel-4) from top-route-13's routed database, both ECO rounds as released: the first round's setup repair in func mode reached +0.4 ps and its SLVT swap of 52 registers +5.2 ps in the session; sign-off after the first round: setup +2.6 ps, hold +6.9 ps, electrical passes; after the second round: setup -0.4 ps at SS at u_alloc.g_input[1].u_input.ready[3] (already SLVT; the round's repair had read +3.8 ps), hold met, electrical passes; flat timing after the second round passes in every corner and mode: insertion 594.3 ps (u_hop_e/u_port.u_replay_buffer.credit_code[31]_reg; 586.0 ps after the first round), skew 90.0 ps, setup +0.9 ps, hold +3.8 ps at fast"
 part-12,hop_port_ew,GDS,0.4,,6.4,0,0,,"development run (commit bb4ee84's partition ECO, 4 threads) on rel-4's routed hop_port_ew: three rounds with guides kept on unchanged nets, the SLVT swap at setup misses and 5 ps of setup kept in hold repair; the flow's figure after the third round -0.6 ps (rel-4: -25.4 ps); sign-off of slack, electrical and clocks passes (setup +0.4 ps, hold +6.4 ps); utilization 53.9%"
+rel-4,hop_port_ns,GDS,1.5,0,3.8,0,0,2914.9,"full run (make signoff in a clean clone at commit 12f2f5a, 2 h 57 min): the same figures as rel-3; SIGNOFF PASS; utilization 53.8%; IR 0.35%; 40.3 mW"
+rel-4,hop_port_ew,GDS,-1.4,0,7.4,0,0,2914.6,"full run as hop_port_ns; SIGNOFF FAIL on setup alone (rst_n to link_tx_word[4]_reg/D, 1 of 8008 endpoints); the ECO rounds came out unlike rel-3's from a routed database whose stage figures matched (first round's extraction -43.1 ps against -48.8 ps); utilization 53.9%; IR 0.37%; 40.5 mW"
+rel-4,router_top,GDS,-0.03,,5.8,0,0,6380.7,"full run (commit 12f2f5a): buffers at the partition clock pins, target 515 ps, ECO branch balance, kept guides and SLVT swap; SIGNOFF FAIL on setup (-0.03 ps at one endpoint, u_hop_s/sw_credit_vc[1] to u_alloc.g_input[3].u_input.ready[3]) and levels (hop_port_ew's report), open ir (tool, VDD 2.27%, VSS 2.31%); hold met at every corner; electrical and clocks pass (clock slew 45.6 ps, port register skew 22.4 ps); flat timing: insertion 596.0 ps and skew 102.0 ps at SS (fail), setup and hold pass everywhere; 215.5 mW"
