@@ -4,14 +4,14 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is the router as built at commit ``12f2f5a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-4). RELEASE_RUNS_SENTENCE The run record is ``runs/release_1_2.rst``.
+Release 1.2 is the router as built at commit ``12f2f5a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-4). The partitions' and the top's ``signoff run signoff/NAME.toml --release`` runs had not been made when this section was written. The run record is ``runs/release_1_2.rst``.
 
 ======================  ==================  ==================  ==================================================
 Level                   make signoff        --release           State
 ======================  ==================  ==================  ==================================================
-``hop_port_ns``         SIGNOFF PASS        NS_RELEASE          signed off
-``hop_port_ew``         SIGNOFF FAIL        EW_RELEASE          not signed off: setup -1.4 ps at one endpoint
-``router_top``          SIGNOFF FAIL        TOP_RELEASE         not signed off: setup -0.03 ps, IR (``tool:``)
+``hop_port_ns``         SIGNOFF PASS        not run             signed off
+``hop_port_ew``         SIGNOFF FAIL        not run             not signed off: setup -1.4 ps at one endpoint
+``router_top``          SIGNOFF FAIL        not run             not signed off: setup -0.03 ps, IR (``tool:``)
 ======================  ==================  ==================  ==================================================
 
 The top's setup went from -19.0 ps at 36 endpoints to -0.03 ps at one, and its hold from -15.3 ps at FF to met at every corner. Its electrical and clocks groups pass. The buffer at each partition's clock pin and the ECO's kept guides brought flat skew from 116.0 to 102.0 ps and insertion from 600.1 to 596.0 ps, each still just over its limit. ``hop_port_ew`` fell from SIGNOFF PASS in release 1.1 to 1.4 ps short of setup at one endpoint: its ECO rounds came out unlike rel-3's from the same routed database. The partitions' ECO change that followed the run (commit ``bb4ee84``) passed sign-off's slack, electrical and clocks groups on that database in development run part-12, but no clean run has used it yet. The release ships every level from the run's routed databases, as the best built from the released commit.
@@ -31,7 +31,7 @@ Flat insertion and skew          596.0 ps and 102.0 ps against 595 and 100 at SS
 Region-off IR, lumped model      VDD 2.13% (the spread model passes)
 ===============================  ==========================================================================
 
-Every open item stands in ``signoff/pending`` with its figure and cause. HANDOFF_SENTENCE
+Every open item stands in ``signoff/pending`` with its figure and cause. ``make handoff`` wrote 40 files in the run, as for releases 1.0 and 1.1. The manifest (copied to ``runs/handoff_manifest.csv``) names commit ``12f2f5a`` with a dirty tree, because the partitions' sign-off had already written its figures to ``runs/signoff.csv`` in the clone when the hand-off step ran.
 
 Release 1.1
 -----------
