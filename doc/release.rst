@@ -4,14 +4,14 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is the router as built at commit ``12f2f5a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-4). The partitions' and the top's ``signoff run signoff/NAME.toml --release`` runs had not been made when this section was written. The run record is ``runs/release_1_2.rst``.
+Release 1.2 is the router as built at commit ``12f2f5a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-4). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``0285fc6``, which holds rel-4's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``: SIGNOFF PASS for ``hop_port_ns`` (29 passed, the record check among them) and SIGNOFF FAIL for ``hop_port_ew`` (28 passed; failed: slack). The top's run had not finished when this was written: of its groups that had ended, slack and ir failed, since the release bars allow no open item, and 23 passed; drc, mutants, levels, goals and record had not ended. The run record is ``runs/release_1_2.rst``.
 
 ======================  ==================  ==================  ==================================================
 Level                   make signoff        --release           State
 ======================  ==================  ==================  ==================================================
-``hop_port_ns``         SIGNOFF PASS        not run             signed off
-``hop_port_ew``         SIGNOFF FAIL        not run             not signed off: setup -1.4 ps at one endpoint
-``router_top``          SIGNOFF FAIL        not run             not signed off: setup -0.03 ps, IR (``tool:``)
+``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``hop_port_ew``         SIGNOFF FAIL        SIGNOFF FAIL        not signed off: setup -1.4 ps at one endpoint
+``router_top``          SIGNOFF FAIL        not finished        not signed off: setup -0.03 ps, IR (``tool:``)
 ======================  ==================  ==================  ==================================================
 
 The top's setup went from -19.0 ps at 36 endpoints to -0.03 ps at one, and its hold from -15.3 ps at FF to met at every corner. Its electrical and clocks groups pass. The buffer at each partition's clock pin and the ECO's kept guides brought flat skew from 116.0 to 102.0 ps and insertion from 600.1 to 596.0 ps, each still just over its limit. ``hop_port_ew`` fell from SIGNOFF PASS in release 1.1 to 1.4 ps short of setup at one endpoint: its ECO rounds came out unlike rel-3's from the same routed database. The partitions' ECO change that followed the run (commit ``bb4ee84``) passed sign-off's slack, electrical and clocks groups on that database in development run part-12, but no clean run has used it yet. The release ships every level from the run's routed databases, as the best built from the released commit.

@@ -94,6 +94,11 @@ Project checks (rel-4)
 
 ``make signoff`` ran 30 steps in 2 h 57 min (13:52 to 16:50), and 26 passed. The partitions' layout (53.8% and 53.9%), scan inputs, power intent, scan flush and hand-off pass, and so do the top's layout check (region 59.2%, channels at most 11.66 um, SLVT 6.0% of 117,057 cells), scan inputs, power intent, clamps (273 of 273), the reset and isolation runs on the RTL and the routed netlists (1,590 through flits), scan flush through its 11 chains (2,012 s), the hand-off (40 files), both activity runs and the spread IR model in both power states (VDD 1.05%, VSS 1.78%, VDD_SW 1.72% on; VDD 1.04%, VSS 0.84% off). The failing steps are the sign-off of ``hop_port_ew`` and of the top (above), flat timing (above) and ``scripts/ir_region_off.tcl``, whose lumped model reads VDD 2.13%, as in rel-3. The hand-off manifest names commit ``12f2f5a`` with a dirty tree, because the partitions' sign-off had already written its figures to ``runs/signoff.csv`` in the clone when the hand-off step ran.
 
+``--release`` runs
+------------------
+
+``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``0285fc6``, which holds rel-4's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``. ``hop_port_ns`` gave SIGNOFF PASS (29 passed, the record check among them) and ``hop_port_ew`` SIGNOFF FAIL (28 passed; failed: slack). The top's run had not finished when this record was written: slack and ir had failed, since the release bars allow no open item, 23 groups had passed, and drc, mutants, levels, goals and record had not ended.
+
 After the run
 -------------
 

@@ -8,14 +8,14 @@ The picture is the routed top of release 1.2 (run rel-4, `make runs/router_top_r
 
 ## Status
 
-Release 1.2 is out (`doc/release.rst`). It was built by one `make signoff` from a clean clone with an empty `build/`, at commit `12f2f5a` (run rel-4). `hop_port_ns` gives **SIGNOFF PASS** and passes every project check. `hop_port_ew` is **not signed off**: sign-off fails on setup alone, 1.4 ps short at one endpoint, where release 1.1 had passed; its ECO rounds came out unlike rel-3's from the same routed database. The top is **not signed off**: setup is 0.03 ps short at one endpoint (it was -19.0 ps at 36), hold passes at every corner (it was -15.3 ps at FF), electrical and clocks pass, and IR drop is open as a `tool:` row: the grid solver hangs each partition's whole current on one node, and the project's spread-current check (`scripts/ir_spread.tcl`) stands in for it and passes in both power states. Flat timing fails at the slow corner on insertion (596.0 ps against 595) and skew (102.0 ps against 100) alone; its setup and hold pass in every corner and mode. `make signoff` passed 26 of its 30 steps. Commit `bb4ee84`, after the release, gives the partitions' ECO rounds the top's kept guides and SLVT swap; development run part-12 ran it on rel-4's routed `hop_port_ew` and sign-off's slack, electrical and clocks groups passed, but no clean run has used it yet. Every miss stands in `signoff/pending` with its figure and cause. All figures below come from run rel-4 unless another run is named. The runs are in `runs/runs.csv`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst`, and `runs/burndown.csv` tracks each class of miss.
+Release 1.2 is out (`doc/release.rst`). It was built by one `make signoff` from a clean clone with an empty `build/`, at commit `12f2f5a` (run rel-4). `hop_port_ns` gives **SIGNOFF PASS**, with `--release` as well (at commit `0285fc6`), and passes every project check. `hop_port_ew` is **not signed off**: sign-off fails on setup alone, 1.4 ps short at one endpoint, where release 1.1 had passed; its ECO rounds came out unlike rel-3's from the same routed database. The top is **not signed off**: setup is 0.03 ps short at one endpoint (it was -19.0 ps at 36), hold passes at every corner (it was -15.3 ps at FF), electrical and clocks pass, and IR drop is open as a `tool:` row: the grid solver hangs each partition's whole current on one node, and the project's spread-current check (`scripts/ir_spread.tcl`) stands in for it and passes in both power states. Flat timing fails at the slow corner on insertion (596.0 ps against 595) and skew (102.0 ps against 100) alone; its setup and hold pass in every corner and mode. `make signoff` passed 26 of its 30 steps. Commit `bb4ee84`, after the release, gives the partitions' ECO rounds the top's kept guides and SLVT swap; development run part-12 ran it on rel-4's routed `hop_port_ew` and sign-off's slack, electrical and clocks groups passed, but no clean run has used it yet. Every miss stands in `signoff/pending` with its figure and cause. All figures below come from run rel-4 unless another run is named. The runs are in `runs/runs.csv`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst`, and `runs/burndown.csv` tracks each class of miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest of ten port directions | 1000 flits per 1000 cycles | 1000 | bench `test=workload` |
 | Zero-load latency, pin to pin | at most 12 cycles | 11 | bench `test=zero_load` |
 | Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc` |
-| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | `hop_port_ns` PASS; `hop_port_ew` FAIL on setup (-1.4 ps at one endpoint) | rel-4 |
+| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | `hop_port_ns` PASS, and PASS with `--release`; `hop_port_ew` FAIL on setup (-1.4 ps at one endpoint) | rel-4 |
 | Sign-off, `router_top` | SIGNOFF PASS | FAIL on setup (-0.03 ps at one endpoint); open: ir (a `tool:` row); the rest pass | rel-4 |
 | Outline | at most 7,700 um2 a partition, 48,400 um2 the top | 7,619 um2, 46,843 um2 | rel-4 |
 | Setup and hold, partitions, every mode and corner | met | setup +1.5 and -1.4 ps, hold +3.8 and +7.4 ps | rel-4 |
