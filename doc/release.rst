@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is the router as built at commit ``12f2f5a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-4). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``0285fc6``, which holds rel-4's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``: SIGNOFF PASS for ``hop_port_ns`` (29 passed, the record check among them) and SIGNOFF FAIL for ``hop_port_ew`` (28 passed; failed: slack). The top's run had not finished when this was written: of its groups that had ended, slack and ir failed, since the release bars allow no open item, and 23 passed; drc, mutants, levels, goals and record had not ended. The run record is ``runs/release_1_2.rst``.
+Release 1.2 is the router as built at commit ``12f2f5a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-4). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``0285fc6``, which holds rel-4's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``: SIGNOFF PASS for ``hop_port_ns`` (29 passed, the record check among them) and SIGNOFF FAIL for ``hop_port_ew`` (28 passed; failed: slack). The top's run never finished: the session ended while it ran. Of its groups that had ended, slack and ir failed, since the release bars allow no open item, and 24 passed, drc among them; mutants, levels, goals and record never ended, so the top has no --release verdict. The run record is ``runs/release_1_2.rst``.
 
 ======================  ==================  ==================  ==================================================
 Level                   make signoff        --release           State

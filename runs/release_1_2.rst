@@ -97,7 +97,7 @@ Project checks (rel-4)
 ``--release`` runs
 ------------------
 
-``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``0285fc6``, which holds rel-4's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``. ``hop_port_ns`` gave SIGNOFF PASS (29 passed, the record check among them) and ``hop_port_ew`` SIGNOFF FAIL (28 passed; failed: slack). The top's run had not finished when this record was written: slack and ir had failed, since the release bars allow no open item, 23 groups had passed, and drc, mutants, levels, goals and record had not ended.
+``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``0285fc6``, which holds rel-4's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``. ``hop_port_ns`` gave SIGNOFF PASS (29 passed, the record check among them) and ``hop_port_ew`` SIGNOFF FAIL (28 passed; failed: slack). The top's run never finished: the session ended while it ran, and with it the run. Its log holds 24 groups that passed, drc among them (97 of 484 windows), and slack and ir that failed, since the release bars allow no open item; mutants, levels, goals and record never ended, so the top has no --release verdict.
 
 After the run
 -------------
