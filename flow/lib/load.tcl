@@ -28,10 +28,10 @@ proc open_stage {stage} {
 # Set wire parasitics and routing layers
 # Clock nets are estimated on M5, which the tree will use, in place of the platform's average of 51 ohm/um.
 proc set_parasitics {} {
-  global platform_dir min_signal_layer max_signal_layer
+  global platform_dir min_signal_layer max_signal_layer min_clock_layer
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 }
 

@@ -69,4 +69,6 @@ set scan_twins {
 # Routing layers
 set min_signal_layer M2
 set max_signal_layer M6
+# Clock nets route from this layer up; a level may raise it
+set min_clock_layer M2
 set supply_pin_layer M6

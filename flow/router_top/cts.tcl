@@ -216,6 +216,59 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Bring the register and controller branch heads back to the mouth
+# The tree builder moves the driver of each net that it is given to that net's tree: in rel-4 the heads of clk_regs and clk_control went from the mouth to (107.9, 134.2) and (97.3, 126.4). The trunk's mouth net then ran 135 um to reach them, and its buffer took 63 ps at SS, on every partition's branch as well. Each head goes back to the mouth, and its net gets a repeater every branch_step_um on the way to its loads, as the partition branches do. These branches are delayed to the target afterwards, so their longer path costs nothing.
+proc restore_head {inst_name x y step master} {
+  global block
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no branch head $inst_name"
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set net [[$inst findITerm Y] getNet]
+  set base [$net getName]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue
+  }]
+  if {![llength $loads]} {
+    error "branch head $inst_name drives nothing"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] -> load_x load_y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $load_x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $load_y]}]
+  }
+  set to_x [expr {$sum_x / [llength $loads]}]
+  set to_y [expr {$sum_y / [llength $loads]}]
+  set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+  set repeaters [expr {max(int(ceil($length / $step)) - 1, 0)}]
+  # The repeaters stand on an L from the mouth, across first and then up or down
+  set across [expr {abs($to_x - $x)}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set walked [expr {$length * $index / ($repeaters + 1)}]
+    if {$walked <= $across} {
+      set repeater_x [expr {$x + ($to_x > $x ? $walked : -$walked)}]
+      set repeater_y $y
+    } else {
+      set repeater_x $to_x
+      set repeater_y [expr {$y + ($to_y > $y ? 1 : -1) * ($walked - $across)}]
+    }
+    set net [add_buffer ${base}_repeater$index $master $repeater_x $repeater_y $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts [format "flow: branch head %s back from (%.1f, %.1f) to the mouth, %.0f um to its loads with %d repeaters" \
+    $inst_name [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] $length $repeaters]
+}
+foreach head {clk_regs_buffer clk_control_buffer} {
+  restore_head $head $channel_x $mouth_y $branch_step_um $head_master
+}
+
 # Hang each controller register on the nearest leaf of its tree
 # The controller's registers are scattered (clamp enable copies round the fence, loc_stop_req beside its pin), and the tree builder gave them two leaves, one of which spanned 58 x 64 um to u_ctrl.drop_local while the other leaf's buffer stood beside it: 69.7 ps of clock slew against 60 at TT (rel-2). A pin moves only to a leaf with the same parent, one stage deep alike, so the branch's balance stays as it was.
 set control_leaves {}
@@ -479,6 +532,7 @@ foreach group {registers control region} {
 dict for {group head} $branch_heads {
   delay_branch $group $head $target
 }
+trim_partition_branches $target $pin_buffer_masters $pin_slew_limit_ps
 legalize
 estimate_parasitics -placement
 

@@ -127,7 +127,8 @@ if {!$mend_only} {
     error "eco: no registers on port paths"
   }
 
-  repair_timing -setup -setup_margin 5 -repair_tns 20 -verbose
+  # The margin is 10 ps: in rel-4 the second round's repair and swap read +5.5 ps in the session and the reroute took all of it off (-0.03 ps at sign-off).
+  repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
   puts [format "flow: eco: func mode after setup repair, setup WNS %.1f ps (slow)" [sta::worst_slack -corner slow -max]]
 
   # Give the registers that setup repair left short the SLVT flavour

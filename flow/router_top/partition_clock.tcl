@@ -135,3 +135,54 @@ proc balance_partition_branches {goal early_ps guard_ps master} {
   }
   return $changes
 }
+
+# Trim each partition's branch with the size of the buffer at its pin
+# A delay buffer moves a branch by 20 to 25 ps at SS, finer than the branches can be placed: the two hop_port_ew branches, 102 and 133 um long, reached their pins 10 ps apart at the tree stage and 29 ps apart routed (rel-4), so one of them stayed a part of a step early, or late with no delay left to take off, and flat skew read 102.0 ps against 100. The buffer at a partition's pin drives only that pin and a micron of wire, and its size moves the pin's arrival a few ps a step. Each branch takes the size from masters that brings its registers' mean nearest the goal, keeping the pin's slew at SS within slew_limit_ps. Placement parasitics are estimated again after each swap. The tree stage alone calls it: in the timing ECO, on extracted parasitics, the same trial of sizes left the estimator inconsistent and repair_timing stopped on EST-0104 (development run top-route-17), and it would delay early partitions towards the top's mean, which costs setup on their outputs into the allocator.
+# It returns the number of buffers whose size changed.
+proc trim_partition_branches {goal masters slew_limit_ps} {
+  global block partitions partition_mean
+  set db [ord::get_db]
+  set changed 0
+  dict for {name spec} $partitions {
+    set own_mean [dict get $partition_mean [lindex $spec 0]]
+    set buffer [$block findInst clk_${name}_pin_buffer]
+    if {$buffer eq "NULL"} {
+      error "no buffer clk_${name}_pin_buffer at $name/clk"
+    }
+    set original [[$buffer getMaster] getName]
+    set best $original
+    set best_error -1
+    set report {}
+    foreach master [concat [list $original] $masters] {
+      set cell [$db findMaster $master]
+      if {$cell eq "NULL"} {
+        error "no master $master for the partition pin buffers"
+      }
+      $buffer swapMaster $cell
+      estimate_parasitics -placement
+      set pin [get_pins $name/clk]
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+        error "no clock arrival at $name/clk"
+      }
+      set error [expr {abs($arrival + $own_mean - $goal)}]
+      lappend report [format "%s %.1f/%.1f" [regsub {_ASAP7_75t_R$} $master ""] $arrival $slew]
+      if {$slew <= $slew_limit_ps && ($best_error < 0 || $error < $best_error - 0.05)} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$best_error < 0} {
+      error "no pin buffer size keeps $name/clk within $slew_limit_ps ps of slew"
+    }
+    $buffer swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+    if {$best ne $original} {
+      incr changed
+    }
+    puts [format "flow: trim %s: pin buffer %s (was %s), registers' mean %.1f ps against %.1f ps; sizes (pin arrival/slew): %s" \
+      $name $best $original [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $own_mean}] $goal [join $report ", "]]
+  }
+  return $changed
+}

@@ -84,8 +84,11 @@ set macro_gap_um 6.48
 set macro_halo_um 1.08
 
 # Clock tree
-# Every register and register file clock pin in the hierarchy is built to one target arrival at the slow corner. The target is where the two hop_port_ew branches arrive undelayed: each branch ends in a buffer at its partition's pin, and at the tree stage u_hop_w's registers then reach their mean at 512 ps and u_hop_e's at 523 ps, since hop_port_ew's own tree is 23 ps later than hop_port_ns's. Every other branch is delayed to meet them. At 500 ps (rel-3) u_hop_e's registers already reached their mean 17 ps after the target, undelayed, while every other branch was delayed to 500. Flat timing of the routed tree reads every branch about 30 ps later than the tree stage, so the latest register comes to about 523 + 29 + 30 = 582 ps against the insertion limit of 595 (the first ECO round of development run top-route-13 read u_hop_e's latest at 586.1 ps). The timing ECO brings the partitions to the routed mean again (partition_clock.tcl).
-set clock_target_ps 515.0
+# Every register and register file clock pin in the hierarchy is built to one target arrival at the slow corner. The target is where the two hop_port_ew branches arrive undelayed: each branch ends in a buffer at its partition's pin, and with the register and controller heads kept at the mouth (cts.tcl) the tree stage of development run top-route-17 put u_hop_w's registers' mean at 499.5 ps and u_hop_e's at 509.9 ps, since hop_port_ew's own tree is 23 ps later than hop_port_ns's. Every other branch is delayed to meet them, and the pin buffers' size trims each partition to the target. At 500 ps (rel-3) u_hop_e's registers already reached their mean 17 ps after the target, undelayed; at 515 ps (rel-4), with the heads dragged off the mouth by the tree builder and the clock wires largely on M2 and M3, the routed tree came about 30 ps later than the tree stage and flat insertion read 596.0 ps against 595. The timing ECO brings the partitions to the routed mean again (partition_clock.tcl).
+set clock_target_ps 505.0
+# Sizes that the buffer at a partition's clock pin may take to trim its branch, and the most slew that it may leave at the pin at SS. At BUFx12f the routed pins of rel-4 read 17.9 to 37.2 ps of slew.
+set pin_buffer_masters {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set pin_slew_limit_ps 50.0
 # The top's own branches are delayed at their heads only while their latest register stays within this much of the target.
 set clock_late_ps 25.0
 # A leaf of the top's own trees whose registers reach their clock more than this before the target gets delay buffers. The local port's input registers sat on early leaves 90 ps before the mean (run top-route-2), against a port register limit of 47 ps.
@@ -120,6 +123,8 @@ set route_hold_floor_ps -100.0
 # Routing layers
 # The top routes signals up to M7, over the partitions, and keeps M8 and M9 for power.
 set max_signal_layer M7
+# Clock nets route on M4 and above. The tree is built and balanced on M5's resistance (set_parasitics), while the router had put the trunk and branch nets largely on M2 and M3: in rel-4 the trunk's first stage ran 108 um there (37.6 ps of wire, 115 ps of slew at the mouth at SS) and u_hop_e's last repeater net 58 um (its pin buffer then took 46 ps against 28 to 38 ps at the other partitions), so the routed branches came up to 30 ps apart where the tree stage had them within 10.
+set min_clock_layer M4
 
 # Scan
 # The top's chains 8 to 10 each hold one clock domain and are stitched by the top's own step, so the library's stitching by count is left out.
