@@ -60,7 +60,7 @@ The strip is 7.56 um (28 rows) tall at ``top-fp-6`` and runs along the south edg
 
 The clock trunk runs from the corner along the strip and up the W-S channel into the centre, and branches there to the four partition clock pins on their inner edges and to the top's own registers. The fence is never crossed by an always-on buffer. The region's registers and macros hang below their own always-on clock gate ``u_region_clock_gate``, which stands outside the fence at the mouth of the W-S channel. The strip and the channel carry soft placement blockages, because the logic that the placer put there overflowed global routing at the channel's mouth (run top-place-10), so the tree stage places the region's gate there itself.
 
-Every register and register file clock pin in the hierarchy is built to one target arrival of 515 ps at the slow corner. A partition's registers are reached at the arrival at its clock pin plus its own tree, whose mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. Each partition's branch has a repeater every 75 um at most and ends in a buffer beside the partition's clock pin, and it is delayed at its head until that mean meets the target. The top's own branches are the registers, the controller and the region. Each is delayed at its head only while its latest register stays within 25 ps of the target, and every leaf whose registers reach their clock more than 15 ps before the target then gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
+Every register and register file clock pin in the hierarchy is built to one target arrival of 505 ps at the slow corner. A partition's registers are reached at the arrival at its clock pin plus its own tree, whose mean comes from the record that its views carry (``hop_port_ns_clock.txt``), because the timing model gives only the earliest and latest register. Each partition's branch has a repeater every 75 um at most and ends in a buffer beside the partition's clock pin, and it is delayed at its head until that mean meets the target. The top's own branches are the registers, the controller and the region. Each is delayed at its head only while its latest register stays within 25 ps of the target, and every leaf whose registers reach their clock more than 15 ps before the target then gets a delay buffer in front of its driver, one a round, until none is early. The tree builder does not balance the branches below the region's inner clock gates against the ungated ones, and without this step the local port's input registers reached their clock 90 ps before the mean (run top-route-2), while the specification's port register limit is 47 ps.
 
 The controller's registers have a branch of their own. Its clamp enable copies stand beside their clamps round the fence and ``loc_stop_req`` beside its pin, and on the registers' tree they hung from long nets and reached the clock about 100 ps after the port registers' mean (run top-route-3). The tree builder gives that branch two leaves, and each controller pin is then moved to the nearer of the two, which share a parent and so one depth: in rel-2 one leaf ran 58 x 64 um to ``u_ctrl.drop_local`` past the other leaf's buffer and gave it 69.7 ps of clock slew at TT against 60.
 
@@ -68,11 +68,19 @@ The region's clock gate is swapped to ICGx4 before the tree is built. Synthesis 
 
 The buffer at each partition's clock pin came in after rel-3. There the last repeater of each branch drove the 22 fF pin from the far end of its wire: the routed nets to ``u_hop_e`` and ``u_hop_n`` (about 61 um and 2.0 kohm, on M2 and M3) took 46 and 24 ps from repeater to pin against 4 ps to ``u_hop_s``, ``u_hop_e``'s pin saw 145 ps of slew, and its own tree then reached its registers 15 ps later than ``u_hop_w``'s. Flat timing read those two partitions about 48 ps after the other two, and 116.0 ps of skew. With a buffer at the pin the long wire carries a light load, and the estimate on placement wires comes close to the routed branch.
 
+Three changes after rel-4 take the routed branches closer to the tree stage's estimate:
+
+- The heads of the registers' and the controller's branches stay at the trunk's mouth. The tree builder moves the driver of every net that it is given to that net's tree, and in rel-4 it had carried those two heads from the mouth to (107.9, 134.2) and (97.3, 126.4). The mouth net then ran 135 um to reach them, and its BUFx16f took 63 ps at SS with 115 ps of slew at its input, on every partition's branch. The tree stage now puts both heads back and repeats their nets every 75 um up to their trees; both branches are delayed to the target afterwards, so their longer path costs nothing.
+- The top routes its clock nets on M4 to M7 (``min_clock_layer`` in ``flow/router_top/setup.tcl``), while signals keep M2 to M7. The tree is built and balanced on M5's resistance, and in rel-4 the router had put the trunk's first stage 108 um on M2 and M3 (37.6 ps of wire) and ``u_hop_e``'s last repeater net 58 um there, whose 47 ps of slew made its pin buffer take 46 ps against 28 to 38 ps at the other partitions. The partitions keep M2 for their clock nets.
+- A delay buffer moves a branch 20 to 25 ps at SS, while the two ``hop_port_ew`` branches (102 and 133 um) come about 10 ps apart undelayed. After the head delays, the tree stage tries each size of the pin buffer from BUFx6f to BUFx24 and keeps the one that brings the partition's mean nearest the target, with at most 50 ps of slew at the pin (``trim_partition_branches``). The sizes move a pin 1 to 14 ps, and BUFx12f is the fastest, so the trim can only delay. The ECO does not trim: on extracted parasitics the same trial of sizes left the estimator inconsistent and stopped repair_timing on EST-0104 (development run top-route-17), and it would delay early partitions towards the top's mean, which costs setup on their outputs.
+
 The timing ECO balances the partition branches again on the extracted parasitics (``flow/router_top/partition_clock.tcl``). Each partition's mean register arrival, its pin arrival plus its own mean, is compared with the mean clock arrival of the top's own registers. A partition that is late by more than half a buffer step loses one of its head's delay buffers, and one that is more than 20 ps early gets one, unless its latest register would come within 20 ps of the insertion limit. Delay is added only for skew, since a later partition clock delays the partition's outputs into the allocator: one buffer added to ``u_hop_w`` on rel-3's first round (development run top-route-15) took sign-off's setup from ``u_hop_w/sw_restart`` to -28.2 ps.
 
 The target was 540 ps until release 1.0, and 500 ps in release 1.1. The routed, extracted tree reads later than the tree stage's estimate: in rel-2 flat timing put ``u_hop_n``'s latest register at 634.5 ps against 571.2 ps at the tree stage, 63 ps later, and the top's at 616.8 against 563.1. At 500 ps the latest partition register comes to about 500 + 28 + 63 = 591 ps against the limit of 595, and every branch reaches the target undelayed or with delay: the partitions' own means put their branches at 458 to 501 ps, the top's registers end by 497 ps and the region by 515 ps. Development run top-route-11 (rel-2's placed top and partition views) read 532.8 ps of insertion and 95.7 ps of skew at its tree stage, and 580.6 ps and 96.3 ps in flat timing of the routed top.
 
-The target is 515 ps from release 1.2. With the buffers at the partition pins, the two ``hop_port_ew`` branches are the latest undelayed: at the tree stage of development run top-route-13 (rel-3's placed top and partition views) ``u_hop_w``'s registers reach their mean at 512.4 ps and ``u_hop_e``'s at 522.9 ps, and at 500 ps every other branch would sit 12 to 23 ps before them. Every other branch is now delayed to 515 ps. The routed tree reads about 40 ps later than the tree stage: after top-route-13's first ECO round flat timing put ``u_hop_e``'s latest register at 586.1 ps against 546.3 ps at the tree stage, 9 ps inside the limit.
+The target was 515 ps in release 1.2. With the buffers at the partition pins, the two ``hop_port_ew`` branches are the latest undelayed: at the tree stage of development run top-route-13 (rel-3's placed top and partition views) ``u_hop_w``'s registers reach their mean at 512.4 ps and ``u_hop_e``'s at 522.9 ps, and at 500 ps every other branch would sit 12 to 23 ps before them. Every other branch was delayed to 515 ps. The routed tree read about 40 ps later than the tree stage: after top-route-13's first ECO round flat timing put ``u_hop_e``'s latest register at 586.1 ps against 546.3 ps at the tree stage, and in rel-4 at 596.0 ps, 1 ps over the limit.
+
+The target is 505 ps from release 1.3. With the heads at the mouth, the partition branches reach their pins about 12 ps sooner, and at the tree stage of development run top-route-17 (rel-4's scan database and partition views) ``u_hop_w``'s registers reach their mean at 499.5 ps and ``u_hop_e``'s at 509.9 ps undelayed. At 505 ps both stay undelayed, and the trim takes ``u_hop_w`` to 503.9 ps. The first ECO round's extraction in top-route-17 read the partition pins 5 to 20 ps later than the tree stage (rel-4: up to 45 ps), with ``u_hop_e`` and ``u_hop_w`` 7.8 ps apart.
 
 The target follows from the partitions' own trees and the insertion limit:
 
@@ -81,11 +89,11 @@ Item                                               Value (ps, SS)               
 =================================================  ============================  =================
 ``hop_port_ns`` own tree, min / mean / max         189.8 / 230.7 / 255.2         rel-3
 ``hop_port_ew`` own tree, min / mean / max         214.3 / 253.9 / 283.1         rel-3
-``u_hop_e`` undelayed at the tree stage, mean      522.9                         top-route-13
+``u_hop_e`` undelayed at the tree stage, mean      509.9                         top-route-17
 Latest partition register after its mean           +29 (``hop_port_ew``)         rel-3
-Routed flat arrival over the tree stage's, latest  +40 (586.1 against 546.3)     top-route-13
+Routed pin arrival over the tree stage's          +5 to +20                     top-route-17
 Region tree before balancing, max                  515.3                         top-route-11
-Target arrival                                     515
+Target arrival                                     505
 Latest register allowed                            595
 =================================================  ============================  =================
 
@@ -95,19 +103,19 @@ The region's inner clock gates stand ahead of their own subtrees, about 160 ps b
 
 The timing ECO on the routed top runs the leaf rounds again on the extracted parasitics, since the tree was balanced on estimated clock wires. It then repairs setup with sign-off's func constraints, which hold ``scan_en`` and ``test_mode`` at 0 and set the chain inputs false for setup, before it returns to the flow's own mode for slew and hold repair. Each round reroutes globally, because repair reads the nets that it changes from global routes built in its own session, and the detailed router then routes every net again. The nets that a round leaves unchanged get their guides from the route before it back first, so that they are routed on the layers and through the cells that they had (``eco_restore_guides`` in ``flow/lib/eco_steps.tcl``): in rel-3, with new guides everywhere, the second round's reroute made the region's clock gate 15 ps slower and took hold at FF from the round's 8.0 ps to -15.3 ps at sign-off, and repeated with the old guides (top-route-15) the flow read 2.8 ps after the reroute and sign-off found no hold miss at any corner.
 
-The branch arrivals after the tree stage at the slow corner, with placement parasitics, are those of development run top-route-13 (target 515 ps):
+The branch arrivals after the tree stage at the slow corner, with placement parasitics, are those of development run top-route-17 (target 505 ps; ``flow: final clk`` lines of its tree stage log):
 
 ==========================  ==============  ====================================
 Branch                      Pin arrival     Registers, min / mean / max (ps)
 ==========================  ==============  ====================================
-Top registers                               499.8 / 519.2 / 539.9
-Controller                                  518.6 / 527.2 / 533.8
-Region (VDD_SW)                             497.9 / 523.6 / 536.2
-``u_hop_w``                 257.9 ps        455.2 to 535.5
-``u_hop_s``                 286.3 ps        459.5 to 538.4
-``u_hop_n``                 285.9 ps        459.0 to 537.9
-``u_hop_e``                 268.7 ps        466.1 to 546.3
-Flat estimate                               insertion 546.3, skew 91.1
+Top registers                               488.3 / 505.2 / 525.4
+Controller                                  509.2 / 517.6 / 522.8
+Region (VDD_SW)                             487.2 / 519.2 / 536.2
+``u_hop_w``                 249.6 ps        444.6 to 528.4
+``u_hop_s``                 275.3 ps        448.4 to 527.3
+``u_hop_n``                 273.6 ps        446.7 to 525.6
+``u_hop_e``                 257.6 ps        452.6 to 536.4
+Flat estimate                               insertion 536.4, skew 91.8
 ==========================  ==============  ====================================
 
 The flow's estimate uses each partition's slow view for its own tree. Flat timing with the routed parasitics of every level is the measure that counts (see the run records).

@@ -101,3 +101,4 @@ part-12,hop_port_ew,GDS,0.4,,6.4,0,0,,"development run (commit bb4ee84's partiti
 rel-4,hop_port_ns,GDS,1.5,0,3.8,0,0,2914.9,"full run (make signoff in a clean clone at commit 12f2f5a, 2 h 57 min): the same figures as rel-3; SIGNOFF PASS; utilization 53.8%; IR 0.35%; 40.3 mW"
 rel-4,hop_port_ew,GDS,-1.4,0,7.4,0,0,2914.6,"full run as hop_port_ns; SIGNOFF FAIL on setup alone (rst_n to link_tx_word[4]_reg/D, 1 of 8008 endpoints); the ECO rounds came out unlike rel-3's from a routed database whose stage figures matched (first round's extraction -43.1 ps against -48.8 ps); utilization 53.9%; IR 0.37%; 40.5 mW"
 rel-4,router_top,GDS,-0.03,,5.8,0,0,6380.7,"full run (commit 12f2f5a): buffers at the partition clock pins, target 515 ps, ECO branch balance, kept guides and SLVT swap; SIGNOFF FAIL on setup (-0.03 ps at one endpoint, u_hop_s/sw_credit_vc[1] to u_alloc.g_input[3].u_input.ready[3]) and levels (hop_port_ew's report), open ir (tool, VDD 2.27%, VSS 2.31%); hold met at every corner; electrical and clocks pass (clock slew 45.6 ps, port register skew 22.4 ps); flat timing: insertion 596.0 ps and skew 102.0 ps at SS (fail), setup and hold pass everywhere; 215.5 mW"
+top-route-17,router_top,GDS,18.2,,7.2,0,0,,"development run (commit 413381a's top flow, 8 threads, the ECO rounds at low priority) from rel-4's scan database and partition views: register and controller heads kept at the mouth, clock nets on M4 to M7, pin buffer trim, target 505 ps, ECO setup margin 10 ps; tree stage insertion 536.4 ps and skew 91.8 ps; repair stage setup -8.8 ps (rel-4: -25.8); route 0 violations; first ECO round: partition pins 5 to 20 ps after the tree stage, setup in func mode +10.3 ps after repair and swap; second round: the reroute took u_hop_w's pin 11 ps later (same route, more coupling on its head net) and func setup to -6.3 ps, repaired to +10.5 ps; sign-off of slack, electrical and clocks after the second round: setup +18.2 ps at SS, hold +7.2 ps at FF, electrical and clocks pass; flat timing (func, slow and fast): insertion 560.3 ps, skew 84.9 ps, setup +1.5 ps, hold +3.8 ps; a first form with a pin buffer trim in the ECO stopped on EST-0104 in repair_timing and was dropped"
