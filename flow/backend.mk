@@ -10,7 +10,7 @@ $(call write_stamp,$(BUILD)/$(1)/route.stamp,$(SETTINGS) $(LIB)/route.tcl $(LIB)
 $(call write_stamp,$(BUILD)/$(1)/eco.stamp,$(SETTINGS) $(LIB)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/route.stamp)
 $(call write_stamp,$(BUILD)/$(1)/eco2.stamp,$(SETTINGS) $(LIB)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/eco.stamp)
 $(call write_stamp,$(BUILD)/$(1)/eco3.stamp,$(SETTINGS) $(LIB)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(LIB)/report.tcl flow/$(1)/setup.tcl flow/sdc/hop_port.sdc,$(BUILD)/$(1)/eco2.stamp)
-$(call write_stamp,$(BUILD)/$(1)/final.stamp,$(SETTINGS) $(LIB)/final.tcl flow/$(1)/setup.tcl,$(BUILD)/$(1)/eco3.stamp)
+$(call write_stamp,$(BUILD)/$(1)/final.stamp,$(SETTINGS) $(LIB)/final.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl flow/$(1)/setup.tcl,$(BUILD)/$(1)/eco3.stamp)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_stamps,$(partition))))
 

@@ -283,3 +283,66 @@ proc swap_setup_registers {margin_ps hold_margin_ps} {
   puts "flow: eco: $count registers at setup misses swapped to SLVT"
   return $count
 }
+
+# Swap Vt on the paths that still miss setup, on a routed database
+# A faster flavour keeps the cell's footprint and pins, so the routed wires and their extraction stay valid, and no reroute moves the paths again. Cells on every path under margin_ps of setup at the slow corner, and the capturing register, through its output since a faster flavour has a shorter setup time, go one flavour faster (RVT to LVT, LVT to SLVT) in rounds, while their output keeps hold_margin_ps of hold. setup_mode and hold_mode are scripts that load the constraints in which setup is judged and hold is checked; empty, the session's own constraints serve both.
+proc final_vt_swap {margin_ps hold_margin_ps setup_mode hold_mode} {
+  set faster {R L L SL}
+  set swapped 0
+  for {set round 0} {$round < 10} {incr round} {
+    if {$setup_mode ne ""} {
+      uplevel #0 $setup_mode
+    }
+    if {[sta::worst_slack -corner slow -max] >= $margin_ps} {
+      break
+    }
+    # Collect the output pins first, because a hold query below invalidates the paths
+    set outputs {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin_ps -group_path_count 200 -endpoint_path_count 1] {
+      set endpoint [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {[llength $endpoint]} {
+        foreach pin [get_pins -quiet -of_objects $endpoint -filter "direction == output"] {
+          dict set outputs [get_full_name $pin] 1
+        }
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          dict set outputs [get_full_name $pin] 1
+        }
+      }
+    }
+    if {$hold_mode ne ""} {
+      uplevel #0 $hold_mode
+    }
+    set candidates {}
+    foreach name [dict keys $outputs] {
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || [lsearch -exact $candidates $inst] >= 0} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base vt]} {
+        continue
+      }
+      if {[get_property $pin slack_min] < $hold_margin_ps} {
+        continue
+      }
+      lappend candidates $inst
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    foreach inst $candidates {
+      regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base vt
+      $inst swapMaster [[ord::get_db] findMaster $base[dict get $faster $vt]]
+      incr swapped
+    }
+  }
+  if {$setup_mode ne ""} {
+    uplevel #0 $setup_mode
+  }
+  puts [format "flow: %d Vt swaps, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    $swapped [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+  return $swapped
+}

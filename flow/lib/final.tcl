@@ -5,57 +5,14 @@ open_stage eco3
 set block [ord::get_db_block]
 
 # Swap Vt on the paths that still miss setup
-# The second ECO round's reroute can leave a few ps of setup, which another reroute would only move. A faster flavour keeps the cell's footprint and pins, so the routed wires and their extraction stay valid. A cell or register is swapped only while its output keeps 8 ps of hold.
+# The last ECO round's reroute can leave a few ps of setup, which another reroute would only move (final_vt_swap in eco_steps.tcl).
 foreach corner $corners {
   read_spef -corner $corner $build/eco3.spef
 }
 set ::clock_tree_built 1
 read_constraints
-set faster {R L L SL}
-set swapped 0
-for {set round 0} {$round < 10 && [sta::worst_slack -corner slow -max] < 0} {incr round} {
-  # Collect the output pins first, because a hold query below invalidates the paths
-  # The capturing register counts too, through its output, since a faster flavour has a shorter setup time.
-  set outputs {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set endpoint [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {[llength $endpoint]} {
-      foreach pin [get_pins -quiet -of_objects $endpoint -filter "direction == output"] {
-        dict set outputs [get_full_name $pin] $pin
-      }
-    }
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        dict set outputs [get_full_name $pin] $pin
-      }
-    }
-  }
-  set candidates {}
-  dict for {name pin} $outputs {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst eq "NULL" || [lsearch -exact $candidates $inst] >= 0} {
-      continue
-    }
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base vt]} {
-      continue
-    }
-    if {[get_property $pin slack_min] < 8.0} {
-      continue
-    }
-    lappend candidates $inst
-  }
-  if {![llength $candidates]} {
-    break
-  }
-  foreach inst $candidates {
-    regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base vt
-    $inst swapMaster [[ord::get_db] findMaster $base[dict get $faster $vt]]
-    incr swapped
-  }
-}
-puts [format "flow: %d Vt swaps, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
-  $swapped [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+source $root/flow/lib/eco_steps.tcl
+final_vt_swap 0.0 8.0 {} {}
 
 # Fill the empty sites in every flavour
 # The placer fills beside each cell with its own implant. Decap cells are left out, because they can break spacing to wires that are already routed.

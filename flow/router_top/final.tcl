@@ -2,13 +2,34 @@
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
 # The last ECO round's database; a development run may name another
+set last_stage eco2
 if {[info exists ::env(ECO_LAST)]} {
-  open_stage $::env(ECO_LAST)
-} else {
-  open_stage eco2
+  set last_stage $::env(ECO_LAST)
 }
+open_stage $last_stage
 source $build/floorplan_shapes.tcl
 set block [ord::get_db_block]
+
+# Swap Vt on the paths that still miss setup
+# Each ECO round's reroute moves the allocator's paths from the partitions' credit flags: in rel-5 the second round's repair and swap read +12.3 ps in sign-off's func mode, and sign-off read -4.3 ps at u_hop_w/sw_credit_vc[2] into u_alloc.g_input[3].u_input.ready[3] after the reroute. A faster flavour keeps the routed wires valid (final_vt_swap in eco_steps.tcl), so setup is judged here on the last round's extraction in sign-off's func mode and kept 5 ps clear, and hold in the flow's own mode, which leaves scan_en free and so also times the shift paths.
+set_parasitics
+foreach corner $corners {
+  read_spef -corner $corner $build/$last_stage.spef
+}
+set ::clock_tree_built 1
+source $root/flow/lib/eco_steps.tcl
+set signoff_func {
+  set ::env(SIGNOFF_MODE) func
+  read_constraints
+}
+set flow_own {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  read_constraints
+}
+final_vt_swap 5.0 8.0 $signoff_func $flow_own
+uplevel #0 $flow_own
 
 # Remove supply vias between M7 and M8 that their straps do not enclose
 # pdngen put one via row at the end of a core M8 strap that the fence cuts, over a fence M7 strap it barely overlaps, and the M7 straps over the partitions copy via rows that reach past their ends. Each such via breaks V7.AUX.1 (150 markers at the fence's west edge in the sign-off of top-route-6), and the straps keep their other vias.
