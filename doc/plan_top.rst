@@ -103,6 +103,8 @@ The region's inner clock gates stand ahead of their own subtrees, about 160 ps b
 
 The timing ECO on the routed top runs the leaf rounds again on the extracted parasitics, since the tree was balanced on estimated clock wires. It then repairs setup with sign-off's func constraints, which hold ``scan_en`` and ``test_mode`` at 0 and set the chain inputs false for setup, before it returns to the flow's own mode for slew and hold repair. Each round reroutes globally, because repair reads the nets that it changes from global routes built in its own session, and the detailed router then routes every net again. The nets that a round leaves unchanged get their guides from the route before it back first, so that they are routed on the layers and through the cells that they had (``eco_restore_guides`` in ``flow/lib/eco_steps.tcl``): in rel-3, with new guides everywhere, the second round's reroute made the region's clock gate 15 ps slower and took hold at FF from the round's 8.0 ps to -15.3 ps at sign-off, and repeated with the old guides (top-route-15) the flow read 2.8 ps after the reroute and sign-off found no hold miss at any corner.
 
+Each round's reroute still moves the allocator's paths from the partition credit flags, whose nets the round's repair changed: in rel-5 the second round read +12.3 ps in sign-off's func mode and sign-off -4.3 ps. From commit ``3662af5`` the final stage swaps the cells on every path under 5 ps of setup, and the capturing registers, one Vt flavour faster on the routed wires (``final_vt_swap`` in ``flow/lib/eco_steps.tcl``), with setup judged in sign-off's func mode on the last round's extraction and hold, 8 ps, in the flow's own mode. A faster flavour keeps the cell's footprint and pins, so nothing is rerouted; on rel-5's database (development run top-final-1) 45 swaps gave +5.5 ps at sign-off.
+
 The branch arrivals after the tree stage at the slow corner, with placement parasitics, are those of development run top-route-17 (target 505 ps; ``flow: final clk`` lines of its tree stage log):
 
 ==========================  ==============  ====================================

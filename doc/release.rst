@@ -1,6 +1,34 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the router as built at commit ``413381a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-5). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``22828ee``, which holds rel-5's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``. The run record is ``runs/release_1_3.rst``.
+
+======================  ==================  ==================  ==================================================
+Level                   make signoff        --release           State
+======================  ==================  ==================  ==================================================
+``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``router_top``          SIGNOFF FAIL        TOP_RELEASE         not signed off: setup -4.3 ps, IR (``tool:``)
+======================  ==================  ==================  ==================================================
+
+Both partitions are signed off for the first time in one release: the partitions' ECO rounds of commit ``bb4ee84`` took ``hop_port_ew`` from -1.4 to +0.4 ps and ``hop_port_ns`` from +1.5 to +8.9 ps. The top's clock tree now meets flat insertion and skew (577.7 ps and 88.2 ps against 595 and 100 at SS), and flat timing passes in every corner and mode. The top misses setup by 4.3 ps at two endpoints after its second ECO round's reroute, and its IR drop stays a ``tool:`` row. The final Vt swap of commit ``3662af5``, after the run, passed sign-off's slack and electrical groups on rel-5's database (development run top-final-1), but no clean run has used it yet. The release ships every level from the run's routed databases, as the best built from the released commit.
+
+What is open
+~~~~~~~~~~~~
+
+===============================  ==========================================================================
+Item                             Figure and cause
+===============================  ==========================================================================
+Top setup, SS                    -4.3 ps at two endpoints in func and func_off (``u_hop_w/sw_credit_vc[2]``
+                                 into ``u_alloc.g_input[3].u_input.ready[3]``): the second ECO round's
+                                 reroute took 16.6 ps of its +12.3 ps
+Top IR drop (``tool:``)          sign-off lumps each partition's current: VDD 2.27%, VSS 2.31%
+IR drop, region off              ``scripts/ir_region_off.tcl`` (lumped, as sign-off): VDD 2.13%
+===============================  ==========================================================================
+
 Release 1.2
 -----------
 

@@ -97,3 +97,18 @@ IR region on VSS,percent,2.31,1.9,rel-4,sign-off (lumped partition current); spr
 IR region off VDD,percent,2.13,1.9,rel-4,scripts/ir_region_off.tcl (lumped); spread 1.04%
 utilization hop_port_ns,percent,53.8,54,rel-4,passes
 utilization hop_port_ew,percent,53.9,54,rel-4,passes
+setup func SS,WNS ps,-4.3,0,rel-5,two endpoints (u_hop_w/sw_credit_vc[2] into an allocator ready flag); the second round's reroute took 16.6 ps of its +12.3
+setup func SS,WNS ps,+18.2,0,top-route-17,development run from rel-4's scan database with the tree changes of 413381a
+setup func SS,WNS ps,+5.5,0,top-final-1,development run: the final Vt swap of 3662af5 on rel-5's second-round database
+hold top,WNS ps,met,0,rel-5,+7.8 ps
+clock insertion flat SS,ps,577.7,595,rel-5,heads at the mouth and clock nets on M4 and up (596.0 at rel-4)
+clock skew flat SS,ps,88.2,100,rel-5,from 102.0 at rel-4
+setup flat SS,WNS ps,+4.8,0,rel-5,scripts/flat_timing_all.sh
+hold flat FF,WNS ps,+6.5,0,rel-5,scripts/flat_timing_all.sh
+setup hop_port_ew SS,WNS ps,+0.4,0,rel-5,SIGNOFF PASS; the ECO rounds of bb4ee84 came out as in part-12
+setup hop_port_ns SS,WNS ps,+8.9,0,rel-5,SIGNOFF PASS (+1.5 at rel-4)
+IR region on VDD,percent,2.27,1.9,rel-5,sign-off (lumped partition current); spread 1.05%
+IR region on VSS,percent,2.31,1.9,rel-5,sign-off (lumped partition current); spread 1.78%
+IR region off VDD,percent,2.13,1.9,rel-5,scripts/ir_region_off.tcl (lumped); spread 1.04%
+utilization hop_port_ns,percent,53.8,54,rel-5,passes
+utilization hop_port_ew,percent,53.9,54,rel-5,passes

@@ -102,3 +102,8 @@ rel-4,hop_port_ns,GDS,1.5,0,3.8,0,0,2914.9,"full run (make signoff in a clean cl
 rel-4,hop_port_ew,GDS,-1.4,0,7.4,0,0,2914.6,"full run as hop_port_ns; SIGNOFF FAIL on setup alone (rst_n to link_tx_word[4]_reg/D, 1 of 8008 endpoints); the ECO rounds came out unlike rel-3's from a routed database whose stage figures matched (first round's extraction -43.1 ps against -48.8 ps); utilization 53.9%; IR 0.37%; 40.5 mW"
 rel-4,router_top,GDS,-0.03,,5.8,0,0,6380.7,"full run (commit 12f2f5a): buffers at the partition clock pins, target 515 ps, ECO branch balance, kept guides and SLVT swap; SIGNOFF FAIL on setup (-0.03 ps at one endpoint, u_hop_s/sw_credit_vc[1] to u_alloc.g_input[3].u_input.ready[3]) and levels (hop_port_ew's report), open ir (tool, VDD 2.27%, VSS 2.31%); hold met at every corner; electrical and clocks pass (clock slew 45.6 ps, port register skew 22.4 ps); flat timing: insertion 596.0 ps and skew 102.0 ps at SS (fail), setup and hold pass everywhere; 215.5 mW"
 top-route-17,router_top,GDS,18.2,,7.2,0,0,,"development run (commit 413381a's top flow, 8 threads, the ECO rounds at low priority) from rel-4's scan database and partition views: register and controller heads kept at the mouth, clock nets on M4 to M7, pin buffer trim, target 505 ps, ECO setup margin 10 ps; tree stage insertion 536.4 ps and skew 91.8 ps; repair stage setup -8.8 ps (rel-4: -25.8); route 0 violations; first ECO round: partition pins 5 to 20 ps after the tree stage, setup in func mode +10.3 ps after repair and swap; second round: the reroute took u_hop_w's pin 11 ps later (same route, more coupling on its head net) and func setup to -6.3 ps, repaired to +10.5 ps; sign-off of slack, electrical and clocks after the second round: setup +18.2 ps at SS, hold +7.2 ps at FF, electrical and clocks pass; flat timing (func, slow and fast): insertion 560.3 ps, skew 84.9 ps, setup +1.5 ps, hold +3.8 ps; a first form with a pin buffer trim in the ECO stopped on EST-0104 in repair_timing and was dropped"
+rel-5,hop_port_ns,GDS,8.9,0,7.7,0,0,2914.0,"full run (make signoff in a clean clone at commit 413381a, 2 h 56 min): the partition ECO rounds of bb4ee84; SIGNOFF PASS; utilization 53.8%; IR 0.36%; 40.4 mW"
+rel-5,hop_port_ew,GDS,0.4,0,6.4,0,0,2914.7,"full run as hop_port_ns; SIGNOFF PASS; the ECO rounds came out as in part-12, figure for figure; utilization 53.9%; IR 0.37%; 40.4 mW"
+rel-5,router_top,GDS,-4.3,,7.8,0,0,6369.8,"full run (commit 413381a): heads at the mouth, clock nets on M4 to M7, pin buffer trim, target 505 ps, ECO setup margin 10 ps; SIGNOFF FAIL on setup (-4.3 ps at two endpoints, u_hop_w/sw_credit_vc[2] to u_alloc.g_input[3].u_input.ready[3]), open ir (tool, VDD 2.27%, VSS 2.31%); hold met at every corner; electrical, clocks and levels pass (clock slew 40.7 ps, port register skew 25.6 ps); flat timing passes in every session: insertion 577.7 ps, skew 88.2 ps at SS; 215.5 mW"
+top-final-1,router_top,GDS,5.5,,7.8,0,0,,"development run (commit 3662af5's final stage, 4 threads) on rel-5's second-round database: 45 Vt swaps on the routed wires, no clock cell; sign-off of slack and electrical passes (setup +5.5 ps at SS, hold +7.8 ps at FF); flat timing as rel-5's in every session"
+top-route-18,router_top,ECO,,,,,,,"development run (4 to 8 threads) on rel-5's routed top: a skew pass after the ECO's mean balance (a delay buffer at the partition with the earliest pin while the predicted flat window exceeds 95 ps); first round: window 102.6 ps, buffers at u_hop_w and u_hop_n, 94.9 ps, setup after repair and swap +15.3 ps in the session; second round: the mean balance took a delay buffer off u_hop_n and the next timing step stopped on EST-0104, with or without the pass (flow of 3662af5), also with the parasitics read again and with the cell deleted through the timer; not landed"
