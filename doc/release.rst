@@ -4,14 +4,14 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is the router as built at commit ``413381a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-5). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``22828ee``, which holds rel-5's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``. The run record is ``runs/release_1_3.rst``.
+Release 1.3 is the router as built at commit ``413381a`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-5). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``22828ee``, which holds rel-5's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``: SIGNOFF PASS for both partitions (29 passed, the record check among them) and SIGNOFF FAIL for the top (28 passed, record, drc and mutants among them; failed: slack and ir, since the release bars allow no open item). The run record is ``runs/release_1_3.rst``.
 
 ======================  ==================  ==================  ==================================================
 Level                   make signoff        --release           State
 ======================  ==================  ==================  ==================================================
 ``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
 ``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
-``router_top``          SIGNOFF FAIL        TOP_RELEASE         not signed off: setup -4.3 ps, IR (``tool:``)
+``router_top``          SIGNOFF FAIL        SIGNOFF FAIL        not signed off: setup -4.3 ps, IR (``tool:``)
 ======================  ==================  ==================  ==================================================
 
 Both partitions are signed off for the first time in one release: the partitions' ECO rounds of commit ``bb4ee84`` took ``hop_port_ew`` from -1.4 to +0.4 ps and ``hop_port_ns`` from +1.5 to +8.9 ps. The top's clock tree now meets flat insertion and skew (577.7 ps and 88.2 ps against 595 and 100 at SS), and flat timing passes in every corner and mode. The top misses setup by 4.3 ps at two endpoints after its second ECO round's reroute, and its IR drop stays a ``tool:`` row. The final Vt swap of commit ``3662af5``, after the run, passed sign-off's slack and electrical groups on rel-5's database (development run top-final-1), but no clean run has used it yet. The release ships every level from the run's routed databases, as the best built from the released commit.

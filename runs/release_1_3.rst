@@ -89,6 +89,17 @@ Project checks (rel-5)
 
 The partitions' layout (53.8% and 53.9%), scan inputs, power intent, scan flush and hand-off pass, and so do the top's layout check (region 59.0%, widest channel 11.66 um, SLVT 6.2% of 116,965 cells), scan inputs, power intent, clamps (273 of 273), the reset and isolation runs on the RTL and the routed netlists (1,590 through flits), scan flush through its 11 chains (1,913 s), the hand-off (40 files), both activity runs, flat timing (above) and the spread IR model in both power states (VDD 1.05%, VSS 1.78%, VDD_SW 1.72% on; VDD 1.04%, VSS 0.84% off). The failing steps are the top's sign-off (above) and ``scripts/ir_region_off.tcl``, whose lumped model reads VDD 2.13%, as in rel-4 and rel-3. The hand-off manifest (``runs/handoff_manifest.csv``) names commit ``413381a`` with a dirty tree, because the partitions' sign-off had already written its figures to ``runs/signoff.csv`` in the clone when the hand-off step ran.
 
+``--release`` runs
+------------------
+
+``signoff run signoff/NAME.toml --release`` ran for every level in the same clone at commit ``22828ee``, which holds rel-5's figures in ``runs/signoff.csv`` and every miss in ``signoff/pending``. ``hop_port_ns`` and ``hop_port_ew`` gave SIGNOFF PASS (29 passed each, the record check among them). The top gave SIGNOFF FAIL: 28 passed, among them drc, mutants, levels, goals and record, and slack and ir failed, since the release bars allow no open item.
+
+.. code-block:: text
+
+   SIGNOFF PASS hop_port_ns: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hop_port_ew: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL router_top (not signed off): 28 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults
+
 After the run
 -------------
 

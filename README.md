@@ -8,14 +8,14 @@ The picture is the routed top of release 1.3 (run rel-5, `make runs/router_top_r
 
 ## Status
 
-Release 1.3 is out (`doc/release.rst`). It was built by one `make signoff` from a clean clone with an empty `build/`, at commit `413381a` (run rel-5, 2 h 56 min, 28 of 30 steps passed). Both partitions give **SIGNOFF PASS**: `hop_port_ns` with 8.9 ps of setup to spare and `hop_port_ew` with 0.4 ps. The top is **not signed off**: setup is 4.3 ps short at two endpoints, from `u_hop_w`'s credit flag into one allocator ready flag, and IR drop is open as a `tool:` row (the grid solver hangs each partition's whole current on one node; the project's spread-current check, `scripts/ir_spread.tcl`, stands in for it and passes in both power states). Hold passes at every corner, and the electrical, clocks and levels groups pass. Flat timing now passes in every corner and mode: insertion 577.7 ps and skew 88.2 ps at SS (release 1.2: 596.0 and 102.0). `scripts/ir_region_off.tcl`, which lumps the partitions' current as sign-off does, fails at 2.13%. Commit `3662af5`, after the release run, adds a Vt swap on the top's last routed database; development run top-final-1 ran it on rel-5's database and sign-off's slack and electrical groups passed (setup +5.5 ps), but no clean run has used it yet. Every miss stands in `signoff/pending` with its figure and cause. All figures below come from run rel-5 unless another run is named. The runs are in `runs/runs.csv`, `runs/release_1_3.rst` and the earlier release records, and `runs/burndown.csv` tracks each class of miss.
+Release 1.3 is out (`doc/release.rst`). It was built by one `make signoff` from a clean clone with an empty `build/`, at commit `413381a` (run rel-5, 2 h 56 min, 28 of 30 steps passed). Both partitions give **SIGNOFF PASS**, with `--release` as well (at commit `22828ee`): `hop_port_ns` with 8.9 ps of setup to spare and `hop_port_ew` with 0.4 ps. The top is **not signed off**: setup is 4.3 ps short at two endpoints, from `u_hop_w`'s credit flag into one allocator ready flag, and IR drop is open as a `tool:` row (the grid solver hangs each partition's whole current on one node; the project's spread-current check, `scripts/ir_spread.tcl`, stands in for it and passes in both power states). Hold passes at every corner, and the electrical, clocks and levels groups pass. Flat timing now passes in every corner and mode: insertion 577.7 ps and skew 88.2 ps at SS (release 1.2: 596.0 and 102.0). `scripts/ir_region_off.tcl`, which lumps the partitions' current as sign-off does, fails at 2.13%. Commit `3662af5`, after the release run, adds a Vt swap on the top's last routed database; development run top-final-1 ran it on rel-5's database and sign-off's slack and electrical groups passed (setup +5.5 ps), but no clean run has used it yet. Every miss stands in `signoff/pending` with its figure and cause. All figures below come from run rel-5 unless another run is named. The runs are in `runs/runs.csv`, `runs/release_1_3.rst` and the earlier release records, and `runs/burndown.csv` tracks each class of miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest of ten port directions | 1000 flits per 1000 cycles | 1000 | bench `test=workload` |
 | Zero-load latency, pin to pin | at most 12 cycles | 11 | bench `test=zero_load` |
 | Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc` |
-| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS | rel-5 |
+| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS, both also with `--release` | rel-5 |
 | Sign-off, `router_top` | SIGNOFF PASS | FAIL on setup (-4.3 ps at two endpoints); open: ir (a `tool:` row); the rest pass | rel-5 |
 | Outline | at most 7,700 um2 a partition, 48,400 um2 the top | 7,619 um2, 46,843 um2 | rel-5 |
 | Setup and hold, partitions, every mode and corner | met | setup +8.9 and +0.4 ps, hold +7.7 and +6.4 ps | rel-5 |
