@@ -107,3 +107,4 @@ rel-5,hop_port_ew,GDS,0.4,0,6.4,0,0,2914.7,"full run as hop_port_ns; SIGNOFF PAS
 rel-5,router_top,GDS,-4.3,,7.8,0,0,6369.8,"full run (commit 413381a): heads at the mouth, clock nets on M4 to M7, pin buffer trim, target 505 ps, ECO setup margin 10 ps; SIGNOFF FAIL on setup (-4.3 ps at two endpoints, u_hop_w/sw_credit_vc[2] to u_alloc.g_input[3].u_input.ready[3]), open ir (tool, VDD 2.27%, VSS 2.31%); hold met at every corner; electrical, clocks and levels pass (clock slew 40.7 ps, port register skew 25.6 ps); flat timing passes in every session: insertion 577.7 ps, skew 88.2 ps at SS; 215.5 mW"
 top-final-1,router_top,GDS,5.5,,7.8,0,0,,"development run (commit 3662af5's final stage, 4 threads) on rel-5's second-round database: 45 Vt swaps on the routed wires, no clock cell; sign-off of slack and electrical passes (setup +5.5 ps at SS, hold +7.8 ps at FF); flat timing as rel-5's in every session"
 top-route-18,router_top,ECO,,,,,,,"development run (4 to 8 threads) on rel-5's routed top: a skew pass after the ECO's mean balance (a delay buffer at the partition with the earliest pin while the predicted flat window exceeds 95 ps); first round: window 102.6 ps, buffers at u_hop_w and u_hop_n, 94.9 ps, setup after repair and swap +15.3 ps in the session; second round: the mean balance took a delay buffer off u_hop_n and the next timing step stopped on EST-0104, with or without the pass (flow of 3662af5), also with the parasitics read again and with the cell deleted through the timer; not landed"
+top-final-2,router_top,GDS,12.2,,6.5,,0,,"development run (4 threads; flow of fa47074 with the resizer's remove_buffers in the ECO's partition balance) from top-route-18's first-round database: the second round's mean balance took two delay buffers off u_hop_n (pin 341.8 to 301.4 ps) and the round went on through repair, hold mend and reroute with no EST-0104, detailed route 0 violations; the final stage found nothing under its 5 ps (0 Vt swaps); sign-off of slack and electrical passes (setup +12.2 ps at SS, hold +6.5 ps at FF); sign-off DRC and the other groups not run"

@@ -104,22 +104,23 @@ proc balance_partition_branches {goal early_ps guard_ps master} {
           -net_name clk_${name}_head_eco_delayed -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         set action "a delay buffer added"
       } elseif {$mean - $goal > $step / 2.0 && [llength $delays]} {
-        # Take the delay buffer out: its loads go back to its input net
+        # Take the delay buffer out through the resizer, so that the estimator and the incremental global route see the change
+        # Taken out by hand in the database (destroying the cell and its output net), the change left the estimator's set of changed nets unread, and the next repair stopped on EST-0104 (development run top-route-18).
         set inst [lindex $delays end]
         set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-          if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-          }
+        set upstream [$input getFirstOutput]
+        if {$upstream eq "NULL"} {
+          error "delay buffer [$inst getName] has no driver on its input net [$input getName]"
         }
-        set output_name [$output getName]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        set inst_name [$inst getName]
+        remove_buffers [get_cells $inst_name]
+        if {[$block findInst $inst_name] ne "NULL"} {
+          error "remove_buffers left the delay buffer $inst_name in place"
+        }
         # The head net keeps its name, which the next round looks for
-        if {$output_name eq "clk_${name}_head"} {
-          $input rename $output_name
+        set merged [$upstream getNet]
+        if {[$block findNet clk_${name}_head] eq "NULL"} {
+          $merged rename clk_${name}_head
         }
         set action "a delay buffer removed"
       } else {

@@ -59,7 +59,7 @@ The RTL was frozen at commit `19f61a9`. After the freeze an RTL change needs a r
 
 - Setup at the top: 4.3 ps short at SS at two endpoints in func and func_off, `u_hop_w/sw_credit_vc[2]` into `u_alloc.g_input[3].u_input.ready[3]`. The second ECO round's repair and swap read +12.3 ps in the session, and its reroute took 16.6 ps. The final Vt swap of commit `3662af5` took rel-5's second-round database to +5.5 ps at sign-off (development run top-final-1); a clean run with it is next.
 - IR: a `tool:` row, tried again with signoff 1.6d in rel-5. Sign-off reads 2.27% on VDD and 2.31% on VSS at the partitions' own lumped nodes, and the spread model 1.05% and 1.78% with the region on and 1.04% and 0.84% with it off. `scripts/ir_region_off.tcl`, which lumps the current as sign-off does, reads 2.13% and fails; it stays in as a listed miss.
-- A weakness: when the ECO's partition balance takes a delay buffer off a branch, the next timing step stops on EST-0104 (development run top-route-18 on rel-5's databases). rel-4 and rel-5 never took that path. See `runs/release_1_3.rst`.
+- A weakness, fixed after release run rel-6 was started: when the ECO's partition balance took a delay buffer off a branch by hand in the database, the next timing step stopped on EST-0104 (development run top-route-18). The balance now takes it off through the resizer (`remove_buffers`), and development run top-final-2 went through that path to a routed round with sign-off slack passing. No clean run has used the fix. See `runs/release_1_3.rst`.
 - The reroute still moves clock branches: in top-route-17 `u_hop_w`'s head net kept its route and read 6.8 ps more from new neighbours. Double spacing on the top's trunk and branch nets has not been tried.
 
 The reasons, runs and figures are in `runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`, `runs/top_backend.rst`, `runs/hop_port_route2.rst` and `runs/bench_mutants.rst`, and every open item stands in `signoff/pending`.
