@@ -108,3 +108,8 @@ rel-5,router_top,GDS,-4.3,,7.8,0,0,6369.8,"full run (commit 413381a): heads at t
 top-final-1,router_top,GDS,5.5,,7.8,0,0,,"development run (commit 3662af5's final stage, 4 threads) on rel-5's second-round database: 45 Vt swaps on the routed wires, no clock cell; sign-off of slack and electrical passes (setup +5.5 ps at SS, hold +7.8 ps at FF); flat timing as rel-5's in every session"
 top-route-18,router_top,ECO,,,,,,,"development run (4 to 8 threads) on rel-5's routed top: a skew pass after the ECO's mean balance (a delay buffer at the partition with the earliest pin while the predicted flat window exceeds 95 ps); first round: window 102.6 ps, buffers at u_hop_w and u_hop_n, 94.9 ps, setup after repair and swap +15.3 ps in the session; second round: the mean balance took a delay buffer off u_hop_n and the next timing step stopped on EST-0104, with or without the pass (flow of 3662af5), also with the parasitics read again and with the cell deleted through the timer; not landed"
 top-final-2,router_top,GDS,12.2,,6.5,,0,,"development run (4 threads; flow of fa47074 with the resizer's remove_buffers in the ECO's partition balance) from top-route-18's first-round database: the second round's mean balance took two delay buffers off u_hop_n (pin 341.8 to 301.4 ps) and the round went on through repair, hold mend and reroute with no EST-0104, detailed route 0 violations; the final stage found nothing under its 5 ps (0 Vt swaps); sign-off of slack and electrical passes (setup +12.2 ps at SS, hold +6.5 ps at FF); sign-off DRC and the other groups not run"
+rel-6,hop_port_ns,GDS,8.9,0,7.7,0,0,2914.0,"full run (commit fa47074): as in rel-5, figure for figure (third-round database byte-identical); SIGNOFF PASS"
+rel-6,hop_port_ew,GDS,0.4,0,6.4,0,0,2914.7,"full run as hop_port_ns; as in rel-5, figure for figure; SIGNOFF PASS"
+rel-6,router_top,ECO,,,,,,,"full run (commit fa47074): synthesis to scan byte-identical to rel-5; the tree stage drifted from rel-5's at its last mirroring pass (369,134.4 against 369,133.9 um); the second ECO round's balance took u_hop_n's delay buffer off by hand in the database and the next repair stopped on EST-0104; no top step ran (13 of 30 steps passed)"
+top-cts-19,router_top,CTS,-71.3,-8825.2,-21.8,,,,"development run: rel-6's tree stage again from rel-6's scan database at 8 threads; the same figures as rel-6 (wire length 369,134.4 um after the last mirroring pass)"
+top-route-19,router_top,GDS,6.2,,7.7,,,,"development run (commit daf6002, 8 threads): second ECO round and final stage from rel-6's first-round database; the balance took u_hop_n's delay buffer off through remove_buffers (pin 311.2 to 291.0 ps); func mode setup +12.4 ps after repair and swaps; 0 final Vt swaps; sign-off electrical, slack and clocks pass (setup +6.2 ps, hold +7.7 ps); other groups not run"
