@@ -112,4 +112,4 @@ IR region on VSS,percent,2.31,1.9,rel-5,sign-off (lumped partition current); spr
 IR region off VDD,percent,2.13,1.9,rel-5,scripts/ir_region_off.tcl (lumped); spread 1.04%
 utilization hop_port_ns,percent,53.8,54,rel-5,passes
 utilization hop_port_ew,percent,53.9,54,rel-5,passes
-top flow stop,ECO rounds stopped on EST-0104,1,rel-6,the second round took a delay buffer off by hand in the database; fixed in daf6002 (top-final-2 and top-route-19 went through)
+top flow stop,ECO rounds stopped on EST-0104,1,0,rel-6,the second round took a delay buffer off by hand in the database; fixed in daf6002 (top-final-2 and top-route-19 went through)
