@@ -90,9 +90,10 @@ proc balance_partition_branches {goal early_ps guard_ps master} {
       }
       set mean [expr {$pin + $own_mean}]
       set latest [expr {$pin + $own_latest}]
-      set delays [lsort [lmap inst [$block getInsts] {
-        if {[string match clk_${name}_head_*delay* [$inst getName]]} {set inst} else continue
-      }]]
+      # Sorted by name, so that the choice of buffer to take off does not depend on where the cells lie in memory
+      set delays [lmap delay_name [lsort -dictionary [lmap inst [$block getInsts] {
+        if {[string match clk_${name}_head_*delay* [$inst getName]]} {$inst getName} else continue
+      }]] {$block findInst $delay_name}]
       if {$goal - $mean > max($early_ps, $step / 2.0) && $latest + $step <= $insertion_limit_ps - $guard_ps} {
         set head [$block findNet clk_${name}_head]
         if {$head eq "NULL"} {
