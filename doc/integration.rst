@@ -3,7 +3,7 @@ Integration notes
 
 Quabbin-RTR is delivered as one hard block, ``router_top``, with its four hop port partitions already placed inside it. You place sixteen copies in a 4x4 mesh on the active interposer, one under each compute chiplet, tie each copy's ``node_x`` and ``node_y`` to its column and row, and abut an interposer PHY on every edge that faces a neighbour.
 
-This page describes release 1.3 (see the releases page). Both partitions are signed off; the top is not. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-5 unless another run is named; the comparison of the partition views with flat timing below is rel-4's.
+This page describes release 1.4 (see the releases page). Both partitions are signed off; the top is not, since its IR drop is open as a tool row. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-7 unless another run is named; the comparison of the partition views with flat timing below is rel-4's.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ Clocks
 
 The router clock ``clk`` enters at the south-west corner, at (0.54, 0) um on M5, where the package clock bump lands. ``fabric_clk`` is asynchronous to ``clk``, enters at (40.91, 0) um and runs the register port alone. In scan shift both clocks run at 100 MHz.
 
-The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree meets both, with 17.3 ps of insertion and 11.8 ps of skew to spare at the slow corner. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-5), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
+The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree meets both, with 17.3 ps of insertion and 11.8 ps of skew to spare at the slow corner. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-7, as in rel-5), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
 
 =======  =================  =================  =========
 Corner   Earliest sink      Latest sink        Skew
@@ -162,7 +162,7 @@ VDD_SW  2      (64.1, 89.1) and (114.1, 89.1)
 VSS     16     x = 39.1, 89.1, 139.1, 189.1 and y = 14.1, 64.1, 114.1, 164.1
 ======  =====  ====================================================================
 
-The specification's static IR-drop limit is 3% per rail at 1.25 times peak power. It is shared as 0.5% inside a partition and 1.9% at the top, because the drops of the two levels add. At peak power the partitions drop 0.36 to 0.37% (rel-5). Sign-off's grid solver reads 2.27% on VDD and 2.31% on VSS at the top (rel-5, as in rel-3), but it hangs each partition's whole current on one node at the partition's centre, and its worst VDD and VSS nodes are those partition nodes. ``scripts/ir_spread.tcl`` solves the same grid with each partition's current entering along its own M6 supply pins, as it does in the layout, and reads VDD 1.05%, VSS 1.78% and VDD_SW 1.72% (rel-5, as in rel-3 and rel-2), which is 1.93%, 2.85% and 2.15% at 1.25 times power with the partitions' share, within 3%. That figure stands in for sign-off's until the solver can spread a block's current. With the region off, the spread model reads 1.04% on VDD and 0.84% on VSS, and ``scripts/ir_region_off.tcl``, which lumps the current as sign-off does, reads 2.13% on VDD. All IR figures are estimates, for the reason in the next section.
+The specification's static IR-drop limit is 3% per rail at 1.25 times peak power. It is shared as 0.5% inside a partition and 1.9% at the top, because the drops of the two levels add. At peak power the partitions drop 0.36 to 0.37% (rel-7). Sign-off's grid solver reads 2.27% on VDD and 2.31% on VSS at the top (rel-7, as in rel-5 and rel-3), but it hangs each partition's whole current on one node at the partition's centre, and its worst VDD and VSS nodes are those partition nodes. ``scripts/ir_spread.tcl`` solves the same grid with each partition's current entering along its own M6 supply pins, as it does in the layout, and reads VDD 1.05%, VSS 1.78% and VDD_SW 1.72% (rel-7, as in rel-5, rel-3 and rel-2), which is 1.93%, 2.85% and 2.15% at 1.25 times power with the partitions' share, within 3%. That figure stands in for sign-off's until the solver can spread a block's current. With the region off, the spread model reads 1.04% on VDD and 0.84% on VSS, and ``scripts/ir_region_off.tcl``, which lumps the current as sign-off does, reads 2.13% on VDD. All IR figures are estimates, for the reason in the next section.
 
 Register file views
 -------------------
@@ -170,7 +170,7 @@ Register file views
 The kit gives the register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) an abstract and a typical Liberty view only, and no layout. The following therefore rest on estimates:
 
 - Timing at the slow and fast corners on every path through a register file, inside the partitions and in the local port. The same typical view serves every corner, and the SDC derates its delays by 10% each way. Every port of the block is registered away from the register files, so the boundary arcs of the Liberty views do not pass through them.
-- Power and IR drop. The block draws 215 mW at the workload, the partitions included (rel-5). The IR figures above count each register file at its power table's 5.85 mW, and the specification's own figures (2.0 mW for a 128x64 and 1.3 mW for a 64x64) are estimates as well.
+- Power and IR drop. The block draws 215 mW at the workload, the partitions included (rel-7). The IR figures above count each register file at its power table's 5.85 mW, and the specification's own figures (2.0 mW for a 128x64 and 1.3 mW for a 64x64) are estimates as well.
 - The GDS, in which each register file is an empty cell. Your chip-level DRC and LVS must take the register files as abstracts or replace them with real layouts.
 
 Hand-off files
@@ -257,15 +257,12 @@ Open items
 Each of these items stands in ``signoff/pending`` with its figure and cause:
 
 ===============================  ==========================================================================
-Item                             State at rel-5
+Item                             State at rel-7
 ===============================  ==========================================================================
-Setup, top, func and func_off    -4.3 ps at SS at two endpoints, from ``u_hop_w``'s credit flag into an
-                                 allocator ready flag; the final Vt swap after the run (commit ``3662af5``)
-                                 passed on rel-5's database (development run top-final-1)
 IR drop                          tool row: sign-off lumps each partition's current (VDD 2.27%, VSS 2.31%);
                                  spread over the pins 1.05% and 1.78%
 IR drop, region off              ``scripts/ir_region_off.tcl`` lumps the partitions' current as sign-off
                                  does and reads VDD 2.13%; the spread model reads 1.04%
 ===============================  ==========================================================================
 
-Hold at every corner, slew, the clocks group (clock slew 40.7 ps, port register skew 25.6 ps), flat timing in every corner and mode, every hop port buffer, the extraction of every loaded net, the clamps, the power intent, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-5).
+Setup and hold at every corner, slew, the clocks group (clock slew 40.7 ps, port register skew 25.6 ps), flat timing in every corner and mode, every hop port buffer, the extraction of every loaded net, the clamps, the power intent, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-7).

@@ -1,6 +1,31 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the router as built at commit ``daf6002`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-7). ``signoff run signoff/NAME.toml --release`` ran for both partitions in the same clone at the same commit, whose ``runs/signoff.csv`` and ``signoff/pending`` the run left unchanged: SIGNOFF PASS for both (29 passed, the record check among them). The top's ``--release`` run did not fit in the session, and with an open item it cannot pass. The run record is ``runs/release_1_4.rst``.
+
+======================  ==================  ==================  ==================================================
+Level                   make signoff        --release           State
+======================  ==================  ==================  ==================================================
+``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``router_top``          SIGNOFF OPEN        not run             not signed off: IR (``tool:``) open
+======================  ==================  ==================  ==================================================
+
+The top meets setup for the first time in a release run: the final stage's Vt swap on the last ECO round's routed wires (45 cells, none on the clock) took it from -4.3 to +5.5 ps at SS (commit ``3662af5``). Every other group passes but IR drop, which stays a ``tool:`` row. An earlier run from a clean clone (rel-6, commit ``fa47074``) stopped in the top's second ECO round, when the round took a delay buffer off a partition branch; commit ``daf6002`` takes it off through the resizer. The release ships every level from rel-7's routed databases.
+
+What is open
+~~~~~~~~~~~~
+
+===============================  ==========================================================================
+Item                             Figure and cause
+===============================  ==========================================================================
+Top IR drop (``tool:``)          sign-off lumps each partition's current: VDD 2.27%, VSS 2.31%
+IR drop, region off              ``scripts/ir_region_off.tcl`` (lumped, as sign-off): VDD 2.13%
+===============================  ==========================================================================
+
 Release 1.3
 -----------
 

@@ -113,3 +113,7 @@ IR region off VDD,percent,2.13,1.9,rel-5,scripts/ir_region_off.tcl (lumped); spr
 utilization hop_port_ns,percent,53.8,54,rel-5,passes
 utilization hop_port_ew,percent,53.9,54,rel-5,passes
 top flow stop,ECO rounds stopped on EST-0104,1,0,rel-6,the second round took a delay buffer off by hand in the database; fixed in daf6002 (top-final-2 and top-route-19 went through)
+setup func SS,WNS ps,+5.5,0,rel-7,"full run at daf6002: the final Vt swap of 3662af5 (45 cells) on the second round's routed database, which is rel-5's byte for byte"
+setup flat SS,WNS ps,+4.8,0,rel-7,"scripts/flat_timing_all.sh; insertion 577.7 ps, skew 88.2 ps"
+top flow stop,ECO rounds stopped on EST-0104,0,0,rel-7,no round took a buffer off; top-final-2 and top-route-19 went through that path with the fix
+IR region off VDD,percent,2.13,1.9,rel-7,scripts/ir_region_off.tcl (lumped); spread 1.04%

@@ -113,3 +113,6 @@ rel-6,hop_port_ew,GDS,0.4,0,6.4,0,0,2914.7,"full run as hop_port_ns; as in rel-5
 rel-6,router_top,ECO,,,,,,,"full run (commit fa47074): synthesis to scan byte-identical to rel-5; the tree stage drifted from rel-5's at its last mirroring pass (369,134.4 against 369,133.9 um); the second ECO round's balance took u_hop_n's delay buffer off by hand in the database and the next repair stopped on EST-0104; no top step ran (13 of 30 steps passed)"
 top-cts-19,router_top,CTS,-71.3,-8825.2,-21.8,,,,"development run: rel-6's tree stage again from rel-6's scan database at 8 threads; the same figures as rel-6 (wire length 369,134.4 um after the last mirroring pass)"
 top-route-19,router_top,GDS,6.2,,7.7,,,,"development run (commit daf6002, 8 threads): second ECO round and final stage from rel-6's first-round database; the balance took u_hop_n's delay buffer off through remove_buffers (pin 311.2 to 291.0 ps); func mode setup +12.4 ps after repair and swaps; 0 final Vt swaps; sign-off electrical, slack and clocks pass (setup +6.2 ps, hold +7.7 ps); other groups not run"
+rel-7,hop_port_ns,GDS,8.9,0,7.7,0,0,2914.0,"full run (make signoff in a clean clone at commit daf6002): as in rel-5 and rel-6, figure for figure; SIGNOFF PASS, and with --release (29 passed)"
+rel-7,hop_port_ew,GDS,0.4,0,6.4,0,0,2914.7,"full run as hop_port_ns; as in rel-5, figure for figure; SIGNOFF PASS, and with --release (29 passed)"
+rel-7,router_top,GDS,5.5,,7.8,0,0,6369.8,"full run (commit daf6002): databases byte-identical to rel-5's through the second ECO round; final stage 45 Vt swaps (3662af5); SIGNOFF OPEN, 28 passed, open ir (tool, VDD 2.27%, VSS 2.31%); setup +5.5 ps, hold +7.8 ps; flat timing passes in every session (577.7 ps, 88.2 ps); 215.5 mW; 29 of 30 steps passed, ir_region_off fails (2.13%)"

@@ -49,8 +49,8 @@ router_top,exceptions,14
 router_top,hold_slack_ns,0.007787
 router_top,max_delays_ns,13.441
 router_top,period_ns,0.941
-router_top,power_mw,215.457
-router_top,setup_slack_ns,-0.004299
+router_top,power_mw,215.458
+router_top,setup_slack_ns,0.005538
 router_top,synth_cells,38131
 router_top,timed_endpoints,43720
 router_top,wire_length_um,414084
