@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 partition_stages="synth.v floorplan.odb pdn.odb global_place.odb place.odb scan.odb cts.odb route.odb eco.odb eco2.odb eco3.odb final.odb final.gds"
-top_stages="synth.v floorplan.odb pdn.odb global_place.odb place.odb scan.odb cts.odb repair.odb route.odb eco.odb eco2.odb final.odb final.gds"
+top_stages="synth.v floorplan.odb pdn.odb global_place.odb place.odb scan.odb cts.odb repair.odb route.odb eco.odb eco2.odb eco3.odb final.odb final.gds"
 missing=0
 for level in hop_port_ns hop_port_ew router_top; do
     stages=$partition_stages

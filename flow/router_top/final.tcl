@@ -1,8 +1,8 @@
 # Router top fill, final views and GDS
 
 source [file join [file dirname [info script]] ../lib/load.tcl]
-# The last ECO round's database; a development run may name another
-set last_stage eco2
+# The last ECO round's database, the clock-only round; a development run may name another
+set last_stage eco3
 if {[info exists ::env(ECO_LAST)]} {
   set last_stage $::env(ECO_LAST)
 }

@@ -186,3 +186,159 @@ proc mean_register_arrival {clock} {
   }
   return [list [expr {$sum / $count}] $count]
 }
+
+# Useful skew at the registers that capture late paths
+# The top's worst setup paths run from the partitions' credit flags through about 16 gates of the allocator into its ready flags and credit counters (rel-9 sign-off: +0.3 ps at SS after 35 final Vt swaps). Those registers reached their clock near the tree's target, 25 to 50 ps before the top's latest register, and in rel-9's final database the paths that they launch had 31 to 98 ps to spare. Each register whose setup slack in the mode in force lies under slack_goal_ps gets a later clock: its leaf's pins that qualify, in groups of at most lag_group_size within lag_group_span, get one buffer at their centre. A group is chosen only if every register in it, taken step_ps later, still has q_margin_ps on the paths that it launches to registers outside the chosen set and hold_margin_ps of hold at its data pin, and reaches its clock no later than latest_ps. The allocator's ready flags also launch into one another (rel-9: u_alloc.g_input[4].u_input.ready[1] into g_input[3]'s ready[3], 74.8 ps), and such a path keeps its slack when both ends take the step. Registers in excluded (a dict of clock pin names), the port registers that sign-off holds near the mean, are left alone. Flat timing counts these registers like any other sink, so latest_ps is the top's own latest sink and the flat range does not move.
+# Every group is judged before any buffer goes in, and none is taken out again: taking a clock buffer out and timing again crashed OpenSTA (Search::deleteTagGroup, development run top-eco-skew-2). Each group's measured delay and slacks are reported after the insertion.
+# The buffers are named clk_skew*, and a leaf that such a buffer drives gets no second one. It returns the chosen groups as a list of {buffer pins}.
+proc skew_capture_registers {slack_goal_ps step_ps q_margin_ps hold_margin_ps latest_ps excluded} {
+  global block leaf_master lag_group_size lag_group_span fence_group
+  # Endpoint pins first: any later timing query frees the path ends
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_goal_ps] {
+    lappend ends [get_property $end endpoint]
+  }
+  set places [dict create]
+  set figures [dict create]
+  set sta_names [dict create]
+  foreach end $ends {
+    if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$end instance]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]] || [$inst getGroup] eq $fence_group || [string match u_ctrl.* [$inst getName]]} {
+      continue
+    }
+    set register [$inst getName]
+    if {[dict exists $excluded "$register/CLK"]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [string match clk_skew* [[[$leaf getFirstOutput] getInst] getName]]} {
+      continue
+    }
+    dict set figures $register [list \
+      [get_property [get_pins $register/D] slack_max] \
+      [get_property [get_pins $register/D] slack_min] [get_property [get_pins $register/CLK] arrival_max_rise]]
+    lassign [$inst getLocation] x y
+    dict set places $register [list [$leaf getName] $x $y]
+    # Timing reports name instances without the database's escapes
+    dict set sta_names $register [get_full_name [$end instance]]
+  }
+  # The setup that each candidate's launched paths keep, counting only paths to registers that are not candidates too: a path between two registers that both take the step keeps its slack. A candidate refused below leaves the set, and the others are judged again.
+  set candidates [dict keys $figures]
+  set refused 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set members [dict create]
+    foreach register $candidates {
+      dict set members [dict get $sta_names $register] 1
+    }
+    set launch [dict create]
+    foreach register $candidates {
+      set worst 1e9
+      set ends_q {}
+      foreach end [find_timing_paths -from [get_pins $register/CLK] -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1] {
+        lappend ends_q [list [get_full_name [get_property $end endpoint]] [expr {[$end slack] * 1e12}]]
+      }
+      foreach pair $ends_q {
+        lassign $pair end_name slack
+        set end_register [regsub {/[^/]*$} $end_name ""]
+        if {![dict exists $members $end_register] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+      dict set launch $register $worst
+    }
+    set leaves [dict create]
+    foreach register $candidates {
+      lassign [dict get $places $register] leaf x y
+      dict lappend leaves $leaf [list "$register/CLK" $x $y]
+    }
+    set chosen {}
+    set dropped {}
+    dict for {leaf members} $leaves {
+      foreach group [split_pins $members $lag_group_size $lag_group_span] {
+        set reason ""
+        foreach member $group {
+          set register [string range [lindex $member 0] 0 end-4]
+          lassign [dict get $figures $register] d_setup d_hold clock
+          set q_setup [dict get $launch $register]
+          if {$clock + $step_ps > $latest_ps} {
+            set reason [format "%s at %.1f ps would pass %.1f" $register $clock $latest_ps]
+          } elseif {$q_setup - $step_ps < $q_margin_ps} {
+            set reason [format "%s launches with %.1f ps of setup to registers that keep their clock" $register $q_setup]
+          } elseif {$d_hold - $step_ps < $hold_margin_ps} {
+            set reason [format "%s has %.1f ps of hold" $register $d_hold]
+          }
+          if {$reason ne ""} {
+            break
+          }
+        }
+        if {$reason ne ""} {
+          incr refused
+          puts "flow: skew: pass $pass: a group of [llength $group] on $leaf refused: $reason"
+          foreach member $group {
+            lappend dropped [string range [lindex $member 0] 0 end-4]
+          }
+          continue
+        }
+        lappend chosen [list $leaf $group]
+      }
+    }
+    if {![llength $dropped]} {
+      break
+    }
+    set kept_candidates {}
+    foreach register $candidates {
+      if {[lsearch -exact $dropped $register] < 0} {
+        lappend kept_candidates $register
+      }
+    }
+    set candidates $kept_candidates
+  }
+  if {[llength $dropped]} {
+    error "skew: the candidate set did not settle in four passes"
+  }
+  # Insert the chosen groups' buffers
+  set kept {}
+  foreach pair $chosen {
+    lassign $pair leaf group
+    set load_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      lassign $member pin x y
+      lappend load_pins [get_pins $pin]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    insert_buffer -buffer_cell $leaf_master -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_skew -net_name clk_skew_net
+    set first [lindex $group 0 0]
+    set buffer [[[[$block findInst [string range $first 0 end-4]] findITerm CLK] getNet] getFirstOutput]
+    lappend kept [list [[$buffer getInst] getName] [lmap member $group {lindex $member 0}]]
+  }
+  # Report each group as it now times
+  foreach pair $kept {
+    lassign $pair buffer_name pins
+    set report {}
+    foreach pin $pins {
+      set register [string range $pin 0 end-4]
+      lassign [dict get $figures $register] d_setup d_hold clock
+      set output [get_pins -quiet $register/QN]
+      if {$output eq ""} {
+        set output [get_pins $register/Q]
+      }
+      lappend report [format "%s clock %.1f to %.1f, D %.1f to %.1f, Q to others %.1f, Q now %.1f, hold %.1f to %.1f" $register \
+        $clock [get_property [get_pins $pin] arrival_max_rise] \
+        $d_setup [get_property [get_pins $register/D] slack_max] \
+        [dict get $launch $register] [get_property $output slack_max] \
+        $d_hold [get_property [get_pins $register/D] slack_min]]
+    }
+    puts "flow: skew: $buffer_name: [join $report {; }]"
+  }
+  puts [format "flow: skew: %d groups buffered, %d refused, %d endpoints under %.1f ps of setup" [llength $kept] $refused [llength $ends] $slack_goal_ps]
+  return $kept
+}

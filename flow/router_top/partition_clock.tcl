@@ -198,6 +198,72 @@ proc remove_head_delay {name} {
   }
 }
 
+# Extracted parasitics of the branch heads after a move
+# A move adds or removes a delay buffer beside the driver of a branch's head net, the long wire from the head to the branch's first repeater. That net keeps its name and the extracted RC network read from the SPEF, whose driver node is the old driver's output. The new driver is no node of the network, so the delay calculator drops the wire's delay: on rel-9's north head, 1,656 ohm and 16.5 fF, about 14 ps. That is why the second ECO round of rel-9 estimated a delay buffer at +11.8 ps that routed at +24.6 ps, and a removal at -7.0 ps that routed at -25.0 ps (probe replays move_replay and move_far on rel-9's first-round database). The wire itself stays where it was, since each delay buffer stands beside the head's driver.
+# So after each move the extraction that the session read is written again with each head net's driver node renamed to its present driver, and read again for every corner. Only the head nets' networks change; a short net between the driver and a new buffer is in no network and reads as its pins alone.
+proc patch_head_drivers {spef_in spef_out} {
+  global block partitions
+  set drivers [dict create]
+  dict for {name spec} $partitions {
+    set net [$block findNet clk_${name}_head]
+    if {$net eq "NULL"} {
+      error "no clock branch head net clk_${name}_head"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock branch head net clk_${name}_head has no driver"
+    }
+    dict set drivers clk_${name}_head [list "[[$driver getInst] getName]:[[$driver getMTerm] getName]" [[[$driver getInst] getMaster] getName]]
+  }
+  set in [open $spef_in]
+  set out [open $spef_out w]
+  set index [dict create]
+  set section ""
+  set current ""
+  set old_node ""
+  set patched 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section net
+      set current [lindex $line 1]
+      set old_node ""
+    } elseif {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> key name] && [dict exists $drivers $name]} {
+      dict set index $key $name
+    }
+    if {$section eq "net" && [dict exists $index $current]} {
+      lassign [dict get $drivers [dict get $index $current]] new_node new_master
+      if {[regexp {^\*I (\S+) O \*D (\S+)$} $line -> old_node old_master]} {
+        set line "*I $new_node O *D $new_master"
+        incr patched
+      } elseif {$old_node ne ""} {
+        set line [string map [list "$old_node " "$new_node " "$old_node\t" "$new_node\t"] "$line "]
+        set line [string range $line 0 end-1]
+      }
+      if {$line eq "*END"} {
+        set section ""
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$patched != [dict size $drivers]} {
+    error "patch_head_drivers: $patched of [dict size $drivers] head nets patched in $spef_in"
+  }
+}
+
+# Read the session's extraction again with the head nets' drivers as they now stand
+proc refresh_head_parasitics {spef} {
+  global corners
+  set patched [file rootname $spef]_heads.spef
+  patch_head_drivers $spef $patched
+  foreach corner $corners {
+    read_spef -corner $corner $patched
+  }
+}
+
 # Align the ends of the branches
 # Flat timing's skew is the latest sink of the whole hierarchy less the earliest, and every partition spreads 67 to 76 ps inside itself (rel-8), so branches whose registers' means meet one goal still set the skew by their ends: in rel-8 the east branch, the latest partition with the slower own tree at the end of the longer branch, ended at 565.2 ps and the west one began at 461.8 ps, 103.4 ps apart, with both means within 20 ps of the goal. Each move takes the branch that holds an end of the flat range: a delay buffer comes off the head of the latest branch when it has one, or one goes on the head of the earliest, whichever the last measured step says will narrow the range. Each move is predicted with the step that the branch took last, 25 ps before its first: a head delay moved the west branch 15 ps and the south one 32 ps on rel-8's routed top. A move is made only where its prediction narrows the range by at least a ps, and a move that then does not narrow it at all is undone and not tried again. An undone move is the least trusted step: on rel-8's routed top a head delay taken off again read 18 ps later than before it went on (probe run eco-align-2), since the merged net is estimated where the extraction had stood, so a move that narrows the range by less than predicted is kept. Moves stop once the range is within skew_goal_ps, and no delay carries a partition's latest sink within guard_ps of the insertion limit. The top's own branches are left to the leaf rounds.
 # refresh is the script that brings parasitics up to date after a change. It returns the number of buffers added and removed.
@@ -259,10 +325,82 @@ proc balance_flat_ends {skew_goal_ps guard_ps master suffix refresh} {
       continue
     }
     incr changes
+    lappend ::clock_moves [list $name $sign $before $after]
     puts [format "flow: flat ends: %s %s, pin %.1f to %.1f ps, skew %.1f to %.1f ps" $name \
       [expr {$sign eq "+" ? "a delay buffer added" : "a delay buffer removed"}] $before $after $skew $measured]
   }
   return $changes
+}
+
+# Clock branch moves of this session, each {branch sign pin_before pin_estimated}, in the order made
+set ::clock_moves {}
+
+# Measure a round's branch moves on its routed, extracted wires
+# Called once the round's extraction is read. A branch moved more than once is judged by its last estimate, against its pin before the first move. A move lands off its estimate when the routed pin lies more than tolerance_ps from it. The record goes to file, one line a branch, and the number of branches off their estimates is returned.
+proc measure_clock_moves {moves tolerance_ps file stage} {
+  set first [dict create]
+  set last [dict create]
+  foreach move $moves {
+    lassign $move name sign before estimated
+    if {![dict exists $first $name]} {
+      dict set first $name $before
+    }
+    dict set last $name [list $sign $estimated]
+  }
+  set handle [open $file w]
+  puts $handle "# Generated by flow/router_top/partition_clock.tcl (measure_clock_moves) from the extraction of the $stage round: each partition clock branch that the round moved, with its pin arrival before the move, as estimated in the round and as routed, at SS in ps, and whether the routed pin lies within $tolerance_ps ps of the estimate"
+  set off 0
+  dict for {name pair} $last {
+    lassign $pair sign estimated
+    set routed [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$routed eq "" || $routed eq "INF" || abs($routed) > 1e6} {
+      error "no clock arrival at $name/clk"
+    }
+    set miss [expr {$routed - $estimated}]
+    set verdict [expr {abs($miss) <= $tolerance_ps ? "within" : "off"}]
+    if {$verdict eq "off"} {
+      incr off
+    }
+    set line [format "move %s %s before %.1f estimated %.1f routed %.1f miss %.1f %s" $name $sign [dict get $first $name] $estimated $routed $miss $verdict]
+    puts $handle $line
+    puts "flow: clock $line"
+  }
+  if {![dict size $last]} {
+    puts $handle "none"
+    puts "flow: clock moves: the $stage round moved no branch"
+  }
+  close $handle
+  return $off
+}
+
+# The moves of an earlier round's record that landed off their estimates, each {branch sign}
+proc clock_moves_off {file} {
+  if {![file exists $file]} {
+    error "no clock move record $file"
+  }
+  set handle [open $file]
+  set off {}
+  set lines 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    incr lines
+    if {$line eq "none"} {
+      continue
+    }
+    if {![regexp {^move (\S+) ([-+]) before \S+ estimated \S+ routed \S+ miss \S+ (within|off)$} $line -> name sign verdict]} {
+      error "clock move record $file: unparsed line: $line"
+    }
+    if {$verdict eq "off"} {
+      lappend off [list $name $sign]
+    }
+  }
+  close $handle
+  if {$lines == 0} {
+    error "clock move record $file holds no line"
+  }
+  return $off
 }
 
 # Trim each partition's branch with the size of the buffer at its pin

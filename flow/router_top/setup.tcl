@@ -92,6 +92,8 @@ set pin_slew_limit_ps 50.0
 # Flat skew that the branch ends are aligned to, at the tree stage and in the timing ECO, and the room that partition delay leaves below the insertion limit
 # The specification allows 100 ps, and the tree is built to 90 ps so that a rebuild stays inside the limit. The goal lies 10 ps below that for what the ECO's own measure misses: flat timing reads a partition's tree a few ps later than its view, and the second ECO round reroutes the branches again.
 set flat_skew_goal_ps 80.0
+# A branch move lands off its estimate when its routed pin arrival lies further than this from it: a quarter of a delay buffer's step. On rel-9's first-round database, the estimates with the head drivers renamed came within 3.3 ps of the routed moves (partition_clock.tcl).
+set clock_move_tolerance_ps 6.0
 set flat_insertion_guard_ps 20.0
 # The top's own branches are delayed at their heads only while their latest register stays within this much of the target.
 set clock_late_ps 25.0
@@ -104,6 +106,12 @@ set port_load_limit_um 60.0
 # A register whose setup slack in sign-off's functional mode stays under this after the ECO's setup repair is swapped to its SLVT flavour. The margin covers what the reroute moves such paths.
 set setup_swap_margin_ps 15.0
 set port_pin_buffer BUFx4_ASAP7_75t_R
+# Useful skew in each timing ECO round (skew_capture_registers in leaf_delay.tcl): a register whose setup slack at SS in sign-off's func mode lies under capture_skew_slack_ps after the round's setup repair gets a later clock where, taken capture_skew_step_ps later (a BUFx4 in front of a group of clock pins, as assumed for the choice and reported as measured), the paths that it launches keep capture_skew_q_margin_ps and its data pin keeps capture_skew_hold_ps of hold.
+set capture_skew_slack_ps 20.0
+# The step is as measured in the first round of development run top-eco-skew-3, where 26 groups of one to three registers took 34 to 39 ps each behind their BUFx4; chosen there on an assumed 25 ps, six of them came up to 10 ps past the top's latest sink.
+set capture_skew_step_ps 40.0
+set capture_skew_q_margin_ps 20.0
+set capture_skew_hold_ps 10.0
 
 # Power grid
 set bump_pitch_um 50.0

@@ -71,9 +71,10 @@ $(call write_stamp,$(TOP_BUILD)/repair.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/repa
 $(call write_stamp,$(TOP_BUILD)/route.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/route.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/repair.stamp)
 $(call write_stamp,$(TOP_BUILD)/eco.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/route.stamp)
 $(call write_stamp,$(TOP_BUILD)/eco2.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/eco.stamp)
-$(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/eco2.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
+$(call write_stamp,$(TOP_BUILD)/eco3.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/eco2.stamp)
+$(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/eco3.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
 
-.PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top eco2-router_top final-router_top
+.PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top eco2-router_top eco3-router_top final-router_top
 
 # Scan chains
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp $(TOP_BUILD)/place.odb
@@ -105,8 +106,13 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb
 	@echo "timing eco, second round router_top: log $(TOP_BUILD)/eco2.log"
 	@$(call run_logged,DESIGN=router_top ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco2.log)
 
+# A clock-only round undoes the second round's branch moves that its own extraction measured off their estimates, or copies the second round when none is off
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3.stamp $(TOP_BUILD)/eco2.odb
+	@echo "clock check router_top: log $(TOP_BUILD)/eco3.log"
+	@$(call run_logged,DESIGN=router_top ECO_IN=eco2 ECO_OUT=eco3 ECO_CLOCK_ONLY=1 $(OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco3.log)
+
 # Fill and GDS with the partitions merged
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco2.odb $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco3.odb $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
 	@echo "final router_top: log $(TOP_BUILD)/final.log"
 	@$(call run_logged,DESIGN=router_top $(OPENROAD) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log)
 
@@ -116,4 +122,19 @@ repair-router_top: $(TOP_BUILD)/repair.odb
 route-router_top: $(TOP_BUILD)/route.odb
 eco-router_top: $(TOP_BUILD)/eco.odb
 eco2-router_top: $(TOP_BUILD)/eco2.odb
+eco3-router_top: $(TOP_BUILD)/eco3.odb
 final-router_top: $(TOP_BUILD)/final.gds
+
+# The worst setup endpoints at SS, path by path
+# For the second ECO round before the final stage's Vt swaps, and for the final database, in sign-off's func and func_off modes, each on the stage's own extraction (scripts/top_setup_paths.tcl). SETUP_PATHS_SPEF_final may name sign-off's slow-corner extraction in place of the flow's.
+.PHONY: top-setup-paths
+SETUP_PATHS_SPEF_eco2 ?= $(TOP_BUILD)/eco2.spef
+SETUP_PATHS_SPEF_final ?= $(TOP_BUILD)/final.spef
+top-setup-paths: $(TOP_BUILD)/final.gds
+	@mkdir -p $(TOP_BUILD)/reports
+	@for stage in eco2 final; do \
+	  spef=$(SETUP_PATHS_SPEF_eco2); [ $$stage = final ] && spef=$(SETUP_PATHS_SPEF_final); \
+	  for mode in func func_off; do \
+	    $(call run_logged,DESIGN=router_top ODB=$(TOP_BUILD)/$$stage.odb SPEF=$$spef MODE=$$mode COUNT=20 OUT=$(TOP_BUILD)/reports/setup_paths_$${stage}_$$mode.tsv $(OPENROAD) scripts/top_setup_paths.tcl,$(TOP_BUILD)/reports/setup_paths_$${stage}_$$mode.log) || exit 1; \
+	  done; \
+	done
