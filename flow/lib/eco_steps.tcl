@@ -317,7 +317,11 @@ proc final_vt_swap {margin_ps hold_margin_ps setup_mode hold_mode} {
     }
     set candidates {}
     foreach name [dict keys $outputs] {
-      set pin [get_pins $name]
+      # A port on the path (an output port's pin) belongs to no cell
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1 || [llength [get_cells -quiet -of_objects $pin]] != 1} {
+        continue
+      }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL" || [lsearch -exact $candidates $inst] >= 0} {
         continue

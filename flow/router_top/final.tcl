@@ -11,7 +11,7 @@ source $build/floorplan_shapes.tcl
 set block [ord::get_db_block]
 
 # Swap Vt on the paths that still miss setup
-# Each ECO round's reroute moves the allocator's paths from the partitions' credit flags: in rel-5 the second round's repair and swap read +12.3 ps in sign-off's func mode, and sign-off read -4.3 ps at u_hop_w/sw_credit_vc[2] into u_alloc.g_input[3].u_input.ready[3] after the reroute. A faster flavour keeps the routed wires valid (final_vt_swap in eco_steps.tcl), so setup is judged here on the last round's extraction in sign-off's func mode and kept 5 ps clear, and hold in the flow's own mode, which leaves scan_en free and so also times the shift paths.
+# Each ECO round's reroute moves the allocator's paths from the partitions' credit flags: in rel-5 the second round's repair and swap read +12.3 ps in sign-off's func mode, and sign-off read -4.3 ps at u_hop_w/sw_credit_vc[2] into u_alloc.g_input[3].u_input.ready[3] after the reroute. A faster flavour keeps the routed wires valid (final_vt_swap in eco_steps.tcl), so setup is judged here on the last round's extraction in sign-off's func mode and kept final_swap_margin_ps clear (setup.tcl), and hold in the flow's own mode, which leaves scan_en free and so also times the shift paths.
 set_parasitics
 foreach corner $corners {
   read_spef -corner $corner $build/$last_stage.spef
@@ -28,7 +28,7 @@ set flow_own {
   unset_case_analysis [get_ports test_mode]
   read_constraints
 }
-final_vt_swap 5.0 8.0 $signoff_func $flow_own
+final_vt_swap $final_swap_margin_ps 8.0 $signoff_func $flow_own
 uplevel #0 $flow_own
 
 # Remove supply vias between M7 and M8 that their straps do not enclose

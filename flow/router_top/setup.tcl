@@ -105,6 +105,8 @@ set port_tolerance_ps 25.0
 set port_load_limit_um 60.0
 # A register whose setup slack in sign-off's functional mode stays under this after the ECO's setup repair is swapped to its SLVT flavour. The margin covers what the reroute moves such paths.
 set setup_swap_margin_ps 15.0
+# The final stage swaps Vt on the paths under this much setup in sign-off's func mode, on the last round's extraction, which gave sign-off's figure in rel-9 (+0.3 ps in both after 35 swaps). The specification's margin goal for the top is 10 ps; with the skew step, development run top-eco-skew-3 ended its last round at +7.1 ps with no swap at a margin of 5 ps.
+set final_swap_margin_ps 12.0
 set port_pin_buffer BUFx4_ASAP7_75t_R
 # Useful skew in each timing ECO round (skew_capture_registers in leaf_delay.tcl): a register whose setup slack at SS in sign-off's func mode lies under capture_skew_slack_ps after the round's setup repair gets a later clock where, taken capture_skew_step_ps later (a BUFx4 in front of a group of clock pins, as assumed for the choice and reported as measured), the paths that it launches keep capture_skew_q_margin_ps and its data pin keeps capture_skew_hold_ps of hold.
 set capture_skew_slack_ps 20.0
