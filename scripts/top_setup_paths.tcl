@@ -43,7 +43,12 @@ read_sdc $sdc_file
 # Location of a pin in um: an instance pin's own shapes, else its instance's middle; a port's shape
 proc pin_xy {pin} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [sta::sta_to_db_pin $pin] iterm bterm
+  if {[get_property $pin is_port]} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    set iterm NULL
+  } else {
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+  }
   if {$iterm ne "NULL" && $iterm ne ""} {
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
