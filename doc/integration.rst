@@ -3,7 +3,7 @@ Integration notes
 
 Quabbin-RTR is delivered as one hard block, ``router_top``, with its four hop port partitions already placed inside it. You place sixteen copies in a 4x4 mesh on the active interposer, one under each compute chiplet, tie each copy's ``node_x`` and ``node_y`` to its column and row, and abut an interposer PHY on every edge that faces a neighbour.
 
-This page describes release 1.6 (see the releases page), which is signed off: every level gives SIGNOFF PASS and flat timing across the hierarchy passes at every corner and mode. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-9 unless another run is named; the comparison of the partition views with flat timing below is rel-4's.
+This page describes release 1.7 (see the releases page), which is signed off: every level gives SIGNOFF PASS and flat timing across the hierarchy passes at every corner and mode. The items still open are listed at the end of this page. Every figure here names the run that produced it, and comes from the release run rel-11 unless another run is named; the comparison of the partition views with flat timing below is rel-4's.
 
 Outline and pins
 ----------------
@@ -35,17 +35,17 @@ Clocks
 
 The router clock ``clk`` enters at the south-west corner, at (0.54, 0) um on M5, where the package clock bump lands. ``fabric_clk`` is asynchronous to ``clk``, enters at (40.91, 0) um and runs the register port alone. In scan shift both clocks run at 100 MHz.
 
-The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree meets the insertion limit with 17.9 ps to spare and the skew limit with 8.2 ps at the slow corner. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-9), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
+The specification allows at most 595 ps of insertion delay from the ``clk`` pin to any register or macro at the slow corner, and 100 ps of skew, so that neighbouring routers see matching edges at their links. The measured tree meets the insertion limit with 34.6 ps to spare and the skew limit with 27.5 ps at the slow corner. The figures below are from flat timing of the whole hierarchy (``scripts/flat_timing_all.sh``, run rel-11), over 21,635 ``clk`` sinks in the top and all four partition copies, in the func mode:
 
 =======  =================  =================  =========
 Corner   Earliest sink      Latest sink        Skew
 =======  =================  =================  =========
-slow     485.3 ps           577.1 ps           91.8 ps
-typical  359.2 ps           426.9 ps           67.7 ps
-fast     280.8 ps           339.8 ps           59.1 ps
+slow     487.9 ps           560.4 ps           72.5 ps
+typical  357.0 ps           422.9 ps           65.9 ps
+fast     278.9 ps           342.5 ps           63.6 ps
 =======  =================  =================  =========
 
-The tree is built to one target arrival of 505 ps at the slow corner and to 90 ps of flat skew. Each partition branch ends in a buffer beside the partition's clock pin whose size aligns the middle of the partition's clock sinks with the latest partition's, whole delay buffers then align the ends of the branches at the tree stage and again on the routed wires in each ECO round, and the top's clock nets are routed on M4 to M7 (see the top floorplan page, clock skew budget). The latest sink is a register file clock pin of the north partition at every corner; the earliest is an allocator register of the top at the slow corner and a local port register at the typical and fast corners. The north branch reads 512.0 to 577.1 ps at the slow corner, later than the others by the delay buffer that the last ECO round gave it. Release 1.5 read 461.8 to 565.2 ps, 103.4 ps of skew (rel-8), and release 1.4 489.4 to 577.7 ps, 88.2 ps (rel-7). In release 1.2 (target 515 ps) the slow corner read 494.0 to 596.0 ps, 102.0 ps of skew; in release 1.1 (target 500 ps) 484.1 to 600.1 ps, 116.0 ps, and in release 1.0 (target 540 ps) 543.2 to 634.5 ps.
+The tree is built to one target arrival of 505 ps at the slow corner and to 90 ps of flat skew. Each partition branch ends in a buffer beside the partition's clock pin whose size aligns the middle of the partition's clock sinks with the latest partition's, whole delay buffers then align the ends of the branches at the tree stage and again on the routed wires in each ECO round, and the top's clock nets are routed on M4 to M7 (see the top floorplan page, clock skew budget). The latest sink is a register of the west partition at the slow corner (``u_port.u_replay_buffer.credit_code[31]_reg``) and a switch-side register of the east or west partition at the typical and fast corners; the earliest is a register of the north partition at the slow corner and a local port register at the typical and fast corners. The west branch reads 499.4 to 560.4 ps at the slow corner, the north one 487.9 to 553.0 ps. Release 1.6 read 485.3 to 577.1 ps, 91.8 ps of skew (rel-9), with the north branch late by a delay buffer that its last ECO round had estimated at half its routed delay. Release 1.5 read 461.8 to 565.2 ps, 103.4 ps of skew (rel-8), and release 1.4 489.4 to 577.7 ps, 88.2 ps (rel-7). In release 1.2 (target 515 ps) the slow corner read 494.0 to 596.0 ps, 102.0 ps of skew; in release 1.1 (target 500 ps) 484.1 to 600.1 ps, 116.0 ps, and in release 1.0 (target 540 ps) 543.2 to 634.5 ps.
 
 Because every router has the same tree, two neighbours see the same insertion delay as long as the package delivers their clock edges together. The skew inside one block still counts against every link path.
 
@@ -260,12 +260,13 @@ Open items
 Nothing stands in ``signoff/pending``. These items are open:
 
 ===============================  ==========================================================================
-Item                             State at rel-9
+Item                             State at rel-11
 ===============================  ==========================================================================
-Flat clock skew above the        91.8 ps against the 90 ps that the tree is built to (the limit is 100 ps):
-build goal                       the last ECO round's delay buffer on the north branch routed 12.8 ps later
-                                 than the round estimated
-Top setup margin                 +0.3 ps at SS in sign-off, +3.4 ps in flat timing
+Head wire reroute                an ECO round's reroute of a moved branch head moved the branch 12 to 15 ps
+                                 off its estimate (rel-11, first and second rounds); the clock-only round
+                                 measures the last round's moves and undoes those that land off
+Top setup paths                  +10.9 ps at SS in sign-off, +7.9 ps flat; the allocator's ready flags and
+                                 credit counters, from the partitions' credit flags, set the worst paths
 ===============================  ==========================================================================
 
-Setup and hold at every corner, slew, the clocks group (clock slew 40.4 ps, port register skew 35.1 ps), IR drop at every level and in both power states, flat setup, hold, insertion delay and skew in every corner and mode, every hop port buffer, the extraction of every loaded net, the clamps, the power intent as far as the tools read it, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-9).
+Setup and hold at every corner, slew, the clocks group (clock slew 42.8 ps, port register skew 34.5 ps), IR drop at every level and in both power states, flat setup, hold, insertion delay and skew in every corner and mode, every hop port buffer, the extraction of every loaded net, the clamps, the power intent as far as the tools read it, scan flush through every chain and the four-state isolation run on the routed netlists pass (rel-11).

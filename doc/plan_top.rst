@@ -127,22 +127,24 @@ Clock skew budget
 
 The specification allows 100 ps of clock skew over every clock sink of the hierarchy, which flat timing (``scripts/flat_timing_all.sh``) counts as the clock pin of every flop and both clock pins of every register file, at the slow corner in the func, func_off and shift modes. The tree is built to 90 ps, so that a rebuild and the top placement stage's other outcomes stay inside the limit. Each branch of the flat tree (the top's own sinks, and each partition copy) spreads over its own range, and the flat skew is the latest end of any branch less the earliest end of any: at most the widest branch's spread plus the offset between the branches' middles.
 
-=====================================================  ==================  ==================  ==================
-Part, SS (ps)                                          rel-8 (1.5)         rel-9 (1.6)         Measure
-=====================================================  ==================  ==================  ==================
-``hop_port_ns`` own sink spread, routed                66.6                65.1                arrival record
-``hop_port_ew`` own sink spread, routed                77.0                61.6                arrival record
-of which register files before the earliest flop       11.8 / 15.7         none                probe, routed
-Top's own sinks, routed                                66.2                64.0                flat timing
-Offset between branch middles, routed                  27.1                27.6                flat timing
-Flat skew (func, func_off, shift)                      103.4               91.8                flat timing
-=====================================================  ==================  ==================  ==================
+=====================================================  ==================  ==================  ==================  ==================
+Part, SS (ps)                                          rel-8 (1.5)         rel-9 (1.6)         rel-11 (1.7)        Measure
+=====================================================  ==================  ==================  ==================  ==================
+``hop_port_ns`` own sink spread, routed                66.6                65.1                65.1                arrival record
+``hop_port_ew`` own sink spread, routed                77.0                61.6                61.6                arrival record
+of which register files before the earliest flop       11.8 / 15.7         none                none                probe, routed
+Top's own sinks, routed                                66.2                64.0                63.5                flat timing
+Offset between branch middles, routed                  27.1                27.6                10.3                flat timing
+Flat skew (func, func_off, shift)                      103.4               91.8                72.5                flat timing
+=====================================================  ==================  ==================  ==================  ==================
 
 The parts come from the sinks that flat timing lists for each copy, and the partitions' own spreads from their views' arrival records, whose spreads flat timing reads within 0.5 ps (rel-9: 65.1 and 61.1 ps flat). The ends that the flow predicts from a pin arrival and the record come up to 5.5 ps early for ``hop_port_ns``'s copies (rel-8) and within 0.4 ps for ``hop_port_ew``'s. func_off leaves out the region's sinks, which lie inside the range in every run so far, and shift clocks the same sinks as func.
 
 In rel-8 the widest branch was a ``hop_port_ew`` copy at 76.3 ps, and the offset of 27.1 ps between the east and west copies' middles came on top: 103.4 ps. For 90 ps the offset between middles may take what the widest branch leaves. Release 1.6 narrows the partitions at their cause, the register files clocked one stage ahead of the flops (``flow/lib/cts.tcl``), and aligns the branches' ends instead of their means, at the tree stage with the pin buffer trim and whole delay buffers, and on the routed wires in each ECO round with whole delay buffers (15 to 32 ps a step at SS), whose half step bounds the offset that a round leaves. The partitions' gate copies and leaf clusters set the rest of their spread (the gated flops alone spread 45 to 57 ps at the tree stage), and the top's own sinks, which the leaf rounds hold within 15 ps before the target and 25 ps after it on estimated wires, spread further once routed.
 
-rel-9 reads 91.8 ps in every mode, within the limit and 1.8 ps over the build goal. The widest branches are ``hop_port_ns``'s copies at 65.1 ps and the top's own sinks at 64.0 ps, so the trees leave 25 ps for the offset between middles; the offset came to 27.6 ps because the second ECO round's delay buffer on ``u_hop_n``, estimated at +11.8 ps, routed at +24.6 ps, and no later round corrects it. The tree stage read 69.7 ps and the first round's estimate 69.2 ps. The ECO's estimate of a move on a routed branch head has fallen 13 to 18 ps short of the routed result in both directions (rel-9, runs/release_1_6.rst), since the net that keeps the head's name keeps its extracted parasitics while the other is estimated; a move in the last round is where that error stands.
+rel-9 read 91.8 ps in every mode, within the limit and 1.8 ps over the build goal: the second ECO round's delay buffer on ``u_hop_n``, estimated at +11.8 ps, routed at +24.6 ps, and no later round corrected it. That estimate had dropped the head wire's delay, since the head net kept an extracted RC network whose driver node was the old driver; the ECO now reads the extraction again after each move with the head nets' drivers renamed (``refresh_head_parasitics`` in ``flow/router_top/partition_clock.tcl``), which on rel-9's wires brings a move within 3 ps of its routed result. The reroute of a moved head wire still changes its capacitance (rel-11: 12 to 15 ps off in the first and second rounds), so each round measures its moves on its own routed wires and a clock-only third round undoes the second round's moves that land more than 6 ps off, and measures again. rel-11 reads 72.5 ps in every mode: the partitions and the top's own sinks spread as before, and the branch middles lie 10.3 ps apart (``u_hop_w`` at 529.9 ps, the top's own sinks at 519.7 ps).
+
+The useful skew that each ECO round gives the allocator's capture registers (``skew_capture_registers`` in ``flow/router_top/leaf_delay.tcl``) keeps every such register at or before the top's own latest sink, so it moves no end of the flat range; in rel-11 the top's own sinks end at 551.4 ps against 549.3 ps in rel-9.
 
 The insertion-delay budget from the ``clk`` pin is 595 ps at the slow corner to every register and macro in the hierarchy. The longest branch, to the north partition's clock pin on its inner edge, is about 260 um of Manhattan distance from the pin. The budget is split into 300 ps for the top (trunk and branch to each partition clock pin, and the top's own leaves) and 295 ps for the tree inside each partition. The split is checked once the partitions have their trees, because only flat timing measures the sum.
 

@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 is the router as built at commit ``6199f82`` by one ``make signoff`` in a clean clone with an empty ``build/`` (run rel-11). ``signoff run signoff/NAME.toml --release`` ran for every level in the same clone, on the figures that the run recorded in its ``runs/signoff.csv``. The run record is ``runs/release_1_7.rst``.
+
+======================  ==================  ==================  ==================================================
+Level                   make signoff        --release           State
+======================  ==================  ==================  ==================================================
+``hop_port_ns``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``hop_port_ew``         SIGNOFF PASS        SIGNOFF PASS        signed off
+``router_top``          SIGNOFF PASS        SIGNOFF PASS        signed off; flat timing passes (own script)
+======================  ==================  ==================  ==================================================
+
+All 34 steps of the run passed, and the design is signed off as a whole: every level gives SIGNOFF PASS and flat timing passes at every corner and mode. The top keeps +10.9 ps of setup at SS in sign-off, in func and func_off, after 2 final Vt swaps (release 1.6: +0.3 ps after 35), and flat clock skew at SS reads 72.5 ps (91.8 ps) at 560.4 ps of insertion (577.1 ps). Three changes to the top's timing ECO give this:
+
+- Useful skew at the capture registers. After each round's setup repair, registers under 20 ps of setup, which are the allocator's ready flags and credit counters at the end of the paths from the partitions' credit flags, get a BUFx4 in front of their clock pins where a step of 40 ps keeps 20 ps on the paths that they launch to registers outside the set, 10 ps of hold, and every such register at or before the top's own latest sink, so the flat range does not move.
+- Branch moves judged on the right wires. A delay buffer on a branch head left the head net's extracted RC network with the old driver as its driver node, so the estimate dropped the head wire's delay (about 14 ps). The extraction is read again after each move with the head nets' drivers renamed, which brings the estimate within 3 ps of a routed move on the same wires.
+- Every move measured. Each round records its branch moves, estimated and routed, and a clock-only third round undoes those of the second round that land more than 6 ps off their estimates, then routes and measures again. In rel-11 it undid one, which landed 1.3 ps from its estimate.
+
+The final stage's Vt swaps now aim at 12 ps of setup. Release 1.6's ``make signoff``, rebuilt at commit ``e041cf0`` (run rel-10), passed every one of its 34 steps and gave rel-9's figures and final DEF and netlist again. The release ships every level from rel-11's routed databases.
+
+What is open
+~~~~~~~~~~~~
+
+===============================  ==========================================================================
+Item                             Figure and cause
+===============================  ==========================================================================
+Head wire reroute                each ECO round's reroute of a moved head wire moved the branch 12 to 15 ps
+                                 off its estimate in rel-11 (first and second rounds); the clock-only
+                                 round undid the second round's move though the range was within its goal
+Top setup paths                  the allocator's ready flags and credit counters still set the top's worst
+                                 paths; the partitions' credit flags keep 12 to 23 ps in their own budget
+===============================  ==========================================================================
+
 Release 1.6
 -----------
 

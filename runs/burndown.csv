@@ -126,3 +126,7 @@ stage repeats,stages that differ on another CPU set,1,0,rel-8-repeat,"the top's 
 flat skew SS,ps,91.8,100,rel-9,"passes in func, func_off and shift; 1.8 ps above the 90 ps build goal: the last ECO round's north delay buffer, estimated at +11.8 ps, routed at +24.6 ps"
 setup flat SS,WNS ps,+3.4,0,rel-9,"scripts/flat_timing_all.sh; insertion 577.1 ps, skew 91.8 ps, hold +16.2 ps at SS and +5.2 ps at FF"
 partition sink spread SS,ps,65.1,,rel-9,"hop_port_ns (66.6 at rel-8); hop_port_ew 61.6 (77.0 at rel-8); register files at the flops' depth"
+flat skew SS,ps,72.5,100,rel-11,"passes in func, func_off and shift, within the tree's 90 ps build goal; branch middles 10.3 ps apart (27.6 in rel-9)"
+setup flat SS,WNS ps,+7.9,0,rel-11,"scripts/flat_timing_all.sh; insertion 560.4 ps, skew 72.5 ps, hold +16.2 ps at SS and +5.2 ps at FF"
+clock move off its estimate,moves off by more than 6 ps,2,0,rel-11,"first round +15.1 ps, second round -12.3 ps (both the head wire's reroute); the clock-only round undid the second and it landed 1.3 ps from its estimate; estimates of the same moves on unchanged wires come within 3.3 ps (probe move_patch on rel-9)"
+setup func SS,WNS ps,+10.9,0,rel-11,"sign-off at commit 6199f82, func and func_off: useful skew at the allocator's capture registers, 2 final Vt swaps (rel-9: +0.3 ps after 35)"

@@ -136,3 +136,12 @@ top-alt-1,router_top,GDS,13.1,,7.5,,,,"development run, finished: the top from r
 rel-9,hop_port_ns,GDS,3.6,0,7.7,0,0,2920.7,"full run (make signoff in a clean clone at commit c18670d): register files at the flops' depth; sink spread 65.1 ps (66.6 at rel-8); 17.0 mW, IR 0.36%; SIGNOFF PASS, and with --release (29 passed)"
 rel-9,hop_port_ew,GDS,6.7,0,4.3,0,0,2922.1,"full run as hop_port_ns; sink spread 61.6 ps (77.0 at rel-8); third ECO round -44.9 ps, 15 final Vt swaps; 17.1 mW, IR 0.20%; SIGNOFF PASS, and with --release (29 passed)"
 rel-9,router_top,GDS,0.3,,7.6,0,0,6385.3,"full run (commit c18670d): tree-stage flat estimate 69.7 ps; 35 final Vt swaps; sign-off failed levels alone in the run (started before the partitions' recorded runs) and passed run again in the clone (29 passed); 99.1 mW; IR VDD 0.97%, VSS 0.98%, VDD_SW 0.51%; flat timing passes: skew 91.8 ps, insertion 577.1 ps, setup +3.4, hold +5.2 ps worst; hand-off manifest at a clean tree"
+rel-10,hop_port_ns,GDS,3.6,0,7.7,0,0,2920.7,"full run (make signoff in a clean clone at commit e041cf0, release 1.6 rebuilt): 34 of 34 steps passed; every stage database equal to rel-9's; SIGNOFF PASS"
+rel-10,hop_port_ew,GDS,6.7,0,4.3,0,0,2922.1,"full run as hop_port_ns; every stage database equal to rel-9's; SIGNOFF PASS"
+rel-10,router_top,GDS,0.3,,7.6,0,0,6385.3,"full run (commit e041cf0): place.odb onward differ from rel-9 (the placement stage's other outcome), final DEF and netlist equal to rel-9's, SPEF but for its date; SIGNOFF PASS (29 passed); flat skew 91.8 ps, insertion 577.1 ps"
+top-eco-skew-1,router_top,first ECO round (stopped),,,,,,,"development run from rel-9's route.odb: skew step before setup repair; first with database names (no group formed), then the ready flags launched with -10.4 and -22.9 ps before repair; stopped"
+top-eco-skew-2,router_top,first ECO round (stopped),,,,,,,"as top-eco-skew-1 after repair, each group tried and taken out when it failed: OpenSTA crashed (Search::deleteTagGroup) at the first slack query after a removal"
+top-eco-skew-3,router_top,GDS,12.8,,5.0,0,0,,"development run from rel-9's route.odb: groups chosen before insertion; second round +12.9 ps after 5 swaps (rel-9: +2.6 after 18); second-round move routed 1.4 ps from its estimate, clock-only round a copy; final 15 Vt swaps to +12.8 ps; sign-off setup +12.8 ps (func, func_off), hold +5.0 ps; rtl failed at load 30 in the full run and passed alone; flat skew 73.2 ps, insertion 558.6 ps, setup +7.9, hold +5.2 ps"
+rel-11,hop_port_ns,GDS,3.6,0,7.7,0,0,2920.7,"full run (make signoff in a clean clone at commit 6199f82, release 1.7): 34 of 34 steps passed; every stage database equal to rel-9's; SIGNOFF PASS, and with --release (29 passed)"
+rel-11,hop_port_ew,GDS,6.7,0,4.3,0,0,2922.1,"full run as hop_port_ns; every stage database equal to rel-9's; SIGNOFF PASS, and with --release (29 passed)"
+rel-11,router_top,GDS,10.9,,7.6,0,0,6394.3,"full run (commit 6199f82): useful skew 10 and 24 groups in the two rounds; branch moves +15.1 and -12.3 ps off their estimates, the second undone by the clock-only round (1.3 ps from its estimate); 2 final Vt swaps; SIGNOFF PASS (29 passed); 99.3 mW; IR VDD 0.97%, VSS 0.98%, VDD_SW 0.51%; flat skew 72.5 ps, insertion 560.4 ps, setup +7.9, hold +5.2 ps"

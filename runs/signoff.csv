@@ -41,16 +41,16 @@ router_top,bench_power_window_end_ns,6641
 router_top,bench_power_window_start_ns,4757
 router_top,bench_single_vc_flits_per_kcycle,860
 router_top,bench_zero_load_latency_cycles,11
-router_top,cell_area_um2,6385.25
+router_top,cell_area_um2,6394.29
 router_top,core_area_um2,46842.6
 router_top,die_area_um2,46842.6
 router_top,excepted_endpoints,477
 router_top,exceptions,14
-router_top,hold_slack_ns,0.007582
+router_top,hold_slack_ns,0.007597
 router_top,max_delays_ns,13.441
 router_top,period_ns,0.941
-router_top,power_mw,99.123
-router_top,setup_slack_ns,0.000329
+router_top,power_mw,99.2827
+router_top,setup_slack_ns,0.010946
 router_top,synth_cells,38131
 router_top,timed_endpoints,43720
-router_top,wire_length_um,414545
+router_top,wire_length_um,414527

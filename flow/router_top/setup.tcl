@@ -110,7 +110,7 @@ set final_swap_margin_ps 12.0
 set port_pin_buffer BUFx4_ASAP7_75t_R
 # Useful skew in each timing ECO round (skew_capture_registers in leaf_delay.tcl): a register whose setup slack at SS in sign-off's func mode lies under capture_skew_slack_ps after the round's setup repair gets a later clock where, taken capture_skew_step_ps later (a BUFx4 in front of a group of clock pins, as assumed for the choice and reported as measured), the paths that it launches keep capture_skew_q_margin_ps and its data pin keeps capture_skew_hold_ps of hold.
 set capture_skew_slack_ps 20.0
-# The step is as measured in the first round of development run top-eco-skew-3, where 26 groups of one to three registers took 34 to 39 ps each behind their BUFx4; chosen there on an assumed 25 ps, six of them came up to 10 ps past the top's latest sink.
+# The step is as measured in the first round of development run top-eco-skew-3, where 26 groups of one to three registers took 36.7 to 39.0 ps each behind their BUFx4; chosen there on an assumed 25 ps, 14 of their registers came up to 10.3 ps past the top's latest sink.
 set capture_skew_step_ps 40.0
 set capture_skew_q_margin_ps 20.0
 set capture_skew_hold_ps 10.0
