@@ -3,7 +3,12 @@
 package router_pkg;
 
   // Virtual channels and buffer sizes
+  // NUM_VCS is set here, to the value in the plan; a bench may set ROUTER_NUM_VCS to build the router at another value from 2 to 6
+`ifdef ROUTER_NUM_VCS
+  localparam int NUM_VCS = `ROUTER_NUM_VCS;
+`else
   localparam int NUM_VCS = 4;
+`endif
   localparam int VC_BITS = 3;
   localparam int VC_DEPTH = 128 / NUM_VCS;
   localparam int HOP_CREDITS = VC_DEPTH - 1;

@@ -7,6 +7,8 @@ module credit_return
   input  logic                              rst_n,
   input  logic [1:0]                        link_state,
   input  logic [NUM_VCS-1:0][OCC_BITS-1:0]  occupancy,
+  input  logic                              insert_valid,
+  input  logic [VC_BITS-1:0]                insert_vc,
   input  logic                              pop_valid,
   input  logic [VC_BITS-1:0]                pop_vc,
   input  logic                              credit_sent,
@@ -21,6 +23,7 @@ module credit_return
   logic [NUM_VCS-1:0]                        positive;
   logic [NUM_VCS-1:0]                        freed;
   logic [NUM_VCS-1:0]                        sent;
+  logic [NUM_VCS-1:0]                        charged;
   logic [VC_BITS-1:0]                        candidate;
 
   always_comb begin
@@ -51,6 +54,18 @@ module credit_return
     end
   end
 
+  // Charge each poisoned tail to its VC a cycle after it is written
+  // The occupancy shows the tail from then on. A tail that lands after the link is back in RUN would otherwise never lower the count, since no credit of the far end paid for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      charged <= '0;
+    end else begin
+      for (int vc = 0; vc < NUM_VCS; vc++) begin
+        charged[vc] <= insert_valid && insert_vc == VC_BITS'(vc);
+      end
+    end
+  end
+
   // Hold each count at its free slots less the kept one until the link runs
   // A poisoned tail written into the kept slot leaves the count at -1 for a while.
   always_ff @(posedge clk) begin
@@ -67,7 +82,7 @@ module credit_return
         if (link_state != LINK_RUN) begin
           waiting[vc] <= COUNT_BITS'(HOP_CREDITS) - COUNT_BITS'(occupancy[vc]);
         end else begin
-          waiting[vc] <= waiting[vc] + COUNT_BITS'(freed[vc]) - COUNT_BITS'(sent[vc]);
+          waiting[vc] <= waiting[vc] + COUNT_BITS'(freed[vc]) - COUNT_BITS'(sent[vc]) - COUNT_BITS'(charged[vc]);
         end
       end
     end

@@ -36,6 +36,7 @@ module hop_port
 
   logic [1:0]                       link_state;
   logic                             buffer_valid;
+  logic                             buffer_inserted;
   logic [FLIT_BITS-1:0]             buffer_flit;
   logic [2:0]                       buffer_route;
   logic                             ack_valid;
@@ -86,6 +87,7 @@ module hop_port
     .restart       (sw_restart),
     .crc_error     (stat_crc_error),
     .buffer_valid  (buffer_valid),
+    .buffer_inserted (buffer_inserted),
     .buffer_flit   (buffer_flit),
     .buffer_route  (buffer_route),
     .credit_valid  (sw_credit_valid),
@@ -122,6 +124,8 @@ module hop_port
     .rst_n       (rst_n),
     .link_state  (link_state),
     .occupancy   (occupancy),
+    .insert_valid (buffer_inserted),
+    .insert_vc   (buffer_flit[HDR_VC_HI:HDR_VC_LO]),
     .pop_valid   (pop_valid),
     .pop_vc      (pop_vc),
     .credit_sent (credit_sent),

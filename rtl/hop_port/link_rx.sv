@@ -13,6 +13,7 @@ module link_rx
   output logic                  restart,
   output logic                  crc_error,
   output logic                  buffer_valid,
+  output logic                  buffer_inserted,
   output logic [FLIT_BITS-1:0]  buffer_flit,
   output logic [2:0]            buffer_route,
   output logic                  credit_valid,
@@ -227,8 +228,10 @@ module link_rx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
+      buffer_inserted <= 1'b0;
     end else begin
       buffer_valid <= accept_flit || insert_poison;
+      buffer_inserted <= insert_poison;
     end
   end
 

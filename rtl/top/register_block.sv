@@ -105,9 +105,6 @@ module register_block
       hrdata <= '0;
       write_scratch <= 1'b0;
       req <= 1'b0;
-      req_write <= 1'b0;
-      req_index <= '0;
-      req_data <= '0;
     end else begin
       write_scratch <= 1'b0;
       case (phase)
@@ -122,8 +119,7 @@ module register_block
               phase <= ERROR_FIRST;
             end else if (crossing) begin
               hreadyout <= 1'b0;
-              req_write <= hwrite;
-              req_index <= index;
+              req <= !ack_s;
               phase <= CAPTURE;
             end else if (hwrite) begin
               write_scratch <= (index == INDEX_SCRATCH);
@@ -137,8 +133,7 @@ module register_block
           phase <= ERROR_LAST;
         end
         CAPTURE: begin
-          req_data <= hwdata[1:0];
-          phase <= REQUEST;
+          phase <= req ? WAIT_ACK : REQUEST;
         end
         REQUEST: begin
           if (!ack_s) begin
@@ -158,6 +153,36 @@ module register_block
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Load the request fields out of reset only
+  // The clk side may still take a request that fabric_rst_n has dropped, so the fields are held through that reset. The data arrive a cycle after the request rises, and the clk side reads them only after seeing the request for four cycles.
+  always_ff @(posedge clk) begin
+    if (rst_n && accept && !error && crossing) begin
+      req_write <= hwrite;
+      req_index <= index;
+    end
+    if (rst_n && phase == CAPTURE) begin
+      req_data <= hwdata[1:0];
+    end
+  end
+
+  // Enable the checks after the first reset
+  logic check_on;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (check_on)
+  );
+
+  // Check the read data as this side loads them
+  // The synchronizer's first stage caught the acknowledge two edges before the load, so the data must not have moved since, whichever reset acted.
+  always @(posedge clk) begin
+    if (check_on && $past(check_on, 2)) begin
+      assert (!(phase == WAIT_ACK && ack_s) || (ack_data == $past(ack_data) && ack_data == $past(ack_data, 2)))
+        else $error("register_block: read data changed while the acknowledge was crossing");
     end
   end
 
