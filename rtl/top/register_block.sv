@@ -157,11 +157,12 @@ module register_block
   end
 
   // Load the request fields out of reset only
-  // The clk side may still take a request that fabric_rst_n has dropped, so the fields are held through that reset. The data arrive a cycle after the request rises, and the clk side reads them only after seeing the request for four cycles.
+  // The clk side may still take a request that fabric_rst_n has dropped, so the fields are held through that reset. The data arrive a cycle after the request rises and start as no command, so a request dropped before its data phase carries none. The clk side reads them only after seeing the request for four cycles.
   always_ff @(posedge clk) begin
     if (rst_n && accept && !error && crossing) begin
       req_write <= hwrite;
       req_index <= index;
+      req_data <= 2'b00;
     end
     if (rst_n && phase == CAPTURE) begin
       req_data <= hwdata[1:0];
