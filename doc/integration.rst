@@ -26,7 +26,7 @@ Take the pin positions from the LEF abstract. Each link pin lies opposite the pa
 Links and PHYs
 --------------
 
-The link word is registered on both sides of the PHY. The throughput and latency of the specification hold only when the PHYs and the interposer add at most 8 cycles each way between the pins of two neighbouring routers. A longer path keeps the link correct, because replay and credits never depend on the delay, but it lengthens the credit round trip and lowers the rate of a single VC. ``REPLAY_TIMEOUT`` (96 cycles) and ``RESET_CYCLES`` (48 cycles) assume the same bound and must be raised with it.
+The link word is registered on both sides of the PHY. The link rules hold for any PHY delay up to 8 cycles each way and for a far end that answers in any number of cycles. The throughput and latency of the specification also assume at most 8 cycles each way between the pins of two neighbouring routers. A longer path needs larger values of ``REPLAY_TIMEOUT`` (96 cycles) and ``RESET_CYCLES`` (48 cycles), and it lengthens the credit round trip, which lowers the rate of a single VC.
 
 A PHY must drive all-zero words while it has no valid data. The CRC's initial value makes such a word a CRC error, so it is never taken for a running router.
 
@@ -84,11 +84,11 @@ Resets
 Reset             Minimum length              Clears
 ================  ==========================  ===========================================================
 ``rst_n``         16 cycles of ``clk``        the router side: hop port link layers, allocator, crossbar,
-                                              local port controller (port OFF) and the region
-``fabric_rst_n``  8 cycles of ``fabric_clk``  the register port and its side of the crossing
+                                              local port controller (port OFF, region held in reset)
+``fabric_rst_n``  8 cycles of ``fabric_clk``  the register port
 ================  ==========================  ===========================================================
 
-The two resets are independent. You can release them in either order, and pulse either one while the other domain runs. A domain leaves its reset on the fourth rising edge of its clock after the pin rises, and the register port accepts a transfer whose address phase is sampled on that edge. An AHB-Lite master on ``fabric_rst_n`` must leave its reset through a synchronizer at least as deep.
+The two resets are independent. You can release them in either order, and pulse either one while the other domain runs. A domain leaves its reset on the fourth rising edge of its clock after the pin rises, and the register port accepts a transfer whose address phase is sampled on that edge. An AHB-Lite master on ``fabric_rst_n`` must leave its reset through a synchronizer at least as deep. A register access that meets either reset has the outcome that the interface page gives under the register port.
 
 Bring a router up in this order:
 
@@ -127,7 +127,7 @@ To power the port up:
 3. The region's clock starts, its reset is held for 16 cycles and released, and four cycles later the clamps open and the port reaches ON. ``loc_ready`` rises and ``loc_stop_req`` falls.
 4. Poll ``LOC_STATUS`` until the state is ON (2).
 
-After ``loc_ready`` rises the router returns ``INJECT_CREDITS`` (128 / ``NUM_VCS``) injection credits for every VC, at most one a cycle, and the chiplet returns one ejection credit for every free slot of its own buffer. While ``loc_ready`` is 0 the chiplet sends no flit and no credit, and forgets its injection credits and any packet that it had started. It lowers ``loc_stop_ack`` when ``loc_stop_req`` falls. A chiplet that never raises ``loc_stop_ack`` holds the port in DRAIN, and the power-down does not complete. Writes to ``LOC_CMD`` and reads of ``LOC_STATUS`` cross into ``clk`` and take about 8 to 12 cycles of ``fabric_clk``.
+After ``loc_ready`` rises the router returns ``INJECT_CREDITS`` (128 / ``NUM_VCS``, rounded down) injection credits for every VC, at most one a cycle, and the chiplet returns one ejection credit for every free slot of its own buffer. While ``loc_ready`` is 0 the chiplet sends no flit and no credit, and forgets its injection credits and any packet that it had started. It lowers ``loc_stop_ack`` when ``loc_stop_req`` falls. A chiplet that never raises ``loc_stop_ack`` holds the port in DRAIN, and the power-down does not complete. Writes to ``LOC_CMD`` and reads of ``LOC_STATUS`` cross into ``clk`` and are answered with the wait states that the interface page gives under the register port.
 
 Scan
 ----

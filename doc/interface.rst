@@ -77,7 +77,7 @@ Every input and output of ``router_top`` is registered next to its pin, except t
    * - ``node_x[1:0]``, ``node_y[1:0]``
      - in
      - static
-     - this router's column and row in the mesh; change only while ``rst_n`` is asserted
+     - this router's column and row in the mesh; change only while both ``rst_n`` and ``fabric_rst_n`` are asserted
    * - ``hop_D_rx_word[159:0]``
      - in
      - ``clk``
@@ -166,9 +166,9 @@ Local port
 
 The local port is a credit-based flit interface in both directions. Credits count flits, one per slot, separately for each VC.
 
-Injection (chiplet to router). The chiplet may send a flit on VC ``v`` only while it holds a credit for ``v``, and spends that credit. The router returns one credit on ``loc_in_credit`` for each injected flit that leaves its injection buffer. After the port comes up, the router first returns ``INJECT_CREDITS`` (= 128 / ``NUM_VCS``) credits for every VC, at most one per cycle, before the chiplet holds any.
+Injection (chiplet to router). The chiplet may send a flit on VC ``v`` only while it holds a credit for ``v``, and spends that credit. The router returns one credit on ``loc_in_credit`` for each injected flit that leaves its injection buffer. After the port comes up, the router first returns ``INJECT_CREDITS`` (= 128 / ``NUM_VCS``, rounded down) credits for every VC, at most one per cycle, before the chiplet holds any.
 
-Ejection (router to chiplet). The router sends a flit on VC ``v`` only while it holds a credit for ``v``. The chiplet returns one credit on ``loc_out_credit`` for each slot that it frees, and, once ``loc_ready`` rises, one credit for each slot that is free at that time. It may hold at most 63 credits of each VC outstanding at the router.
+Ejection (router to chiplet). The router sends a flit on VC ``v`` only while it holds a credit for ``v``. The chiplet returns one credit on ``loc_out_credit`` for each slot that it frees, and, once ``loc_ready`` rises, one credit for each slot that is free at that time. It may hold at most 63 credits of each VC outstanding at the router. Packets reach the chiplet in order within each ejection VC. Packets on different ejection VCs may pass each other.
 
 A flit from the chiplet is a packet flit in order. The chiplet must never interleave two packets on one VC. Packets on different VCs may interleave flit by flit.
 
@@ -184,30 +184,70 @@ The router keeps ``loc_stop_req`` at 1 whenever the port is not in the ON state,
 Register port
 -------------
 
-The register port is an AHB-Lite slave on ``fabric_clk``. It accepts only 32-bit accesses (``ahb_hsize`` = 2) to word addresses. Any other size, and any address not in the table, gets the two-cycle ERROR response and has no effect. A write to a read-only register is ignored and gets OKAY. Reads of registers marked *sync* and writes to ``LOC_CMD`` cross into ``clk`` and are answered with wait states, typically 8 to 12 cycles of ``fabric_clk``. All other accesses complete with no wait state. Back-to-back transfers are accepted in every combination.
+The register port is an AHB-Lite slave on ``fabric_clk``. It accepts only 32-bit accesses (``ahb_hsize`` = 2) to word addresses. Any other size, and any address not in the table, gets the two-cycle ERROR response and has no effect. A write to a read-only register is ignored and gets OKAY. Reads of registers marked *sync* and writes to ``LOC_CMD`` cross into ``clk`` and are answered with wait states. At the rated clocks such an access gets 4 wait states when the crossing is idle, or 5 when a synchronizer resolves late, and more when the access before it has not yet finished its handshake. While the router side is in reset it waits until the router leaves reset. All other accesses complete with no wait state. Back-to-back transfers are accepted in every combination.
 
-=========  ==============  ======  ======================================================================
-Address    Name            Access  Fields
-=========  ==============  ======  ======================================================================
-0x000      ``ID``          RO      0x5152_0001
-0x004      ``NODE``        RO      [1:0] ``node_x``, [9:8] ``node_y``, [19:16] ``NUM_VCS``
-0x008      ``SCRATCH``     RW      32 bits, reset 0
-0x00C      ``LOC_CMD``     WO      [0] power down, [1] power up; reads as 0 (*sync*)
-0x010      ``LOC_STATUS``  RO      [2:0] state, [8] a command is in progress (*sync*)
-0x014      ``LOC_DROPS``   RO      flits dropped because the local port was off or draining, 32 bits, wraps (*sync*)
-0x018      ``LINK_STATUS`` RO      [3:0] link up for N, E, S, W (*sync*)
-0x020      ``LINK_N``      RO      [15:0] CRC errors, [31:16] replays started, north link, both wrap (*sync*)
-0x024      ``LINK_E``      RO      the same for the east link (*sync*)
-0x028      ``LINK_S``      RO      the same for the south link (*sync*)
-0x02C      ``LINK_W``      RO      the same for the west link (*sync*)
-=========  ==============  ======  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
 
-``LOC_STATUS`` state codes: 0 OFF, 1 WAKE, 2 ON, 3 DRAIN, 4 ISOLATE.
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5152_0001
+   * - 0x004
+     - ``NODE``
+     - RO
+     - [1:0] ``node_x``, [9:8] ``node_y``, [19:16] ``NUM_VCS``
+   * - 0x008
+     - ``SCRATCH``
+     - RW
+     - 32 bits, reset 0
+   * - 0x00C
+     - ``LOC_CMD``
+     - WO
+     - [0] power down, [1] power up, [31:2] ignored; reads as 0 (*sync*)
+   * - 0x010
+     - ``LOC_STATUS``
+     - RO
+     - [2:0] state, [8] 1 in WAKE, DRAIN and ISOLATE (*sync*)
+   * - 0x014
+     - ``LOC_DROPS``
+     - RO
+     - flits dropped because the local port was off or draining, 32 bits, wraps (*sync*)
+   * - 0x018
+     - ``LINK_STATUS``
+     - RO
+     - [0] north, [1] east, [2] south, [3] west link up (*sync*)
+   * - 0x020
+     - ``LINK_N``
+     - RO
+     - north link, both fields wrap (*sync*):
+
+       - [15:0] words received in RUN with a CRC error
+       - [31:16] replays started, one for each cycle in which a nack is taken or the replay timeout expires, also when no word is left to replay
+   * - 0x024
+     - ``LINK_E``
+     - RO
+     - the same for the east link (*sync*)
+   * - 0x028
+     - ``LINK_S``
+     - RO
+     - the same for the south link (*sync*)
+   * - 0x02C
+     - ``LINK_W``
+     - RO
+     - the same for the west link (*sync*)
+
+Bits not listed read as 0. ``LOC_STATUS`` state codes: 0 OFF, 1 WAKE, 2 ON, 3 DRAIN, 4 ISOLATE.
 
 Order and outcome where requests meet:
 
 - A ``LOC_CMD`` write with both bits set, or with neither, is ignored. A power-down command is taken only in ON, and a power-up command only in OFF. In any other state the command is ignored. A command never queues.
-- A ``LOC_CMD`` write while ``rst_n`` is asserted waits until the router leaves reset and is then discarded. A command whose crossing is in progress when ``rst_n`` asserts is either carried out before the reset or discarded, and in both cases the port is OFF after the reset.
+- A ``LOC_CMD`` write whose address phase is sampled while ``rst_n`` is asserted, or before the router side ends its reset, waits until the router leaves reset and is then discarded. One sampled within one cycle of ``clk`` after the router side ends its reset may be carried out or discarded, and one sampled later is carried out. A command whose crossing is in progress when ``rst_n`` asserts is either carried out before the reset or discarded, and in both cases the port is OFF after the reset.
 - A *sync* access that is in progress when ``fabric_rst_n`` asserts is abandoned. A command written within 12 cycles of ``fabric_clk`` before ``fabric_rst_n`` asserts may or may not be carried out. The local port state is never changed by ``fabric_rst_n``.
 - A *sync* read returns a value sampled in ``clk`` after the read's address phase and before its data phase ends.
 - The ``LOC_DROPS`` and link counters are cleared only by ``rst_n``.
@@ -215,19 +255,32 @@ Order and outcome where requests meet:
 Resets
 ------
 
-======================  =================================  ======================================  ==================================
-Reset                   Minimum length                     Clears                                  Leaves alone
-======================  =================================  ======================================  ==================================
-``rst_n``               16 cycles of ``clk``               every router-domain register, every     the register port, its
-                                                           hop port's link layer, the local port   ``clk``-side crossing registers
-                                                           controller and the region (port OFF)    are cleared
-``fabric_rst_n``        8 cycles of ``fabric_clk``         the register port and its               the local port, the links and
-                                                           ``fabric_clk``-side crossing registers  every counter
-region reset            16 cycles (held by the controller  the local port logic and its buffers    everything outside the region
-                        while OFF and through WAKE)
-======================  =================================  ======================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
 
-``clk`` must run while ``rst_n`` is asserted, and ``fabric_clk`` while ``fabric_rst_n`` is asserted, because every register behind a synchronizer is reset synchronously. While ``rst_n`` is asserted, and until each hop port enters INIT1 (48 cycles after the router side ends its reset), the hop ports transmit all-zero words and ignore their received words. The local port is OFF. While ``fabric_rst_n`` is asserted the register port takes no transfer and drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. Its reset ends on the fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, because the reset passes a two-stage synchronizer and a fan-out register. A transfer whose address phase is sampled on that edge or later is accepted, so the first cycle after the reset ends can carry a transfer. An AHB-Lite master on the same reset must leave it through a synchronizer of at least the same depth. The router side ends its reset the same way, on the fourth rising edge of ``clk`` after ``rst_n`` rises.
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - the router side: the hop ports, the allocator, the crossbar, the counters, the local port controller (which puts the port OFF and holds the region in reset) and the ``clk`` side of the crossing except the read data returned
+     - the register port and the read data returned
+   * - ``fabric_rst_n``
+     - 8 cycles of ``fabric_clk``
+     - the register port, its request flag and its acknowledge synchronizer
+     - the request's write flag, index and data, the local port, the links and every counter
+   * - region reset
+     - 16 cycles (held by the controller while OFF and through WAKE)
+     - the local port logic and its buffers
+     - everything outside the region
+
+``clk`` must run while ``rst_n`` is asserted, and ``fabric_clk`` while ``fabric_rst_n`` is asserted, because every register behind a synchronizer is reset synchronously. Each reset clears its two-stage synchronizer at once and passes a fan-out register on the next rising edge of its clock, so the registers behind it are reset on the second rising edge after the pin asserts, and the pins show the running router until then.
+
+From the second rising edge of ``clk`` after ``rst_n`` asserts until each hop port enters INIT1 (48 cycles after the router side ends its reset), the hop ports transmit all-zero words and ignore their received words. From the same edge the local port is OFF, with ``loc_ready`` = 0, ``loc_stop_req`` = 1, and ``loc_in_credit``, ``loc_in_credit_vc``, ``loc_out_valid`` and ``loc_out_flit`` clamped to 0. From the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` asserts until its reset ends, the register port takes no transfer and drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0.
+
+The register port's reset ends on the fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, when the release has passed the synchronizer and the fan-out register. A transfer whose address phase is sampled on that edge or later is accepted, so the first cycle after the reset ends can carry a transfer. An AHB-Lite master on the same reset must leave it through a synchronizer of at least the same depth. The router side ends its reset the same way, on the fourth rising edge of ``clk`` after ``rst_n`` rises.
 
 Switch-side ports of the hop port
 ---------------------------------

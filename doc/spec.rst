@@ -8,7 +8,7 @@ Routing and flow control
 
 Packets are routed dimension order, x first. At node (x, y) a head with destination (dx, dy) leaves east if dx > x, west if dx < x, north if dx = x and dy > y, south if dy < y, and to the local port when both are equal. Routing is computed once, at RX2 of the input port.
 
-Flow control is credit based, per VC, on every port. Each input VC of a hop port holds 32 flits (128 / ``NUM_VCS`` at ``NUM_VCS`` = 4). One slot of every hop input VC is kept free for a poisoned tail (see link restart), so a hop port advertises ``HOP_CREDITS`` = 128 / ``NUM_VCS`` - 1 credits per VC. The local injection buffer has no restart and advertises all ``INJECT_CREDITS`` = 128 / ``NUM_VCS``. A credit is returned when a flit leaves the input VC at SEL.
+Flow control is credit based, per VC, on every port. Each input VC of a hop port holds ``VC_DEPTH`` = 128 / ``NUM_VCS`` flits, rounded down (32 at ``NUM_VCS`` = 4). One slot of every hop input VC is kept free for a poisoned tail (see link restart), so a hop port advertises ``HOP_CREDITS`` = ``VC_DEPTH`` - 1 credits per VC. The local injection buffer has VCs of the same size and no restart, and advertises all ``INJECT_CREDITS`` = ``VC_DEPTH``. At ``NUM_VCS`` = 6 this gives 21 slots, 20 hop credits and 21 injection credits per VC. A credit is returned when a flit leaves the input VC at SEL.
 
 The VC allocator gives a head an output VC at its output port that no other packet owns. The packet keeps it until its tail has been granted. A head takes the lowest-index output VC that is free and holds a credit, and contending heads are served round-robin.
 
@@ -28,7 +28,7 @@ A new flit never waits for a downstream credit at TX2, because the allocator gra
 
 Acknowledgement. Every word that is not INIT carries ``ack`` = the last sequence number accepted in order (63 right after a restart) and ``nack``. A CRC-clean word that is not INIT updates the last acknowledged number when its ``ack`` lies inside the outstanding window, and frees the acknowledged replay slots.
 
-Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. When an ``ack`` passes the replay pointer, the replay continues from the oldest word not yet acknowledged, and a replay with no word left ends. The word already being read from the replay buffer when such an ``ack`` arrives is still sent once, and the far end drops it as a duplicate. This keeps the ``ack`` compare off the replay buffer's read port. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts.
+Replay. A replay starts from the last acknowledged number plus one and runs to the newest word sent. When an ``ack`` passes the replay pointer, the replay continues from the oldest word not yet acknowledged, and a replay with no word left ends. The word already being read from the replay buffer when such an ``ack`` arrives is still sent once, and the far end drops it as a duplicate. This keeps the ``ack`` compare off the replay buffer's read port. It starts on a clean word with ``nack`` = 1 (after its ``ack`` is taken), or when words are outstanding and the acknowledged number has not moved for ``REPLAY_TIMEOUT`` = 96 cycles. A nack or a timeout during a replay starts it again from the new point. The timeout counter restarts whenever the acknowledged number moves or a replay starts, and is held at 0 while no word is outstanding.
 
 Receiver. The receiver expects sequence number 0 after a restart. A clean sequenced word with the expected number is accepted: its flit goes to the VC buffer, its credit to the downstream credit counter, and the expected number moves on. A clean sequenced word with any other number is dropped without comment. A word with a CRC error is dropped, and opens an error episode if none is open. The first error of an episode sets one ``nack`` on the next word that the transmitter sends. The episode ends when a word is accepted. So a duplicate after a replay never draws a nack, and each error episode costs exactly one replay.
 
@@ -61,7 +61,7 @@ Entering INIT1 or INIT2 from RUN or RESET is a restart. At a restart the port:
 - drops the rest of every outbound packet that was cut (see allocator), and every flit that was granted before the restart,
 - pulses ``sw_restart`` to the allocator and toggles its epoch bit.
 
-While in INIT1 and INIT2 the waiting-credit count of each VC is held at the number of its free slots less one (the kept slot), and may be -1 when a poisoned tail has just used the kept slot. From RUN it goes up by one for each flit that leaves the VC. So after every restart the far end learns exactly the free space, and a full VC never overflows.
+While in INIT1 and INIT2 the waiting-credit count of each VC is held at the number of its free slots less one (the kept slot), and may be -1 when a poisoned tail has just used the kept slot. From RUN it goes up by one for each flit that leaves the VC and down by one for each poisoned tail that enters it, because no credit of the far end paid for that tail. So after every restart the far end learns exactly the free space, and a full VC never overflows.
 
 Poisoned tails are written one per cycle, lowest VC first, through the RX2 register, so they enter their VCs in the first cycles after the restart. A flit that arrives with ``poison`` = 1 is forwarded like any other. The chiplet is the one that discards a poisoned packet.
 
@@ -83,7 +83,7 @@ TX2      hop port     transmit choice, credit accounting, replay buffer write, s
 TX3      hop port     CRC stamp, word registered next to its pin
 =======  ===========  ==================================================================================
 
-VC buffer. The two 128x64 macros form one 128 x 128-bit memory, split into one circular region of 128 / ``NUM_VCS`` flits for each VC. Each VC also has a staging queue of three flits in registers, fed by the single read port, which serves one VC a cycle. The buffer registers the grant itself, and the granted flit appears at the SEL register two cycles after the grant is at the buffer's input. A VC's memory region is never read at the address written in the same cycle. A flit that arrives at a VC whose memory region is empty and whose staging queue has room bypasses the memory and is written straight into the staging queue at RX3. The grant selects a VC, and the flit at the front of its staging queue is registered at SEL.
+VC buffer. The two 128x64 macros form one 128 x 128-bit memory, split into one circular region of ``VC_DEPTH`` flits for each VC. Each VC also has a staging queue of three flits in registers, fed by the single read port, which serves one VC a cycle. The buffer registers the grant itself, and the granted flit appears at the SEL register two cycles after the grant is at the buffer's input. A VC's memory region is never read at the address written in the same cycle. A flit that arrives at a VC whose memory region is empty and whose staging queue has room bypasses the memory and is written straight into the staging queue at RX3. The grant selects a VC, and the flit at the front of its staging queue is registered at SEL.
 
 Transmit skid buffer. TX1 is a FIFO of ``SKID_DEPTH`` = 7 flits, because a skid credit passes a register in the allocator and can be granted again seven cycles after the grant that took it. It absorbs the flits already granted when TX2 stops for a replay. The allocator holds one skid credit for each free slot. A flit to be discarded (drop bit set, or an old epoch) still enters the skid buffer and leaves it at TX2 without being sent, one per cycle, so the hop port never returns more than one skid credit in a cycle. New flits wait while a replay runs. The epoch bit toggles one cycle after the link state changes.
 
@@ -111,7 +111,7 @@ A dropping input VC is granted its remaining flits up to and including the tail 
 Local port
 ----------
 
-The local port and its four macros sit in the VDD_SW region. The injection side is the same VC input buffer as a hop port's (RX1, RX3, RX4, SEL), fed from ``loc_in_valid`` and ``loc_in_flit`` through an input register. In the injection buffer the pop, room and empty flags of each VC are worked out one cycle early, so the write enables of its staging slots, which drive clock gates, start at registers. The ejection side takes flits from the crossbar into the ejection buffer, which is the two 64x64 macros split into one circular region of 64 / ``NUM_VCS`` flits for each VC, and sends the oldest flit of a VC that holds a chiplet credit, round-robin, through an output register. An ejection slot is returned to the allocator when its flit leaves the buffer.
+The local port and its four macros sit in the VDD_SW region. The injection side is the same VC input buffer as a hop port's (RX1, RX3, RX4, SEL), fed from ``loc_in_valid`` and ``loc_in_flit`` through an input register. In the injection buffer the pop, room and empty flags of each VC are worked out one cycle early, so the write enables of its staging slots, which drive clock gates, start at registers. The ejection side takes flits from the crossbar into the ejection buffer, which is the two 64x64 macros split into one circular region of ``EJECT_DEPTH`` = 64 / ``NUM_VCS`` flits, rounded down, for each VC (10 at ``NUM_VCS`` = 6), and sends the oldest flit of a VC that holds a chiplet credit, round-robin, through an output register. An ejection slot is returned to the allocator when its flit leaves the buffer.
 
 Every output of the region passes an AND clamp in always-on logic just outside the fence. A clamp's output is 0 while the isolation enable is asserted.
 
@@ -120,34 +120,36 @@ Local port controller
 
 The controller is always on, in the ``clk`` domain, and is cleared only by ``rst_n``. It owns the isolation enable, the region reset, the region's clock gate and the drop state, and it takes commands from the register port.
 
-=========  =========  ======  ===========  ============  =============================================
-State      Isolation  Region  ``loc_ready``  ``loc_stop_req``  Drops new heads for local
-=========  =========  ======  ===========  ============  =============================================
-OFF        on         reset   0            1             yes
-WAKE       on         reset,   0            1             yes
-                      then run
-ON         off        run     1            0             no
-DRAIN      off        run     1            1             yes
-ISOLATE    on         run     0            1             yes
-=========  =========  ======  ===========  ============  =============================================
+=========  =========  =============  ===============  ==================  ==========================
+State      Isolation  Region         ``loc_ready``    ``loc_stop_req``    Drops new heads for local
+=========  =========  =============  ===============  ==================  ==========================
+OFF        on         reset          0                1                   yes
+WAKE       on         reset, then    0                1                   yes
+                      run
+ON         off        run            1                0                   no
+DRAIN      off        run            1                1                   yes
+ISOLATE    on         run            0                1                   yes
+=========  =========  =============  ===============  ==================  ==========================
 
 Power-down. A power-down command in ON moves to DRAIN. The allocator then drops every new head bound for the local port, and the rest of its packet, and counts each dropped flit. DRAIN ends when ``loc_stop_ack`` is 1, no local input VC holds a flit or owns an output VC, no local output VC is owned, no flit bound for the local port is between SW1 and the ejection buffer, the injection and ejection buffers and their stages are empty, and every injection credit has been returned on the pins. The controller then moves to ISOLATE for one cycle, which closes the clamps, and to OFF, which holds the region in reset and stops its clock.
 
 Power-up. A power-up command in OFF moves to WAKE. WAKE starts the region's clock and holds the region reset for ``WAKE_CYCLES`` = 16 cycles, because every register in the region is reset synchronously. It then releases the reset and waits four more cycles with the clamps still closed. The controller then opens the clamps and moves to ON. The region returns ``INJECT_CREDITS`` credits for every VC on ``loc_in_credit``, and its ejection credit counts start at zero and fill from the chiplet's credits. Dropping ends for new heads only, so a packet whose head was dropped is dropped to its tail.
 
-A region reset (OFF) also returns the allocator's state for the local port to reset: every local input VC empty and idle, and the ejection slot count of every local output VC at 64 / ``NUM_VCS``.
+A region reset (OFF) also returns the allocator's state for the local port to reset: every local input VC empty and idle, and the ejection slot count of every local output VC at ``EJECT_DEPTH``.
 
 After ``rst_n`` the controller is in OFF. ``test_mode`` = 1 opens the clamps in every state.
 
 Clock-domain crossings
 ----------------------
 
-The register port crosses into ``clk`` through one request and acknowledge pair of level signals, each through a two-stage synchronizer (four-phase handshake). The request carries the address and, for a command, the write data, held stable while the request is raised. The ``clk`` side takes the request on the rising edge of its synchronized copy, reads or acts, holds the result stable, and raises the acknowledge. After its own reset, the ``clk`` side waits to see the request low before it acts on a new one, and answers a request that was already high without carrying out a command. This is what makes the outcomes in the interface page hold for a reset of one domain alone.
+The register port crosses into ``clk`` through one request and acknowledge pair of level signals, each through a two-stage synchronizer (four-phase handshake). The request carries the write flag, the register index and, for a command, the two command bits. The fabric side raises the request on the edge that samples the address phase, or, when the acknowledge of the access before is still high, as soon as it has fallen. The command bits start as no command when the request rises and take the write data one ``fabric_clk`` cycle later, so the ``clk`` side takes the request only in the third cycle in which its synchronized copy is high, once the data have settled. A request that ``fabric_rst_n`` drops before its data phase therefore carries no command. It then reads or acts, and raises the acknowledge with the read data. No reset clears the request's fields or the read data. The fields are loaded only for a newly accepted access and the read data only when a request is taken, so each stays held across either reset for as long as the other side may sample it.
+
+After its own reset the ``clk`` side trusts its synchronized request from the third cycle. A request that is high in that cycle was raised before the router side left reset, or within one cycle of ``clk`` after it, and is answered without its command. Only requests that rise later are carried out. The minimum length of ``rst_n`` covers an access whose request waited for the acknowledge to fall, because ``rst_n`` clears the acknowledge and the request then rises before the router side leaves reset. As a result, a ``LOC_CMD`` write whose address phase is sampled while ``rst_n`` is asserted, or before the router side ends its reset, waits until the router leaves reset and is then discarded. One sampled within one cycle of ``clk`` after the router side ends its reset may be carried out or discarded, and one sampled later is carried out. The other outcomes of a reset of one domain alone are listed with the register port in the interface page.
 
 Resets
 ------
 
-``rst_n`` and ``fabric_rst_n`` each pass a two-stage reset synchronizer in their own domain. Both synchronizers assert asynchronously and release synchronously. Every other register is reset synchronously by the synchronized reset. The minimum lengths in the interface page cover the synchronizer, the one-cycle fan-out register of each reset, and the 12-cycle handshake of the crossing.
+``rst_n`` and ``fabric_rst_n`` each pass a two-stage reset synchronizer in their own domain. Both synchronizers assert asynchronously and release synchronously. Every other register that has a reset takes it synchronously from the synchronized reset. The minimum lengths in the interface page cover the synchronizer and the one-cycle fan-out register of each reset. The length of ``rst_n`` also covers the crossing, as given above.
 
 Latency and rate
 ----------------

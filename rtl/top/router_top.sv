@@ -173,7 +173,7 @@ module router_top
   );
 
   // Register the node straps at their pins
-  // The straps change only while rst_n is asserted, so the registers need no reset.
+  // The straps change only while both rst_n and fabric_rst_n are asserted, so the registers need no reset.
   always_ff @(posedge clk) begin
     node_x_q <= node_x;
     node_y_q <= node_y;
