@@ -45,6 +45,9 @@ for level in hop_port_ns hop_port_ew router_top; do
     step "function-$level" signoff_step "build/ci/signoff-$level" "signoff/$level.toml" --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}"
 done
 
+# Fault bench of router_top at six VCs
+step fault-bench env VCS=6 THREADS="$threads" scripts/fault_bench.sh
+
 # Flow through global placement of the main partition
 step flow-hop_port_ns make THREADS="$threads" ci-flow
 

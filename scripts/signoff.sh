@@ -123,6 +123,7 @@ if [ -f "$logs/build-router_top.rc" ] && [ "$(cat "$logs/build-router_top.rc")" 
         step xcheck-reset scripts/xcheck_reset.sh
         step xcheck-isolation scripts/xcheck_isolation.sh
         step xcheck-isolation-netlist scripts/xcheck_isolation.sh --netlist
+        step fault-bench env VCS=6 THREADS=2 scripts/fault_bench.sh
     } &
     pids+=($!)
     wait "${pids[@]}"
@@ -135,7 +136,7 @@ expected=(regfile-views build-partitions build-router_top stage-hashes presign-h
     signoff-hop_port_ns layout-hop_port_ns scan-inputs-hop_port_ns upf-hop_port_ns scan-flush-hop_port_ns handoff-hop_port_ns
     signoff-hop_port_ew layout-hop_port_ew scan-inputs-hop_port_ew upf-hop_port_ew scan-flush-hop_port_ew handoff-hop_port_ew
     signoff-router_top layout-router_top scan-inputs-router_top clamps upf-router_top handoff flat-timing
-    activity-func-off ir-region-off activity-func ir-spread ir-spread-off scan-flush-router_top xcheck-reset xcheck-isolation xcheck-isolation-netlist)
+    activity-func-off ir-region-off activity-func ir-spread ir-spread-off scan-flush-router_top xcheck-reset xcheck-isolation xcheck-isolation-netlist fault-bench)
 passed=0
 failures=()
 for name in "${expected[@]}"; do
