@@ -60,9 +60,9 @@ synth -top $top -flatten -noabc -nofsm
 yosys rename -wire
 opt_clean -purge
 
-# Gate clocks of wide enables
-# Groups under eight flops keep their enable mux, because an ICG and its tree branch cost more than the muxes.
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+# Gate clocks of wide enables in the switched region
+# Groups under eight flops keep their enable mux, because an ICG and its tree branch cost more than the muxes. The always-on logic keeps its muxes too: the tree balances the region's gated branches only, and a gate on the register port's 32 read data flops, driven unbuffered, put them at 706 to 728 ps in the routed top against 560 ps for every other sink (run rel-13).
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8 ${region_module}*
 
 # Map flops
 set seq_lib [lsearch -inline -glob $slow_libs *SEQ_RVT*]
