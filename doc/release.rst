@@ -1,6 +1,11 @@
 Releases
 ========
 
+After release 1.7
+-----------------
+
+The RTL after release 1.7 repairs three of its faults: a ``LOC_CMD`` write sampled before the router side leaves reset is discarded, a poisoned tail written after a link is back in RUN is charged to its VC's waiting-credit count, and neither reset clears a crossing field that the other side may still sample. The repaired design's one full run (rel-13, commit ``bcb2970``) signed off both partitions but not the top, and ``hop_port_ns`` exceeded its utilization limit by 0.2 points, so there is no release yet and release 1.7 remains the signed-off build. The run record is ``runs/crossing_repair.rst``.
+
 Release 1.7
 -----------
 

@@ -130,3 +130,6 @@ flat skew SS,ps,72.5,100,rel-11,"passes in func, func_off and shift, within the 
 setup flat SS,WNS ps,+7.9,0,rel-11,"scripts/flat_timing_all.sh; insertion 560.4 ps, skew 72.5 ps, hold +16.2 ps at SS and +5.2 ps at FF"
 clock move off its estimate,moves off by more than 6 ps,2,0,rel-11,"first round +15.1 ps, second round -12.3 ps (both the head wire's reroute); the clock-only round undid the second and it landed 1.3 ps from its estimate; estimates of the same moves on unchanged wires come within 3.3 ps (probe move_patch on rel-9)"
 setup func SS,WNS ps,+10.9,0,rel-11,"sign-off at commit 6199f82, func and func_off: useful skew at the allocator's capture registers, 2 final Vt swaps (rel-9: +0.3 ps after 35)"
+clock gate outside the region,ICGs in the always-on logic,1,0,rel-13,"synthesis gated u_crossing.ack_data (held through rst_n since 38d69f4); the tree balances no always-on gated branch: 706 to 728 ps, slew 0.42 ns; commit 9281919 gates only the region (13 ICGs, as release 1.7)"
+partition utilization,hop_port_ns %,54.2,54.0,rel-13,"4010 of 7401 um2 (release 1.7: 53.9%); the restart credit charge and the repairs round it"
+setup func SS,WNS ps,-8.5,0,rel-13,"4 endpoints, u_hop_n credit flags to the allocator's ready flags; no branch move narrowed the flat range while the read data flops held its late end"

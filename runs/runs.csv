@@ -145,3 +145,10 @@ top-eco-skew-3,router_top,GDS,12.8,,5.0,0,0,,"development run from rel-9's route
 rel-11,hop_port_ns,GDS,3.6,0,7.7,0,0,2920.7,"full run (make signoff in a clean clone at commit 6199f82, release 1.7): 34 of 34 steps passed; every stage database equal to rel-9's; SIGNOFF PASS, and with --release (29 passed)"
 rel-11,hop_port_ew,GDS,6.7,0,4.3,0,0,2922.1,"full run as hop_port_ns; every stage database equal to rel-9's; SIGNOFF PASS, and with --release (29 passed)"
 rel-11,router_top,GDS,10.9,,7.6,0,0,6394.3,"full run (commit 6199f82): useful skew 10 and 24 groups in the two rounds; branch moves +15.1 and -12.3 ps off their estimates, the second undone by the clock-only round (1.3 ps from its estimate); 2 final Vt swaps; SIGNOFF PASS (29 passed); 99.3 mW; IR VDD 0.97%, VSS 0.98%, VDD_SW 0.51%; flat skew 72.5 ps, insertion 560.4 ps, setup +7.9, hold +5.2 ps"
+exp-vc6,router_top,function,,,,,,,"probe: the top's sign-off with the release 1.6 bench added as an extra bench at ROUTER_NUM_VCS=6: the bench check passed (16 items); the mutants check failed with no mutant on (the RTL as Yosys reads it stays at 4 VCs), so the fault bench runs at six VCs outside sign-off"
+rel-12,hop_port_ns,GDS,,,,,,,"full run at commit 38d69f4 (restart credit and first crossing repair), stopped after the partitions once f0c4df1 changed the top's RTL; its partition stages served rel-13"
+rel-12,hop_port_ew,GDS,,,,,,,"as hop_port_ns"
+rel-13,hop_port_ns,GDS,8.7,0,5.2,0,0,2944.8,"full run at commit bcb2970 (the three RTL repairs) with rel-12's partition stages: SIGNOFF PASS (28 passed); utilization 54.2% against 54% (scripts/check_layout.tcl fails); IR 0.46%; 17.2 mW"
+rel-13,hop_port_ew,GDS,7.9,0,7.9,0,0,2888.9,"as hop_port_ns: SIGNOFF PASS (28 passed); utilization 53.5%; IR 0.20%; 17.0 mW"
+rel-13,router_top,GDS,-8.5,,-0.6,0,,,"full run at commit bcb2970: a clock gate from synthesis on u_crossing.ack_data (32 flops, unbuffered) at 706 to 728 ps, clock slew 0.42 ns at SS; 9 final Vt swaps; setup -8.5 ps (u_hop_n credit flags to the allocator's ready flags), hold -0.6 ps FF (one scan input); flat insertion 726.9 ps, skew 234.5 ps; SIGNOFF FAIL (slack, electrical, clocks)"
+rel-14,router_top,placement,,,,,,,"top build at commit 9281919 (clock gates only in the region) from rel-13's partitions, at 8 threads beside rel-13's sign-off; not finished in the session"
