@@ -1,7 +1,7 @@
 RTL repairs after release 1.7 (fault bench, rel-12, rel-13, rel-14)
 ====================================================================
 
-Three faults of release 1.7's RTL were repaired in one change, and the repaired router was laid out once in full (run rel-13, commit ``bcb2970``). That run is not signed off: a clock gate that synthesis put on the register port's read data broke the top's clock tree, and ``hop_port_ns`` came out 0.2 points over its utilization limit. Release 1.7 (commit ``6199f82``, run rel-11) stays the last signed-off build. The synthesis fix is committed (``9281919``) and its top build, rel-14, had not finished when this record was written.
+Three faults of release 1.7's RTL were repaired in one change, and the repaired router was laid out once in full (run rel-13, commit ``bcb2970``). That run is not signed off: a clock gate that synthesis put on the register port's read data broke the top's clock tree, and ``hop_port_ns`` came out 0.2 points over its utilization limit. Release 1.7 (commit ``6199f82``, run rel-11) stays the last signed-off build. The synthesis fix is committed (``9281919``), but its top build, rel-14, stopped in placement.
 
 The faults and their repairs
 ----------------------------
@@ -71,7 +71,7 @@ Power (all levels)                               99.3 mW                99.0 mW
 Top IR, sign-off (worst rail)                    0.98%                  0.99%
 ===============================================  =====================  =====================
 
-Not run or not finished: ``--release`` at the top (stopped, since sign-off had failed); the partitions' ``--release`` runs were started after ``make signoff``. rel-14 (commit ``9281919``, the top from synthesis on rel-13's partition stages, 8 threads) had reached placement when this record was written, so the fix is not yet shown in a layout.
+Not run or not finished: ``--release`` at the top (stopped, since sign-off had failed); the partitions' ``--release`` runs, started after ``make signoff``, had not finished when this record was written.
 
 Stage outputs of rel-13 (``scripts/stage_hashes.sh``):
 
@@ -83,3 +83,17 @@ Stage outputs of rel-13 (``scripts/stage_hashes.sh``):
    router_top/eco2.odb          19e19bcc133382734297493a71255cafbe27b8eb4b8867f97a0266355741f94a (eco3 the same)
    router_top/final.odb         9cb136d1d104361c801ff87807c2c04b066927c4ce643cf9257c717f223d4d29
    router_top/final.gds         86d6889fb4e5b6f135c7018265451176e6fc75f051ddfa461a10eaf3832f75e1
+
+rel-14
+------
+
+rel-14 built the top of commit ``9281919`` (clock gates only in the region) on rel-13's partition stages at 8 threads, from 18:37. Synthesis gave 13 clock gates, all in ``u_local``. Placement stopped after its setup repair and legalization, and again, identically, when run a second time:
+
+.. code-block:: text
+
+   flow: mirrored 16104 of 39314 candidate cells, pin box length 347058.2 to 343162.6 um
+   [WARNING DPL-0008] Region placement check failed (1).
+    u_iso_slot.g_bit\[2\].u_and
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The flow's ``pull_strays``, which moves a cell outside every box of its region back into one, moved nothing, so the clamp lies inside a box of the clamp band by its own test and the legalizer's check disagrees. The failing database is not saved, and the cause was not looked into further in this session.

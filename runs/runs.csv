@@ -151,4 +151,4 @@ rel-12,hop_port_ew,GDS,,,,,,,"as hop_port_ns"
 rel-13,hop_port_ns,GDS,8.7,0,5.2,0,0,2944.8,"full run at commit bcb2970 (the three RTL repairs) with rel-12's partition stages: SIGNOFF PASS (28 passed); utilization 54.2% against 54% (scripts/check_layout.tcl fails); IR 0.46%; 17.2 mW"
 rel-13,hop_port_ew,GDS,7.9,0,7.9,0,0,2888.9,"as hop_port_ns: SIGNOFF PASS (28 passed); utilization 53.5%; IR 0.20%; 17.0 mW"
 rel-13,router_top,GDS,-8.5,,-0.6,0,,,"full run at commit bcb2970: a clock gate from synthesis on u_crossing.ack_data (32 flops, unbuffered) at 706 to 728 ps, clock slew 0.42 ns at SS; 9 final Vt swaps; setup -8.5 ps (u_hop_n credit flags to the allocator's ready flags), hold -0.6 ps FF (one scan input); flat insertion 726.9 ps, skew 234.5 ps; SIGNOFF FAIL (slack, electrical, clocks)"
-rel-14,router_top,placement,,,,,,,"top build at commit 9281919 (clock gates only in the region) from rel-13's partitions, at 8 threads beside rel-13's sign-off; not finished in the session"
+rel-14,router_top,placement,,,,,,,"top build at commit 9281919 (clock gates only in the region) from rel-13's partitions, 8 threads: 13 clock gates, all in u_local; placement stopped twice on DPL-0033, one clamp (u_iso_slot.g_bit[2].u_and) failing the region check after setup repair"

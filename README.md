@@ -8,7 +8,7 @@ The routed top of release 1.7 (run rel-11, `make runs/router_top_route.png`): th
 
 ## Status
 
-Release 1.7 (`doc/release.rst`, commit `6199f82`, run rel-11) is the last signed-off build. Since then the RTL repairs three faults of that release: a `LOC_CMD` write made while the router side was in reset could be carried out after it, a link restart at five or six VCs could give the far end one credit more than a VC's free space, and a reset of one side of the register crossing cleared fields that the other side was sampling. A new fault bench shows each fault on release 1.7's RTL and passes on the repaired RTL (`runs/crossing_repair.rst`). **The repaired design is not signed off.** Its one full run, rel-13 at commit `bcb2970`, signed off both partitions but not the top: synthesis put a clock gate on the register port's 32 read data flops, which the top's tree does not balance, and they read 0.42 ns of clock slew and 726.9 ps of insertion at SS. The top also misses setup by 8.5 ps at the allocator's ready flags and hold by 0.6 ps at FF on one scan input, and `hop_port_ns` reads 54.2% utilization against 54%. Commit `9281919` keeps clock gates to the switched region, as in release 1.7; its top build (rel-14) was not finished when the figures below were written. The table gives rel-13's figures, the bench's from the sign-off bench at `bcb2970`.
+Release 1.7 (`doc/release.rst`, commit `6199f82`, run rel-11) is the last signed-off build. Since then the RTL repairs three faults of that release: a `LOC_CMD` write made while the router side was in reset could be carried out after it, a link restart at five or six VCs could give the far end one credit more than a VC's free space, and a reset of one side of the register crossing cleared fields that the other side was sampling. A new fault bench shows each fault on release 1.7's RTL and passes on the repaired RTL (`runs/crossing_repair.rst`). **The repaired design is not signed off.** Its one full run, rel-13 at commit `bcb2970`, signed off both partitions but not the top: synthesis put a clock gate on the register port's 32 read data flops, which the top's tree does not balance, and they read 0.42 ns of clock slew and 726.9 ps of insertion at SS. The top also misses setup by 8.5 ps at the allocator's ready flags and hold by 0.6 ps at FF on one scan input, and `hop_port_ns` reads 54.2% utilization against 54%. Commit `9281919` keeps clock gates to the switched region, as in release 1.7, but its top build (rel-14) stopped in placement, where one isolation clamp failed the legalizer's region check. The table gives rel-13's figures, the bench's from the sign-off bench at `bcb2970`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Figures marked as estimates rest on the register files' typical-only views and o
 
 ## Open
 
-- The top of the repaired design is not signed off (rel-13, above). The clock gate on the register port's read data came from synthesis: with no reset on `ack_data` its flops became a plain enable group of 32, and `clockgate` gated it in the always-on logic, where the tree balances no gated branch. Commit `9281919` gates clocks only in the switched region, which gives release 1.7's 13 gates again; its layout (rel-14, from rel-13's partitions) had reached placement when this was written.
+- The top of the repaired design is not signed off (rel-13, above). The clock gate on the register port's read data came from synthesis: with no reset on `ack_data` its flops became a plain enable group of 32, and `clockgate` gated it in the always-on logic, where the tree balances no gated branch. Commit `9281919` gates clocks only in the switched region, which gives release 1.7's 13 gates again; its layout (rel-14, from rel-13's partitions) stopped in placement twice with the same error: after setup repair, `check_placement` found one clamp, `u_iso_slot.g_bit[2].u_and`, outside its region (DPL-0008, DPL-0033), and the flow's `pull_strays` had moved no cell. The cause is not yet found.
 - The top's setup (-8.5 ps at SS) still ends at the allocator's ready flags, from `u_hop_n`'s credit flags; with the read data flops at the latest end of the flat range, no branch move of the timing ECO narrowed it. The partitions' credit budget (credit_delay in `flow/sdc/hop_port.sdc`, 12 to 23 ps spare in release 1.7) is the next step there.
 - `hop_port_ns` reads 54.2% utilization against 54% (4,010 of 7,401 um2): its cells grew by 0.3 points against release 1.7 with the restart credit charge and the repairs that followed.
 - The partitions' first sign-off in `make signoff` (`presign-*`) fails its `record` check whenever a partition's wire length moves more than 2% from the committed `runs/signoff.csv`, as in rel-13 (140,547 against 132,810 um); the recorded runs after it rewrite that file and pass.
