@@ -71,7 +71,14 @@ Power (all levels)                               99.3 mW                99.0 mW
 Top IR, sign-off (worst rail)                    0.98%                  0.99%
 ===============================================  =====================  =====================
 
-Not run or not finished: ``--release`` at the top (stopped, since sign-off had failed); the partitions' ``--release`` runs, started after ``make signoff``, had not finished when this record was written.
+``signoff run signoff/NAME.toml --release`` ran for both partitions in the rel-13 clone after ``make signoff``, on the figures that their recorded runs wrote:
+
+.. code-block:: text
+
+   SIGNOFF PASS hop_port_ns: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hop_port_ew: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's ``--release`` run was stopped, since its sign-off had failed.
 
 Stage outputs of rel-13 (``scripts/stage_hashes.sh``):
 

@@ -16,7 +16,7 @@ Release 1.7 (`doc/release.rst`, commit `6199f82`, run rel-11) is the last signed
 | Zero-load latency, pin to pin | at most 12 cycles | 11 | bench `test=zero_load` |
 | Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc` |
 | Fault bench at six VCs | pass | 4 of 4 runs pass (release 1.7's RTL: 4 of 4 fail) | `scripts/fault_bench.sh`, rel-13 |
-| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS | rel-13 |
+| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS, both also with `--release` | rel-13 |
 | Sign-off, `router_top` | SIGNOFF PASS | **FAIL**: slack, electrical and clocks (the read data clock gate, setup and hold below) | rel-13 |
 | Outline | at most 7,700 um2 a partition, 48,400 um2 the top | 7,619 um2, 46,843 um2 | rel-13 |
 | Setup and hold, partitions, every mode and corner | met | setup +8.7 and +7.9 ps, hold +5.2 and +7.9 ps | rel-13 |
