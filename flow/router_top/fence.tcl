@@ -153,6 +153,68 @@ proc pull_strays {} {
   return $moved
 }
 
+# Count the cells that stand outside every box of their region
+proc region_outsiders {} {
+  set block [ord::get_db_block]
+  set outside 0
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        set cell [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+          if {[$cell xMin] >= [$box xMin] && [$cell yMin] >= [$box yMin] && [$cell xMax] <= [$box xMax] && [$cell yMax] <= [$box yMax]} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          puts "flow: [$inst getName] stands outside region [$region getName]"
+          incr outside
+        }
+      }
+    }
+  }
+  return $outside
+}
+
+# Check the placement, with the region check taken again exactly
+# check_placement judges a region cell one row too high here. It takes the cell's row index from its height over the core's lower edge and turns that index back into a height on its row grid, which starts at the lowest row; the floorplan drops the rows on the die edges, so the lowest row stands one row over that edge. The box that it tests therefore lies one row over the cell, and it fails a cell whose row above meets two region boxes or none. In rel-14 it failed the clamp u_iso_slot.g_bit[2].u_and in the row under the clamp band's top box, though the cell lay inside the band's east box; moved one and two rows down it passed, and in that row it failed at every x tried (run record: crossing repair, rel-14). The legalizer counts rows from the grid and is not affected.
+# The tool's command is therefore called under another name. Any failure other than a region failure stands, and the region check is taken again exactly: every cell of a region must lie inside one of its boxes.
+if {[info commands dpl_check_placement] eq ""} {
+  rename check_placement dpl_check_placement
+}
+proc check_placement {args} {
+  if {![catch {dpl_check_placement {*}$args} message]} {
+    return
+  }
+  if {![string match *DPL-0033* $message]} {
+    error $message
+  }
+  set category [[ord::get_db_block] findMarkerCategory DPL]
+  if {$category eq "NULL"} {
+    error $message
+  }
+  set region_failures 0
+  foreach kind [$category getMarkerCategories] {
+    set count [$kind getMarkerCount]
+    if {[$kind getName] eq "Region_placement_failures"} {
+      set region_failures $count
+    } elseif {$count} {
+      error "$message ([$kind getName]: $count)"
+    }
+  }
+  if {!$region_failures} {
+    error $message
+  }
+  set outside [region_outsiders]
+  if {$outside} {
+    error "$outside cells stand outside their regions"
+  }
+  puts "flow: check_placement failed $region_failures region cell(s) for its row offset and passed every other check; every region cell lies inside a box of its region"
+}
+
 # Check the fence
 # An always-on cell must never stand in the fence.
 proc check_fence {} {

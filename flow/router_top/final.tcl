@@ -9,6 +9,7 @@ if {[info exists ::env(ECO_LAST)]} {
 open_stage $last_stage
 source $build/floorplan_shapes.tcl
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] fence.tcl]
 
 # Swap Vt on the paths that still miss setup
 # Each ECO round's reroute moves the allocator's paths from the partitions' credit flags: in rel-5 the second round's repair and swap read +12.3 ps in sign-off's func mode, and sign-off read -4.3 ps at u_hop_w/sw_credit_vc[2] into u_alloc.g_input[3].u_input.ready[3] after the reroute. A faster flavour keeps the routed wires valid (final_vt_swap in eco_steps.tcl), so setup is judged here on the last round's extraction in sign-off's func mode and kept final_swap_margin_ps clear (setup.tcl), and hold in the flow's own mode, which leaves scan_en free and so also times the shift paths.

@@ -72,7 +72,7 @@ $(call write_stamp,$(TOP_BUILD)/route.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/route
 $(call write_stamp,$(TOP_BUILD)/eco.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/route.stamp)
 $(call write_stamp,$(TOP_BUILD)/eco2.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/eco.stamp)
 $(call write_stamp,$(TOP_BUILD)/eco3.stamp,$(TOP_STAGE_FILES) $(TOP_FLOW)/eco.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl $(TOP_FLOW)/fence.tcl $(TOP_FLOW)/leaf_delay.tcl $(TOP_FLOW)/partition_clock.tcl,$(TOP_BUILD)/eco2.stamp)
-$(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/eco3.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
+$(call write_stamp,$(TOP_BUILD)/final.stamp,$(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/fence.tcl $(LIB)/eco_steps.tcl $(LIB)/route_steps.tcl,$(TOP_BUILD)/eco3.stamp $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.stamp))
 
 .PHONY: scan-router_top cts-router_top repair-router_top route-router_top eco-router_top eco2-router_top eco3-router_top final-router_top
 
