@@ -103,4 +103,30 @@ rel-14 built the top of commit ``9281919`` (clock gates only in the region) on r
     u_iso_slot.g_bit\[2\].u_and
    [ERROR DPL-0033] detailed placement checks failed.
 
-The flow's ``pull_strays``, which moves a cell outside every box of its region back into one, moved nothing, so the clamp lies inside a box of the clamp band by its own test and the legalizer's check disagrees. The failing database is not saved, and the cause was not looked into further in this session.
+The flow's ``pull_strays``, which moves a cell outside every box of its region back into one, moved nothing, so the clamp lies inside a box of the clamp band by its own test and the legalizer's check disagrees.
+
+The cause. The placement stage was run once more in development run rel-14-dbg (3 minutes), with the database written just before ``check_placement``. There the clamp stands at (125.226, 123.930) to (125.550, 124.200) um, orientation R180, inside the clamp band's east box (124.2 to 126.36 by 51.84 to 126.36 um) and one row under the band's top box (51.84 to 126.36 by 124.2 to 126.36 um). Moved on that database and checked again:
+
+.. code-block:: text
+
+   at (125.226, 123.660), one row down      check passes
+   at (125.226, 123.390), two rows down     check passes
+   at (125.010, 123.930), same row          [WARNING DPL-0008] Region placement check failed (1).
+   at (125.766, 123.930), same row          [WARNING DPL-0008] Region placement check failed (1).
+   at (125.226, 124.200), in the corner     [WARNING DPL-0008] Region placement check failed (1).
+
+The top's floorplan drops the rows on the die edges (their outer rails lie half outside the die, where the power grid loses its vias), so its lowest row stands at y = 0.27 um. ``check_placement`` takes a region cell's row index from its height over the core's lower edge (123.93 / 0.27 = 459) and turns that index back into a height on its row grid, which counts from the lowest row, so it tests a box one row over the cell (124.20 to 124.47 um). That box meets both the east box and the top box, and the check, which wants exactly one region box round the cell, fails. This reading comes from OpenROAD's published source of the check (not from the installed build's source, which is not on this machine) and fits all five moves above. By it, any region cell whose row above meets two region boxes, or none, fails the same way; rel-13's placement had none there.
+
+The fix (commit ``549b1c5``). The top's stages call the tool's command under another name through ``flow/router_top/fence.tcl``: every failure other than a region failure stands, and a region failure is taken again exactly, with every cell of every region required to lie inside one of its region's boxes. Its three cases on the rel-14-dbg database:
+
+.. code-block:: text
+
+   as placed:
+   flow: check_placement failed 1 region cell(s) for its row offset and passed every other check; every region cell lies inside a box of its region
+   clamp moved 2 sites west of the east box, into the fence:
+   flow: u_iso_slot.g_bit\[2\].u_and stands outside region clamp_band
+   CHECK FAILED: 1 cells stand outside their regions
+   another clamp moved onto it:
+   CHECK FAILED: DPL-0033 (Overlap_failures: 1)
+
+The partitions have no regions and keep the tool's check as it is.
