@@ -23,7 +23,8 @@ set scan_exceptions {}
 
 # Floorplan
 # The pin segment lies on the inner edge, in um from its west end, and faces the crossbar from both copies.
-set die_size {153.36 49.68}
+# The north-south copy is wider than the east-west one (49.68 by 153.36 um). At 153.36 um its final layout stood at 54.2% (4010 of 7401 um2 of core, run rel-13), above the 54% target, with 93 more clock-gate copies (420 against 327) and 34 um2 more hold buffers than the east-west copy. 154.656 um is a multiple of the 54 nm site and the 48 nm pin pitch, and holds the same cell area at 53.7%.
+set die_size {154.656 49.68}
 set outer_edge top
 set inner_edge bottom
 set pin_segment {62.0 92.0}
