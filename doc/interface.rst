@@ -65,7 +65,7 @@ Every input and output of ``router_top`` is registered next to its pin, except t
    * - ``fabric_clk``
      - in
      -
-     - register port clock (AHB-Lite HCLK), 400 MHz, asynchronous to ``clk``
+     - register port clock (AHB-Lite HCLK), 400 MHz, asynchronous to ``clk``, and faster than a third of the frequency of ``clk``
    * - ``fabric_rst_n``
      - in
      -

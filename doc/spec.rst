@@ -142,9 +142,9 @@ After ``rst_n`` the controller is in OFF. ``test_mode`` = 1 opens the clamps in 
 Clock-domain crossings
 ----------------------
 
-The register port crosses into ``clk`` through one request and acknowledge pair of level signals, each through a two-stage synchronizer (four-phase handshake). The request carries the write flag, the register index and, for a command, the two command bits. The fabric side raises the request on the edge that samples the address phase, or, when the acknowledge of the access before is still high, as soon as it has fallen. The command bits start as no command when the request rises and take the write data one ``fabric_clk`` cycle later, so the ``clk`` side takes the request only in the third cycle in which its synchronized copy is high, once the data have settled. A request that ``fabric_rst_n`` drops before its data phase therefore carries no command. It then reads or acts, and raises the acknowledge with the read data. No reset clears the request's fields or the read data. The fields are loaded only for a newly accepted access and the read data only when a request is taken, so each stays held across either reset for as long as the other side may sample it.
+The register port crosses into ``clk`` through one request and acknowledge pair of level signals, each through a two-stage synchronizer (four-phase handshake). The request carries the write flag, the register index and, for a command, the two command bits. The fabric side raises the request on the edge that samples the address phase, or, when the acknowledge of the access before is still high, as soon as it has fallen. The command bits start as no command when the request rises and take the write data one ``fabric_clk`` cycle later, so the ``clk`` side takes the request only in the third cycle in which its synchronized copy is high, once the data have settled, which needs ``fabric_clk`` faster than a third of ``clk`` (interface page, top-level ports). A request that ``fabric_rst_n`` drops before its data phase therefore carries no command. It then reads or acts, and raises the acknowledge with the read data. No reset clears the request's fields or the read data. The fields are loaded only for a newly accepted access and the read data only when a request is taken, so each stays held across either reset for as long as the other side may sample it.
 
-After its own reset the ``clk`` side trusts its synchronized request from the third cycle. A request that is high in that cycle was raised before the router side left reset, or within one cycle of ``clk`` after it, and is answered without its command. Only requests that rise later are carried out. The minimum length of ``rst_n`` covers an access whose request waited for the acknowledge to fall, because ``rst_n`` clears the acknowledge and the request then rises before the router side leaves reset. As a result, a ``LOC_CMD`` write whose address phase is sampled while ``rst_n`` is asserted, or before the router side ends its reset, waits until the router leaves reset and is then discarded. One sampled within one cycle of ``clk`` after the router side ends its reset may be carried out or discarded, and one sampled later is carried out. The other outcomes of a reset of one domain alone are listed with the register port in the interface page.
+After its own reset the ``clk`` side trusts its synchronized request from the third cycle. A request that is high in that cycle was raised before the router side left reset, or within one cycle of ``clk`` after it, and is answered without its command. Only requests that rise later are carried out. The minimum length of ``rst_n`` covers an access whose request waited for the acknowledge to fall, because ``rst_n`` clears the acknowledge and the request then rises before the router side leaves reset. The outcomes of a reset of one domain alone, among them that of a ``LOC_CMD`` write across the release of ``rst_n``, are listed with the register port in the interface page (Order and outcome where requests meet).
 
 Resets
 ------

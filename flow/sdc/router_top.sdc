@@ -217,7 +217,7 @@ set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Register port crossing
-# The request, with its address and data held stable while it is raised, crosses into clk through a two-stage synchronizer. The data must settle within one clk period, long before the synchronized request lets the clk side read it, and hold is void because the data does not change while it is read.
+# The request crosses into clk through a two-stage synchronizer. Its write flag and register index are loaded with it and held while it is raised. Its command bits start as no command when it rises, take the write data one fabric_clk cycle later and then hold until it falls. The clk side reads the fields on the fourth clk edge after its synchronizer first catches the request. With the one clk period bounded here, the command bits settle within one fabric_clk period and one clk period of the request's rise (3.44 ns at the rated clocks) and are read four clk periods after it (3.76 ns), about 0.32 ns later; they settle in time only while fabric_clk is faster than a third of clk, as the interface requires. Hold is void because no field changes while the clk side may read it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
 
