@@ -38,8 +38,8 @@ set link_inputs [get_ports link_rx_word*]
 set link_outputs [get_ports link_tx_word*]
 set switch_inputs [get_ports {rst_n node_x* node_y* sw_grant_* sw_out_* scan_in*}]
 set scan_enable [get_ports scan_en]
-set switch_outputs [get_ports {sw_notice_* sw_in_* sw_skid_credit sw_restart stat_* scan_out*}]
-set credit_outputs [get_ports {sw_credit_valid sw_credit_vc*}]
+set switch_outputs [get_ports {sw_notice_* sw_in_* sw_skid_credit stat_* scan_out*}]
+set credit_outputs [get_ports {sw_credit_valid sw_credit_vc* sw_restart}]
 
 # Drivers and loads
 # Link pins see the top's port buffer. Switch-side pins see a top register and about 40 um of wire.
@@ -49,7 +49,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $switch_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_enable
 set_load 4 $link_outputs
 set_load 8 $switch_outputs
-# The credit flags see 15 to 19 fF at the top (the routed top of the release run rel-2), where they cross about 50 um of channel to the allocator.
+# The credit flags see 15 to 19 fF at the top (the routed top of the release run rel-2), where they cross about 50 um of channel to the allocator. The restart notice sw_restart takes the same load and budget.
 set_load 20 $credit_outputs
 
 # Derates
@@ -91,10 +91,10 @@ set_input_delay {*}$outside -min 0 $switch_inputs
 set_output_delay {*}$outside -max $switch_delay $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
-# Credit flags
-# They start the top's longest paths, about 16 gates through the allocator into its ready flags, which missed setup by 36.1 ps at the top in rel-2, while the partition met its 40% with 26.6 ps to spare (hop_port_ew, sw_credit_valid: a register with four loads, an inverter and a buffer over about 40 um to the port buffer). The partition keeps 35% of the period for them, so that the top's logic gets the time that the partition had spare.
+# Credit flags and the restart notice
+# They start the top's longest paths, 12 to 16 gates through the allocator into its ready flags and credit counters, which set the top's worst setup slack in rel-13, rel-15 and rel-16. The partition keeps 30% of the period for them, so that the top's logic gets the rest. A looser budget is not binding: in the flow's timing of rel-13's routed hop_port_ew at SS, the credit flags met 35% and sw_restart 40% with 46 to 60 ps to spare, each output path kept an RVT inverter and a BUFx2 port buffer, and the top's paths from sw_restart missed setup by 4.6 ps (rel-15) and 2.6 ps (rel-16).
 if {$mode eq "func"} {
-  set credit_delay [expr {round(0.65 * $period)}]
+  set credit_delay [expr {round(0.70 * $period)}]
 } else {
   set credit_delay 3000
 }
