@@ -32,6 +32,80 @@ set flow_own {
 final_vt_swap $final_swap_margin_ps 8.0 $signoff_func $flow_own
 uplevel #0 $flow_own
 
+# Swap Vt on the drivers of pins over their slew limit
+# No stage after the second ECO round repairs slew, and its reroute can leave a pin just over the limit: in rel-16 the reset synchronizer's two RESETN pins read 0.3241 ns against 0.32 at SS, at the end of about 160 um of wire from wire5061 (BUFx6f_ASAP7_75t_L), one of two repair buffers that legalization had put 45 um off the line from rst_n to the synchronizer. The driver of each such pin goes one flavour faster (RVT to LVT, LVT to SLVT), which keeps its footprint and the routed wires, while its output keeps hold_margin_ps of hold; on rel-16's final database wire5061 in SLVT gave 0.3176 ns. A pin that no swap brings under its limit is named and left to sign-off.
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc db_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return NULL
+  }
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+proc final_slew_swap {hold_margin_ps} {
+  set faster {R L L SL}
+  set swapped 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set iterm [db_iterm $name]
+      if {$iterm eq "NULL"} {
+        puts "flow: slew: $name is not an instance pin and is left"
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts "flow: slew: $name has no driving instance and is left"
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+        puts "flow: slew: $name is driven by [$inst getName] ($master), which has no faster flavour"
+        continue
+      }
+      set hold [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_min]
+      if {$hold ne "" && $hold ne "INF" && $hold < $hold_margin_ps} {
+        puts [format "flow: slew: %s is driven by %s, kept for %.1f ps of hold" $name [$inst getName] $hold]
+        continue
+      }
+      dict set drivers $inst "$base[dict get $faster $vt]"
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {inst master} $drivers {
+      puts "flow: slew: [$inst getName] [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr swapped
+    }
+  }
+  set left [llength [slew_violators]]
+  puts "flow: $swapped Vt swaps for slew, $left pins over their slew limit"
+  return $swapped
+}
+final_slew_swap 8.0
+
 # Remove supply vias between M7 and M8 that their straps do not enclose
 # pdngen put one via row at the end of a core M8 strap that the fence cuts, over a fence M7 strap it barely overlaps, and the M7 straps over the partitions copy via rows that reach past their ends. Each such via breaks V7.AUX.1 (150 markers at the fence's west edge in the sign-off of top-route-6), and the straps keep their other vias.
 proc boxes_on {net layer} {
