@@ -92,7 +92,7 @@ set_output_delay {*}$outside -max $switch_delay $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Credit flags and the restart notice
-# They start the top's longest paths, 12 to 16 gates through the allocator into its ready flags and credit counters, which set the top's worst setup slack in rel-13, rel-15 and rel-16. The partition keeps 30% of the period for them, so that the top's logic gets the rest. A looser budget is not binding: in the flow's timing of rel-13's routed hop_port_ew at SS, the credit flags met 35% and sw_restart 40% with 46 to 60 ps to spare, each output path kept an RVT inverter and a BUFx2 port buffer, and the top's paths from sw_restart missed setup by 4.6 ps (rel-15) and 2.6 ps (rel-16).
+# They start the top's longest paths, 12 to 16 gates through the allocator into its ready flags and credit counters, which set the top's worst setup slack in rel-13, rel-15 and rel-16. The partition keeps 30% of the period for them, so that the top's logic gets the rest. A looser budget is not binding: on rel-13's routed hop_port_ew at SS (its extraction and propagated clocks), the credit flags met 35% and sw_restart 40% with 34 to 48 ps to spare, each output path kept an RVT inverter and a BUFx2 port buffer, and the top's paths from sw_restart missed setup by 4.6 ps (rel-15) and 2.6 ps (rel-16).
 if {$mode eq "func"} {
   set credit_delay [expr {round(0.70 * $period)}]
 } else {
