@@ -17,7 +17,7 @@ Placement with port buffers, taps and repair    2,667 to 2,677  hp-5
 Final, 10% for tree, hold buffers and repair    2,945           estimate
 ==============================================  ==============  =====================
 
-The four register files take 1,030 um2 by their LEF outlines. The final core must therefore hold 3,975 um2, which is 7,361 um2 at 54%. The die is 153.36 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``, with the core two rows (0.54 um) inside each edge so that the outer rails and their vias stay in the die. The core is 7,401 um2, so the final layout of run hp-5 is expected at 53.7%. The long side is set by the macro column of ``hop_port_ew`` (see below), and the short side follows from the area.
+The four register files take 1,030 um2 by their LEF outlines. The final core must therefore hold 3,975 um2, which is 7,361 um2 at 54%. The die is 49.68 x 153.36 um for ``hop_port_ew``, with the core two rows (0.54 um) inside each edge so that the outer rails and their vias stay in the die, and a core of 7,401 um2. The long side is set by the macro column of ``hop_port_ew`` (see below), and the short side follows from the area. ``hop_port_ns`` is 154.656 x 49.68 um, wider by three steps of 0.432 um (1.296 um), with a core of 7,464 um2: at 153.36 um its final layout stood at 54.2% (4,010 um2 of cells, run rel-13), since it carries more clock gate copies and hold buffers than ``hop_port_ew``, and the same cells take 53.7% of the wider core.
 
 The width is a multiple of 0.432 um and the height a multiple of 2.16 um, so that rows, sites and the M4 and M5 tracks repeat across the die and the R180 copy lands on the same grids.
 

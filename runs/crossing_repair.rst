@@ -130,3 +130,80 @@ The fix (commit ``549b1c5``). The top's stages call the tool's command under ano
    CHECK FAILED: DPL-0033 (Overlap_failures: 1)
 
 The partitions have no regions and keep the tool's check as it is.
+
+rel-15
+------
+
+rel-15 built the top of commit ``549b1c5`` (the placement check above) on rel-13's partition stages, which its stage hashes found unchanged, at 8 threads from 20:48. Placement passed with the wrapper's note for one region cell. The top's stages read:
+
+=============================  ==============  ============
+Stage                          Setup WNS, SS   Hold WNS, FF
+=============================  ==============  ============
+place                          +10.3 ps
+scan                           -10.1 ps
+cts                            -71.4 ps
+repair                         -19.0 ps        +7.2 ps
+eco, func mode after swaps     0.0 ps
+eco2, func mode after swaps    -5.9 ps         +5.9 ps
+final (32 Vt swaps)            -4.6 ps         +5.9 ps
+=============================  ==============  ============
+
+The first ECO round took the flat ends' skew from 86.1 to 78.7 ps (rel-13: 233.5 ps, with the gated read data). Of the 35 steps of ``make signoff``, 31 passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hop_port_ns: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hop_port_ew: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL router_top (not signed off): 27 passed; failed: placement, slack; not applicable: frozen, antenna, rebuilt, faults, record
+   fail legal: check_placement: region placement (1): u_iso_slot.g_bit[2].u_and
+   fail setup/func/SS: -0.004605 ns (at least 0), u_hop_w/sw_restart to u_alloc.g_input[3].u_input.ready[0]$_DFF_P_/D; 2 of 15502 endpoints miss, by 0.009071 ns in all
+   FAIL layout hop_port_ns: 1 failures, utilization 54.2%, SLVT 2.8% of 18295 cells
+   FAIL flat timing router_top func fast: setup 195.9 ps, hold -8.1 ps, clk insertion 337.4 ps, skew 61.3 ps, clock slew 83.4 ps
+   failed steps: layout-hop_port_ns signoff-router_top layout-router_top flat-timing
+
+Sign-off's placement check is the tool's ``check_placement``, and it failed the same clamp, in the same place, as in rel-14: the flow's exact check accepts it, and sign-off does not. The flat timing's hold miss at FF (-8.1 ps, and -0.4 ps at TT) was not traced, since rel-16 followed with a new floorplan. The ``--release`` runs gave SIGNOFF PASS for both partitions (29 passed) and SIGNOFF FAIL for the top (28 passed; failed: placement, slack).
+
+During the run, a command that stopped processes by a name pattern also stopped rel-15's ``handoff-hop_port_ns`` step. The step was run again by hand in the same clone with the same command and passed in 136 s; the stopped step's log and status were kept beside it (``handoff-hop_port_ns.killed.log``).
+
+rel-16
+------
+
+rel-16 took ``hop_port_ns`` to 154.656 x 49.68 um (commit ``306e0f1`` on a branch; that commit did not survive the session's checkout, and the same change was committed again as ``bdf4e24`` with its comment reworded). It built ``hop_port_ns`` in full at 8 threads and took ``hop_port_ew`` from rel-13:
+
+==========================  ==============  ============  ===========
+``hop_port_ns`` stage       Setup WNS, SS   Hold WNS, FF  Utilization
+==========================  ==============  ============  ===========
+cts                         +6.3 ps                       53.0%
+route                       -51.2 ps        -11.1 ps      53.0%
+eco2                        +3.4 ps
+eco3                        -1.5 ps                       53.7%
+final (14 Vt swaps)         +2.5 ps         +5.7 ps       53.7%
+==========================  ==============  ============  ===========
+
+The top then read +10.9 ps at placement, -28.3 ps after repair, -3.6 and -6.2 ps in sign-off's func mode after the first and second rounds' register swaps, and -2.6 ps after 5 Vt swaps in the final stage (hold +4.3 ps). Of the 35 steps, 34 passed; only the top's sign-off failed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL router_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail setup/func/SS: -0.002648 ns (at least 0), u_hop_w/sw_restart to u_alloc.g_input[0].u_input.ready[0]$_DFF_P_/D; 2 of 15502 endpoints miss, by 0.004353 ns in all
+   fail slew/func/SS: 2 pins over; worst u_rst_router.u_sync.first_stage$_DFF_PN0_/RESETN 0.3241 ns (at most 0.32), u_rst_router.u_sync.sync_rst_n$_DFF_PN0_/RESETN 0.324 ns (at most 0.32)
+   PASS layout hop_port_ns: utilization 53.7%, SLVT 3.0% of 18306 cells
+   PASS layout router_top: region 59.4%, widest channel 11.66 um, hop_port_ns 53.7%, hop_port_ew 53.5%, SLVT 6.2% of 117698 cells
+   PASS flat timing router_top func slow: setup 7.0 ps, hold 12.8 ps, clk insertion 562.3 ps, skew 73.3 ps, clock slew 109.3 ps
+   PASS flat timing router_top func fast: setup 169.3 ps, hold 4.3 ps, clk insertion 339.5 ps, skew 64.8 ps, clock slew 102.9 ps
+
+The ``--release`` runs gave SIGNOFF PASS for both partitions (29 passed) and SIGNOFF FAIL for the top (28 passed; failed: slack, electrical). Sign-off's placement check passed on this floorplan.
+
+The two misses, read on rel-16's final database:
+
+- Setup. The path leaves ``u_hop_w``'s pin at 849.2 ps (its clock pin at 281.7 ps and the partition's output arc of 567.5 ps) and crosses 16 SLVT cells and 244 um of wire, over 90.8 um, to a ready flag clocked at 439.7 ps. The final stage's Vt swap had nothing left to swap. On rel-13's routed ``hop_port_ew`` at SS (its extraction, the flow's SDC in func mode, propagated clocks), ``sw_restart`` met its partition budget of 40% with 38.9 ps to spare, through an RVT register (116.9 ps), an RVT inverter, a ``BUFx5`` and a ``BUFx2`` port buffer (105.9 ps), and the credit flags met their 35% with 34.2 to 48.2 ps: a budget that is not binding never makes the partition speed these outputs up. The useful-skew step of the ECO rounds refused the ready flag, because the paths that it launches had 41.3 ps, short of its 40 ps step and 20 ps margin.
+- Slew. ``rst_n`` enters on the south edge at x = 11.2 um, and the reset synchronizer stood at (7.0, 162.8) um in the W-N channel. The second ECO round's slew repair put two buffers on the net, and legalization placed them side by side at (53.0, 49.4) um in the W-S channel, 45 um off the line, so the last one drove about 160 um of wire. The second round's own report shows the two pins over (``eco2_timing.rpt``), and no later stage repairs slew.
+
+Probes on rel-16's databases
+----------------------------
+
+A repair-only last ECO round (development run exp16-eco4, 6 threads, from rel-16's eco3 database): the clock left alone, setup repair at every endpoint under 10 ps in sign-off's func mode, slew and hold repair, and a reroute. Before its reroute, setup repair took the worst slack from -2.6 to -4.3 ps: repair reads the nets that it changes from the session's global routes, which here read slower than the extraction that they replace. Its slew repair found 21 nets under its 30% margin. The run was stopped in detailed routing and the round dropped: in rel-5 the second round's reroute took 16.6 ps from such a path, and a mend-only third round (top-route-12) ended at -8.9 ps with a new output miss of -13.4 ps.
+
+A slew swap in the final stage (development run exp16-final, from rel-16's eco3 database): ``wire5061``, the last of the two repair buffers, to SLVT took the RESETN pins from 0.3241 to 0.3176 ns, and the stage ended with no pin over its limit (``flow: 1 Vt swaps for slew, 0 pins over their slew limit``). Committed as ``bd23ad2``.
+
+The partition budget. ``sw_restart`` joins the credit flags, and both keep 30% of the period (commits ``8a68826`` and ``1c238ae``; the first gave the slack figures of a probe with ideal clocks in its comment, and the second corrected them before the partitions were built): at rel-13's timing, ``sw_restart`` would miss that budget by about 55 ps and the credit flags by up to 13 ps, so the partitions' repair must speed up their output paths, and the top's paths from them gain what the partitions give. Both partitions are built again for it.

@@ -152,3 +152,8 @@ rel-13,hop_port_ns,GDS,8.7,0,5.2,0,0,2944.8,"full run at commit bcb2970 (the thr
 rel-13,hop_port_ew,GDS,7.9,0,7.9,0,0,2888.9,"as hop_port_ns: SIGNOFF PASS (28 passed); utilization 53.5%; IR 0.20%; 17.0 mW"
 rel-13,router_top,GDS,-8.5,,-0.6,0,,,"full run at commit bcb2970: a clock gate from synthesis on u_crossing.ack_data (32 flops, unbuffered) at 706 to 728 ps, clock slew 0.42 ns at SS; 9 final Vt swaps; setup -8.5 ps (u_hop_n credit flags to the allocator's ready flags), hold -0.6 ps FF (one scan input); flat insertion 726.9 ps, skew 234.5 ps; SIGNOFF FAIL (slack, electrical, clocks)"
 rel-14,router_top,placement,,,,,,,"top build at commit 9281919 (clock gates only in the region) from rel-13's partitions, 8 threads: 13 clock gates, all in u_local; placement stopped twice on DPL-0033, one clamp (u_iso_slot.g_bit[2].u_and) failing the region check after setup repair"
+rel-15,router_top,GDS,-4.6,,5.9,0,,,"top build at commit 549b1c5 (the placement check wrapper) on rel-13's partitions, 8 threads: placement passed with one region cell re-judged; 32 final Vt swaps; SIGNOFF FAIL (placement: the tool's check_placement failed clamp u_iso_slot.g_bit[2].u_and as in rel-14; slack -4.6 ps, u_hop_w/sw_restart to an allocator ready flag); flat timing hold -8.1 ps at FF; hop_port_ns 54.2%"
+rel-16,hop_port_ns,GDS,2.5,0,5.7,0,0,,"hop_port_ns at 154.656 x 49.68 um (branch commit 306e0f1, 8 threads); rel-13's hop_port_ew; 14 final Vt swaps; utilization 53.7%; SIGNOFF PASS (29 passed with --release)"
+rel-16,router_top,GDS,-2.6,,4.3,0,,,"top on rel-16's partitions, 8 threads; 5 final Vt swaps; SIGNOFF FAIL (slack -2.6 ps, u_hop_w/sw_restart to u_alloc.g_input[0].u_input.ready[0]; slew 0.3241 ns at the reset synchronizer's RESETN pins); flat timing passes (setup +7.0 ps SS, hold +4.3 ps FF, insertion 562.3 ps, skew 73.3 ps); 34 of 35 steps passed"
+exp16-eco4,router_top,ECO,-4.3,,,,,,"development run, 6 threads, from rel-16's eco3: a repair-only fourth ECO round (clock left alone, setup repair at every endpoint under 10 ps, slew and hold repair); setup repair went from -2.6 to -4.3 ps before the reroute; stopped in detailed routing and dropped"
+exp16-final,router_top,GDS,-2.6,,4.3,,,,"development run, 4 threads, rel-16's final stage with the slew swap (commit bd23ad2): wire5061 to SLVT, RESETN slew 0.3241 to 0.3176 ns, no pin over its limit"
