@@ -116,6 +116,46 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Bring stray tree buffers back to their loads
+# The tree builder can leave a buffer on the far side of the register files from the loads that it drives. In hop_port_ns at commit 65e3847 two of the eight third-level buffers stood at x = 43 um, east of the files, with their 17 and 21 loads west of them up to 38 um away: those leaves' inputs read 210 ps of slew, and the partition's flops spread over 121 ps at this stage and 115 ps when routed (the top's flat skew limit is 100 ps). Each buffer more than 25 um from the centre of its loads' box moves there, and legalization below places it. The branching buffers of a balanced tree stand up to 22 um from that centre (hop_port_ew at the same commit), and stay. On that hop_port_ns tree the move took three buffers and the spread from 121.0 to 76.3 ps, with the placement's estimated wires.
+set stray_distance [ord::microns_to_dbu 25.0]
+set strays 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  lassign [$output getAvgXY] -> pin_x pin_y
+  set distance [expr {abs($pin_x - $centre_x) + abs($pin_y - $centre_y)}]
+  if {$distance <= $stray_distance} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $centre_x - $pin_x}] [expr {$y + $centre_y - $pin_y}]
+  $inst setPlacementStatus PLACED
+  puts [format "flow: tree buffer %s moved %.1f um to the centre of its %d loads" \
+    [$inst getName] [ord::dbu_to_microns $distance] [llength $xs]]
+  incr strays
+}
+puts "flow: $strays tree buffers moved to their loads"
+
 # Match the ungated flops to the gated ones
 # A gated flop is clocked one gate delay after its leaf. A BUFx8 between each leaf and its ungated flops gives them the same stage.
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
