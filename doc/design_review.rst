@@ -74,7 +74,7 @@ Plan review
      - The partition rectangle was sized before scan and repair, which raise 54% to about 58%.
      - minor
      - The rectangle is sized so that the final layout is at 54%.
-     - utilization check on the final layouts: 53.9% (``hop_port_ns``) and 54.4% (``hop_port_ew``, over the limit after its pins moved to M4), run hpr-6
+     - utilization check on the final layouts: 53.9% (``hop_port_ns``) and 54.4% (``hop_port_ew``, over the limit after its pins moved to M4), run hpr-6; release 1.7 (rel-11): 53.9% and 54.0%; the repaired design (rel-17): 54.2% (``hop_port_ns``, over the limit on its wider die) and 53.5%, and 53.6% for ``hop_port_ns`` with its tree's stray buffers moved (development run exp17-cts)
    * - DR-13
      - The cell ceiling was stated loosely.
      - minor

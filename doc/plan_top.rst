@@ -6,7 +6,7 @@ The top is a near-square die with the four hop port partitions in a pinwheel aro
 Die and partitions
 ------------------
 
-The partition outlines are read from the partition LEF views, which are written from the routed partitions. At run ``top-fp-6`` they were 153.36 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
+The partition outlines are read from the partition LEF views, which are written from the routed partitions. In run rel-17 they were 154.656 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
 
 Each partition stands a port strip in from the die edge that its link pins face, so that every link port has a buffer of the top between the PHY and the partition pin:
 
@@ -14,12 +14,12 @@ Each partition stands a port strip in from the die edge that its link pins face,
 Instance    Partition    Orientation  Corner (um)        Position
 ==========  ===========  ===========  =================  ============================
 u_hop_n     hop_port_ns  R0           (0, 164.16)        north strip, west edge
-u_hop_e     hop_port_ew  R0           (165.024, 62.64)   east strip, north edge
+u_hop_e     hop_port_ew  R0           (166.32, 62.64)    east strip, north edge
 u_hop_s     hop_port_ns  MX           (63.504, 2.16)     south strip, east edge
 u_hop_w     hop_port_ew  R180         (2.16, 7.56)       west strip, on the pin strip
 ==========  ===========  ===========  =================  ============================
 
-The positions are those of run top-fp-8.
+The positions are those of run rel-17.
 
 The die width starts from the width of one north-south partition, the depth of one east-west partition, one channel and one port strip, rounded down to the site grid. The height is found the same way and rounded down to the row grid.
 
@@ -27,7 +27,7 @@ Every pin of a partition must then fall on a routing track of the top. A copy tu
 
 The west copy must be turned, because mirrored (MY, run top-cts-2) its switch pins faced the W-S channel below the centre. The channel then carried them beside the 386 nets of the pin strip, and global routing overflowed by 21,194, nearly all of it in gcells over the west and south copies. ``hop_port_ew`` therefore puts every pin on M4, whose tracks a turned copy keeps at 1.08 um plus a multiple of 2.16 um from the die edge. M6 pins could never be on track there as well, since the M4 and M6 track offsets differ by a quarter of the M6 pitch. The floorplan steps the south copy left by sites and the west copy up or down by rows to the nearest position with every pin layer on track, and stops with an error if there is none. At run top-fp-6 every pin of every copy is on track.
 
-This gives 216.864 x 216.0 um (46,843 um2, against the outline goal of 48,400 um2) at top-fp-8, with every channel at most 12 um:
+This gives 218.16 x 216.0 um (47,123 um2, against the outline goal of 48,400 um2) in run rel-17, with every channel at most 12 um:
 
 =======  ===========  ========================================================
 Channel  Width (um)   Use

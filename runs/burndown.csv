@@ -133,3 +133,7 @@ setup func SS,WNS ps,+10.9,0,rel-11,"sign-off at commit 6199f82, func and func_o
 clock gate outside the region,ICGs in the always-on logic,1,0,rel-13,"synthesis gated u_crossing.ack_data (held through rst_n since 38d69f4); the tree balances no always-on gated branch: 706 to 728 ps, slew 0.42 ns; commit 9281919 gates only the region (13 ICGs, as release 1.7)"
 partition utilization,hop_port_ns %,54.2,54.0,rel-13,"4010 of 7401 um2 (release 1.7: 53.9%); the restart credit charge and the repairs round it"
 setup func SS,WNS ps,-8.5,0,rel-13,"4 endpoints, u_hop_n credit flags to the allocator's ready flags; no branch move narrowed the flat range while the read data flops held its late end"
+partition utilization,hop_port_ns %,54.2,54.0,rel-17,"4042 of 7464 um2 on the wider die; 53.4% at the tree stage (rel-16: 53.0%); from the same placement with the stray tree buffers moved (development run exp17-cts) the tree stage read 52.9% and the final layout 53.6%"
+flat skew SS,ps,124.0,100,rel-17,"hop_port_ns's flops spread over 114.9 ps: two third-level tree buffers stood east of the register files with their loads up to 38 um west; exp17-cts: 79.3 ps in the partition"
+region utilization,VDD_SW %,60.4,60.0,rel-17,"2977 of 4928 um2 (rel-16: 59.4%); not traced"
+setup func SS,WNS ps,+14.1,0,rel-17,"top sign-off, func mode, after 6 final Vt swaps; the worst path starts at u_local.u_eject.landing, no longer at a partition's pin (rel-16: -2.6 ps from u_hop_w/sw_restart)"

@@ -157,3 +157,7 @@ rel-16,hop_port_ns,GDS,2.5,0,5.7,0,0,,"hop_port_ns at 154.656 x 49.68 um (branch
 rel-16,router_top,GDS,-2.6,,4.3,0,,,"top on rel-16's partitions, 8 threads; 5 final Vt swaps; SIGNOFF FAIL (slack -2.6 ps, u_hop_w/sw_restart to u_alloc.g_input[0].u_input.ready[0]; slew 0.3241 ns at the reset synchronizer's RESETN pins); flat timing passes (setup +7.0 ps SS, hold +4.3 ps FF, insertion 562.3 ps, skew 73.3 ps); 34 of 35 steps passed"
 exp16-eco4,router_top,ECO,-4.3,,,,,,"development run, 6 threads, from rel-16's eco3: a repair-only fourth ECO round (clock left alone, setup repair at every endpoint under 10 ps, slew and hold repair); setup repair went from -2.6 to -4.3 ps before the reroute; stopped in detailed routing and dropped"
 exp16-final,router_top,GDS,-2.6,,4.3,,,,"development run, 4 threads, rel-16's final stage with the slew swap (commit bd23ad2): wire5061 to SLVT, RESETN slew 0.3241 to 0.3176 ns, no pin over its limit"
+rel-17,hop_port_ns,GDS,1.9,0,5.1,0,0,,"make signoff in a clean clone at commit 65e3847 (partition budget of 30% for sw_restart and the credit flags), 7 threads, ECO rounds at 4; 61 final Vt swaps after the third round's reroute left -26.8 ps; utilization 54.2% (limit 54%); flops' clock spread 193.4 to 308.3 ps; SIGNOFF PASS (29 passed with --release)"
+rel-17,hop_port_ew,GDS,9.1,0,7.7,0,0,,"same run; 0 final Vt swaps; utilization 53.5%; flops' clock spread 223.3 to 276.7 ps; SIGNOFF PASS (29 passed with --release)"
+rel-17,router_top,GDS,14.1,0,4.5,0,0,,"same run; 6 final Vt swaps, no pin over its slew limit; SIGNOFF PASS (29 passed); flat timing fails on skew 124.0 ps at SS (limit 100; hop_port_ns's own spread of 114.9 ps); VDD_SW region 60.4% (limit 60%); 32 of 35 steps passed"
+exp17-cts,hop_port_ns,GDS,3.8,0,0.1,0,0,,"development run at commit fc0c09b (stray tree buffers moved to their loads), 4 threads, from rel-17's scan database: 3 buffers moved 27.7 to 39.9 um; flops' clock spread 185.2 to 264.5 ps routed (rel-17: 193.4 to 308.3); utilization 53.6%; 31 final Vt swaps; SIGNOFF PASS (29 passed), hold +0.15 ps"
