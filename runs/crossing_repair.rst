@@ -1,7 +1,7 @@
-RTL repairs after release 1.7 (fault bench, rel-12, rel-13, rel-14)
-====================================================================
+RTL repairs after release 1.7 (fault bench, rel-12 to rel-17)
+=============================================================
 
-Three faults of release 1.7's RTL were repaired in one change, and the repaired router was laid out once in full (run rel-13, commit ``bcb2970``). That run is not signed off: a clock gate that synthesis put on the register port's read data broke the top's clock tree, and ``hop_port_ns`` came out 0.2 points over its utilization limit. Release 1.7 (commit ``6199f82``, run rel-11) stays the last signed-off build. The synthesis fix is committed (``9281919``), but its top build, rel-14, stopped in placement.
+Three faults of release 1.7's RTL were repaired in one change and laid out in full runs from rel-13 on. rel-17 (commit ``65e3847``) is the first run of the repaired design that gives SIGNOFF PASS at every level, but it is not a release: the top's flat clock skew at SS reads 124.0 ps against 100 ps, because ``hop_port_ns``'s own tree spreads its flops over 114.9 ps, and ``hop_port_ns`` (54.2%) and the VDD_SW region (60.4%) stand over the floorplan's utilization limits. Release 1.7 (commit ``6199f82``, run rel-11) stays the last build that meets every target. rel-13 failed at the top on a clock gate that synthesis put on the register port's read data (fixed in ``9281919``), rel-14 stopped in placement, rel-15 and rel-16 missed the top's setup by a few picoseconds at paths from the partitions' output flags (fixed by the partition budget of ``8a68826``), and the tree fix for rel-17's partition skew (``fc0c09b``) has run at the partition only (development run exp17-cts).
 
 The faults and their repairs
 ----------------------------
@@ -207,3 +207,62 @@ A repair-only last ECO round (development run exp16-eco4, 6 threads, from rel-16
 A slew swap in the final stage (development run exp16-final, from rel-16's eco3 database): ``wire5061``, the last of the two repair buffers, to SLVT took the RESETN pins from 0.3241 to 0.3176 ns, and the stage ended with no pin over its limit (``flow: 1 Vt swaps for slew, 0 pins over their slew limit``). Committed as ``bd23ad2``.
 
 The partition budget. ``sw_restart`` joins the credit flags, and both keep 30% of the period (commits ``8a68826`` and ``1c238ae``; the first gave the slack figures of a probe with ideal clocks in its comment, and the second corrected them before the partitions were built): at rel-13's timing, ``sw_restart`` would miss that budget by about 55 ps and the credit flags by up to 13 ps, so the partitions' repair must speed up their output paths, and the top's paths from them gain what the partitions give. Both partitions are built again for it.
+
+rel-17
+------
+
+rel-17 is one ``make signoff`` in a clean clone at commit ``65e3847`` (the 30% partition budget of ``1c238ae`` with the run records before it), with an empty ``build/``, at 7 threads (the ECO rounds at 4), from 14:35 to 18:58, and ``signoff run --release`` for each level once its recorded run had ended. An earlier start at ``1c238ae`` in another session gave the same partition figures at every stage that its record kept (through the second ECO round) before it was lost with that session's machine.
+
+==========================  ====================  ====================
+Stage                       ``hop_port_ns``       ``hop_port_ew``
+==========================  ====================  ====================
+place                       +11.4 ps, 49.7%       +10.4 ps, 50.4%
+cts                         +1.0 ps, 53.4%        +3.4 ps, 53.0%
+route                       -46.7 / -23.7 ps      -28.4 / +4.1 ps
+eco                         -25.2 / -11.2 ps      -24.0 / +5.9 ps
+eco2                        +5.3 / +3.2 ps        +7.4 / +8.0 ps
+eco3                        -26.8 / +6.1 ps       +7.3 / +7.7 ps
+final                       +1.9 / +5.1 ps, 54.2% +8.8 / +7.7 ps, 53.5%
+                            (61 Vt swaps)         (0 Vt swaps)
+==========================  ====================  ====================
+
+Each figure is the flow's setup WNS at SS, with hold WNS at FF after the slash and utilization where it changed. The top read +9.8 ps at placement, -23.0 ps after repair, +10.6 and +3.3 ps in sign-off's func mode after the first and second rounds' register swaps, and +14.1 ps after 6 Vt swaps in the final stage, with no pin over its slew limit. Neither ECO round found a branch move that narrowed the flat range (``flat ends 1: skew 127.1 ps, 456.8 ps at u_hop_n to 583.9 ps at u_hop_s``). Of the 35 steps, 32 passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hop_port_ns: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hop_port_ew: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS router_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL layout hop_port_ns: 1 failures, utilization 54.2%, SLVT 2.6% of 18692 cells
+   FAIL layout router_top: 2 failures, region 60.4%, widest channel 11.66 um, hop_port_ns 54.2%, hop_port_ew 53.5%, SLVT 5.9% of 118902 cells
+   FAIL flat timing router_top func slow: setup 1.9 ps, hold 3.2 ps, clk insertion 588.2 ps, skew 124.0 ps, clock slew 191.4 ps, 21658 clk sinks, 0 nets unannotated, 0 untimed registers, 1 failures (94 s)
+   PASS flat timing router_top func fast: setup 143.9 ps, hold 7.1 ps, clk insertion 364.6 ps, skew 95.0 ps, clock slew 191.1 ps, 21658 clk sinks, 0 nets unannotated, 0 untimed registers (86 s)
+   PASS handoff manifest: 40 files, commit 65e3847 (clean tree), build/handoff/manifest.csv
+   failed steps: layout-hop_port_ns layout-router_top flat-timing
+   32 passed, 3 failed
+
+Sign-off passes at every level. The top keeps +14.1 ps of setup at SS in func mode (+14.9 in func_off), and its worst path now starts in the local port (``u_local.u_eject.landing`` to ``u_alloc.g_input[1].u_input.ready[0]``), no longer at a partition's pin. Hold is +4.5 ps at SS and +6.8 ps at FF, at the local port's input registers. Sign-off's placement check passed (``check_placement: clean``), and the slew swap had nothing to do. The partitions' first sign-off passed its ``record`` check this time. Flat timing fails at SS and TT on skew alone; at FF it passes (95.0 ps).
+
+The flat skew. ``hop_port_ns`` clocks its flops from 193.4 to 308.3 ps at SS on its routed extraction (``hop_port_ew``: 223.3 to 276.7 ps), so no top tree can bring the flat range under 100 ps. Read on rel-17's ``hop_port_ns`` tree-stage database (probe, the placement's estimated wires): two of the tree's eight third-level buffers, ``clkbuf_3_0__f_clk`` and ``clkbuf_3_2__f_clk``, stood at x = 43.0 um, east of the register files, with their 17 and 21 loads (leaf buffers at x = 5 to 21 um) west of the files; those leaves' inputs read up to 210 ps of slew and arrivals of 148 to 180 ps, against 119 to 128 ps under ``clkbuf_3_4__f_clk``, which stands among its loads. Moving each tree buffer more than 25 um from the centre of its loads' box to that centre, and legalizing, took three buffers (29.9 to 46.4 um) and the flops' spread from 121.0 to 76.3 ps on that database; ``hop_port_ew``'s tree has no buffer over 22 um from its loads' centre. Committed as ``fc0c09b``.
+
+The utilization. ``hop_port_ns`` ends 0.2 points over its 54% on the wider die (4,042 of 7,464 um2). It read 53.4% at the tree stage (rel-16: 53.0%) and gained 0.8 points in the ECO rounds' hold and setup repair. The VDD_SW region reads 60.4% against the flow's 60% (rel-16: 59.4%); its growth was not traced.
+
+The ``--release`` runs gave SIGNOFF PASS for both partitions (29 passed, the record check among them) and for the top (30 passed), since sign-off judges neither flat skew nor the floorplan's utilization limits, which are the project's own checks.
+
+exp17-cts
+---------
+
+A development run of ``hop_port_ns`` at commit ``fc0c09b``, 4 threads, from rel-17's scan database (same placement), to GDS and sign-off:
+
+==========================  ==============  ============  ===========
+Stage                       Setup WNS, SS   Hold WNS, FF  Utilization
+==========================  ==============  ============  ===========
+cts (3 buffers moved)       +3.7 ps         +8.3 ps       52.9%
+route                       -74.1 ps        -1.2 ps       52.9%
+eco                         -31.0 ps        +2.0 ps       53.3%
+eco2                        -68.4 ps        +3.3 ps       53.6%
+eco3                        -15.8 ps        +0.2 ps       53.6%
+final (31 Vt swaps)         +3.8 ps         +0.1 ps       53.6%
+==========================  ==============  ============  ===========
+
+The routed flops' clock spread is 185.2 to 264.5 ps (rel-17: 193.4 to 308.3 ps), and ``signoff run`` gave SIGNOFF PASS (29 passed) with setup +3.8 ps and hold +0.15 ps. The hold margin is thin: the top's flat timing read hold inside a partition 4 to 6 ps worse than the partition alone in earlier runs, and every ECO round here ended with less hold than its 8 ps repair margin after its reroute. No top has been built on this partition.

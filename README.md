@@ -4,53 +4,57 @@ Quabbin-RTR is a five-port wormhole router for an active interposer, built on AS
 
 ![router_top after routing](runs/router_top_route.png)
 
-The routed top of release 1.7 (run rel-11, `make runs/router_top_route.png`): the four hop port partitions in a pinwheel in red, each 2.16 um in from its die edge with its link pins in green on the edge and a port buffer for each in the strip between, the fenced VDD_SW region with its four register files in the centre, and the top's cells in blue. The repaired design's routed top, from run rel-13, is `runs/router_top_route_rel13.png`.
+The routed top of release 1.7 (run rel-11, `make runs/router_top_route.png`): the four hop port partitions in a pinwheel in red, each 2.16 um in from its die edge with its link pins in green on the edge and a port buffer for each in the strip between, the fenced VDD_SW region with its four register files in the centre, and the top's cells in blue. The repaired design's routed top, from run rel-17 at commit `65e3847`, is `runs/router_top_route_rel17.png` (the same drawing from that run's `route.odb`).
 
 ## Status
 
-Release 1.7 (`doc/release.rst`, commit `6199f82`, run rel-11) is the last signed-off build. Since then the RTL repairs three faults of that release: a `LOC_CMD` write made while the router side was in reset could be carried out after it, a link restart at five or six VCs could give the far end one credit more than a VC's free space, and a reset of one side of the register crossing cleared fields that the other side was sampling. A new fault bench shows each fault on release 1.7's RTL and passes on the repaired RTL (`runs/crossing_repair.rst`). **The repaired design is not signed off.** Its one full run, rel-13 at commit `bcb2970`, signed off both partitions but not the top: synthesis put a clock gate on the register port's 32 read data flops, which the top's tree does not balance, and they read 0.42 ns of clock slew and 726.9 ps of insertion at SS. The top also misses setup by 8.5 ps at the allocator's ready flags and hold by 0.6 ps at FF on one scan input, and `hop_port_ns` reads 54.2% utilization against 54%. Commit `9281919` keeps clock gates to the switched region, as in release 1.7, but its top build (rel-14) stopped in placement, where one isolation clamp failed the legalizer's region check. The table gives rel-13's figures, the bench's from the sign-off bench at `bcb2970`.
+Release 1.7 (`doc/release.rst`, commit `6199f82`, run rel-11) is the last build that meets every target. Since then the RTL repairs three faults of that release: a `LOC_CMD` write made while the router side was in reset could be carried out after it, a link restart at five or six VCs could give the far end one credit more than a VC's free space, and a reset of one side of the register crossing cleared fields that the other side was sampling. A fault bench shows each fault on release 1.7's RTL and passes on the repaired RTL (`runs/crossing_repair.rst`).
+
+The repaired design's run rel-17 (one `make signoff` in a clean clone at commit `65e3847`) gives **SIGNOFF PASS at every level**, also with `--release` at every level (29, 29 and 30 passed). It is not a release, because three of the project's own floorplan and clock checks fail: flat clock skew at SS reads **124.0 ps** against 100 ps, since `hop_port_ns`'s own tree spreads its flops over 114.9 ps; `hop_port_ns` stands at **54.2%** utilization against 54%; and the VDD_SW region at **60.4%** against 60%. 32 of the run's 35 steps passed. Commit `fc0c09b` moves the partition tree's stray buffers back to their loads; on `hop_port_ns` alone (development run exp17-cts) it gave a spread of 79.3 ps and 53.6% with SIGNOFF PASS, but no top has been built on it. The table gives rel-17's figures, the bench's from the sign-off bench at `65e3847`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, lowest of ten port directions | 1000 flits per 1000 cycles | 1000 | bench `test=workload` |
-| Zero-load latency, pin to pin | at most 12 cycles | 11 | bench `test=zero_load` |
-| Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc` |
-| Fault bench at six VCs | pass | 4 of 4 runs pass (release 1.7's RTL: 4 of 4 fail) | `scripts/fault_bench.sh`, rel-13 |
-| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS, both also with `--release` | rel-13 |
-| Sign-off, `router_top` | SIGNOFF PASS | **FAIL**: slack, electrical and clocks (the read data clock gate, setup and hold below) | rel-13 |
-| Outline | at most 7,700 um2 a partition, 48,400 um2 the top | 7,619 um2, 46,843 um2 | rel-13 |
-| Setup and hold, partitions, every mode and corner | met | setup +8.7 and +7.9 ps, hold +5.2 and +7.9 ps | rel-13 |
-| Setup and hold, top, sign-off | met | **setup -8.5 ps** at SS (4 endpoints in func, `u_hop_n` credit flags to the allocator's ready flags), **hold -0.6 ps** at FF (1 scan input) | rel-13 |
-| Setup and hold, flat, every mode and corner | met | setup +5.6 ps, **hold -0.6 ps** | `scripts/flat_timing_all.sh`, rel-13 |
-| Insertion delay and skew, flat, slow corner | 595 ps, 100 ps (tree built to 90 ps) | **726.9 ps, 234.5 ps** (the read data flops) | `scripts/flat_timing_all.sh`, rel-13 |
-| Port register skew, clock slew | 47.05 ps, 60 ps | port register skew 30.2 ps; clock slew **276.7 ps** at TT at the read data flops | rel-13 |
-| Slew | at most 0.32 ns | **0.42 ns** at 33 pins, the read data flops' clock | rel-13 |
-| Partition utilization | 54% | **54.2%** and 53.5% | `scripts/check_layout.tcl`, rel-13 |
-| VDD_SW region utilization | at most 60% | 59.2% | rel-13 |
-| Channels between partitions | at most 12 um | widest 11.66 um | rel-13 |
-| SLVT share | at most 28% | partitions 2.8% and 3.8%, flat 6.4% | rel-13 |
-| Static IR drop, partition share | 0.5% | 0.46% and 0.20% (worst rail) | rel-13 |
-| Static IR drop, top share, region on | 1.9% | sign-off 0.99% (worst rail); spread model VDD 0.90%, VSS 0.79%, VDD_SW 0.47% (estimates) | sign-off and `scripts/ir_spread.tcl`, rel-13 |
-| Static IR drop, top share, region off | 1.9% | VDD 0.93% lumped; spread VDD 0.68%, VSS 0.58% (estimates) | `scripts/ir_region_off.tcl`, `scripts/ir_spread.tcl`, rel-13 |
-| Power at the workload | | 99.0 mW, the partitions included (estimate) | rel-13 |
-| Clamp on every net leaving the region | every net | 273 of 273 | `scripts/check_clamps.tcl`, rel-13 |
-| Power intent against the layout | pass | pass at every level | `scripts/check_upf.tcl`, rel-13 |
-| Four-state isolation run; no unknown control output after reset | pass | pass on the RTL and the routed netlists; pass | `scripts/xcheck_isolation.sh`, `scripts/xcheck_reset.sh`, rel-13 |
-| Scan flush, every chain | pass | 2 chains in each partition, 11 through the routed top | `scripts/scan_flush.sh`, rel-13 |
-| Hand-off manifest | clean commit | 40 files at `bcb2970`, clean tree | `make handoff`, rel-13 |
-| Mutants caught (all logic, control) | 26 of 30, 14 of 20 | the mutants group passes at every level | rel-13, CI |
-| Coverage, lines and branches | 90% | the coverage group passes at every level; top 99.6%, 99.5% | rel-13, CI |
+| Throughput, lowest of ten port directions | 1000 flits per 1000 cycles | 1000 | bench `test=workload`, rel-17 |
+| Zero-load latency, pin to pin | at most 12 cycles | 11 | bench `test=zero_load`, rel-17 |
+| Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc`, rel-17 |
+| Fault bench at six VCs | pass | 4 of 4 runs pass (release 1.7's RTL: 4 of 4 fail) | `scripts/fault_bench.sh`, rel-17 |
+| Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS, both also with `--release` | rel-17 |
+| Sign-off, `router_top` | SIGNOFF PASS | PASS (29 passed); also with `--release` (30 passed) | rel-17 |
+| Outline | at most 7,700 um2 a partition, 48,400 um2 the top | 7,683 and 7,619 um2, 47,123 um2 (218.16 x 216.0 um) | rel-17 |
+| Setup and hold, partitions, every mode and corner | met | setup +1.9 and +9.1 ps, hold +5.1 and +7.7 ps | rel-17 |
+| Setup and hold, top, sign-off | met | setup +14.1 ps at SS (`u_local.u_eject.landing` to an allocator ready flag), hold +4.5 ps at SS and +6.8 ps at FF (local port inputs) | rel-17 |
+| Setup and hold, flat, every mode and corner | met | setup +1.9 ps at SS, hold +3.2 ps at SS and +7.1 ps at FF | `scripts/flat_timing_all.sh`, rel-17 |
+| Insertion delay and skew, flat, slow corner | 595 ps, 100 ps (tree built to 90 ps) | 588.2 ps, **124.0 ps** (`hop_port_ns`'s flops spread over 114.9 ps) | `scripts/flat_timing_all.sh`, rel-17 |
+| Port register skew, clock slew | 47.05 ps, 60 ps | 29.0 ps, 46.8 ps at TT | rel-17 |
+| Slew | at most 0.32 ns | 0.268 ns worst | rel-17 |
+| Partition utilization | 54% | **54.2%** and 53.5% | `scripts/check_layout.tcl`, rel-17 |
+| VDD_SW region utilization | at most 60% | **60.4%** | `scripts/check_layout.tcl`, rel-17 |
+| Channels between partitions | at most 12 um | widest 11.66 um | rel-17 |
+| SLVT share | at most 28% | partitions 2.6% and 4.1%, flat 5.9% | rel-17 |
+| Static IR drop, partition share | 0.5% | 0.36% and 0.20% (worst rail) | rel-17 |
+| Static IR drop, top share, region on | 1.9% | sign-off 0.95% (worst rail); spread model VDD 0.89%, VSS 0.86%, VDD_SW 0.48% (estimates) | sign-off and `scripts/ir_spread.tcl`, rel-17 |
+| Static IR drop, top share, region off | 1.9% | VDD 0.88% lumped; spread VDD 0.64%, VSS 0.54% (estimates) | `scripts/ir_region_off.tcl`, `scripts/ir_spread.tcl`, rel-17 |
+| Power at the workload | | 99.7 mW, the partitions included (estimate) | rel-17 |
+| Clamp on every net leaving the region | every net | 273 of 273 | `scripts/check_clamps.tcl`, rel-17 |
+| Power intent against the layout | pass | pass at every level | `scripts/check_upf.tcl`, rel-17 |
+| Four-state isolation run; no unknown control output after reset | pass | pass on the RTL and the routed netlists; pass | `scripts/xcheck_isolation.sh`, `scripts/xcheck_reset.sh`, rel-17 |
+| Scan flush, every chain | pass | 2 chains in each partition, 11 through the routed top | `scripts/scan_flush.sh`, rel-17 |
+| Hand-off manifest | clean commit | 40 files at `65e3847`, clean tree | `make handoff`, rel-17 |
+| Mutants caught (all logic, control) | 26 of 30, 14 of 20 | the mutants group passes at every level | rel-17, CI |
+| Coverage, lines and branches | 90% | the coverage group passes at every level | rel-17, CI |
 
-Figures marked as estimates rest on the register files' typical-only views and on the specification's estimate of their power (2.0 mW for a 128x64, 1.3 mW for a 64x64). The release notes are in `doc/release.rst`, the run record in `runs/release_1_7.rst`, the worst setup paths of rel-9, of the development run top-eco-skew-3 and of rel-11 in `runs/setup_paths/`, every run in `runs/runs.csv`, and each class of miss in `runs/burndown.csv`.
+Figures marked as estimates rest on the register files' typical-only views and on the specification's estimate of their power (2.0 mW for a 128x64, 1.3 mW for a 64x64). The release notes are in `doc/release.rst`, the run record in `runs/release_1_7.rst`, the worst setup paths of rel-9, of the development run top-eco-skew-3 and of rel-11 in `runs/setup_paths/`, the repaired design's runs in `runs/crossing_repair.rst`, every run in `runs/runs.csv`, and each class of miss in `runs/burndown.csv`.
 
 ## Open
 
-- The top of the repaired design is not signed off (rel-13, above). The clock gate on the register port's read data came from synthesis: with no reset on `ack_data` its flops became a plain enable group of 32, and `clockgate` gated it in the always-on logic, where the tree balances no gated branch. Commit `9281919` gates clocks only in the switched region, which gives release 1.7's 13 gates again; its layout (rel-14, from rel-13's partitions) stopped in placement twice with the same error: after setup repair, `check_placement` found one clamp, `u_iso_slot.g_bit[2].u_and`, outside its region (DPL-0008, DPL-0033), and the flow's `pull_strays` had moved no cell. The cause is not yet found.
-- The top's setup (-8.5 ps at SS) still ends at the allocator's ready flags, from `u_hop_n`'s credit flags; with the read data flops at the latest end of the flat range, no branch move of the timing ECO narrowed it. The partitions' credit budget (credit_delay in `flow/sdc/hop_port.sdc`, 12 to 23 ps spare in release 1.7) is the next step there.
-- `hop_port_ns` reads 54.2% utilization against 54% (4,010 of 7,401 um2): its cells grew by 0.3 points against release 1.7 with the restart credit charge and the repairs that followed.
-- The partitions' first sign-off in `make signoff` (`presign-*`) fails its `record` check whenever a partition's wire length moves more than 2% from the committed `runs/signoff.csv`, as in rel-13 (140,547 against 132,810 um); the recorded runs after it rewrite that file and pass.
+- Flat clock skew at SS is 124.0 ps against 100 ps (rel-17). `hop_port_ns`'s tree left two of its third-level buffers east of the register files, up to 38 um from their loads, and its flops spread over 114.9 ps, so no top tree can meet the limit. Commit `fc0c09b` moves such buffers to their loads; on `hop_port_ns` alone (exp17-cts) the spread fell to 79.3 ps, but neither the top nor the other partition has been built with it.
+- `hop_port_ns` reads 54.2% utilization against 54% (rel-17, 4,042 of 7,464 um2; the die cannot grow, since 154.656 x 49.68 um is 7,683 of the 7,700 um2 that the specification allows). exp17-cts ended at 53.6% from the same placement.
+- The VDD_SW region reads 60.4% against the flow's 60% (rel-17; rel-16: 59.4%). Its growth has not been traced.
+- exp17-cts's `hop_port_ns` keeps only +0.15 ps of hold in sign-off: each of its ECO rounds ended under its 8 ps repair margin after the reroute, and flat timing has read hold inside a partition 4 to 6 ps worse than the partition alone.
 - Each ECO round's reroute of a partition branch's head wire can move the branch by 12 to 15 ps against the round's estimate (rel-11). The clock-only round undoes such a move even when the range then lies within its goal.
-- In a development run's full sign-off at a load of about 30 on 15 cores, the sign-off command's `rtl` check once failed with 69 registers unmatched; run again alone it passed. rel-10, rel-11 and rel-13 passed it.
+- In a development run's full sign-off at a load of about 30 on 15 cores, the sign-off command's `rtl` check once failed with 69 registers unmatched; run again alone it passed. rel-10, rel-11, rel-13 and rel-15 to rel-17 passed it.
+- The partitions' first sign-off in `make signoff` (`presign-*`) fails its `record` check whenever a partition's wire length moves more than 2% from the committed `runs/signoff.csv` (rel-13); rel-17's passed it.
+- The tool's `check_placement` failed one clamp, `u_iso_slot.g_bit[2].u_and`, against its region in rel-14 and in rel-15's sign-off, while the flow's exact region check accepted it (the flow's top stages call the tool's command through that check; `tests/cases/check_placement_regions.tcl` is its failing case). Sign-off's placement check passed in rel-16 and rel-17.
 - The top's placement stage gives one of three databases from one input. `final.gds` differs between builds in its header dates only.
 
 ## Building
