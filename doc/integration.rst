@@ -8,7 +8,7 @@ This page describes release 1.7 (see the releases page), which is signed off: ev
 Outline and pins
 ----------------
 
-The block is 218.16 x 216.0 um (run rel-17). Signals are routed on M1 to M7, and M8 and M9 carry power only. Each hop port partition stands 2.16 um in from its own edge, and the link pins of a port lie on that edge and nowhere else, each with a port buffer of the top between it and the partition. Every other signal pin is in a strip along the south edge, west of the south partition.
+The block is 216.864 x 216.0 um (run top-fp-8). Signals are routed on M1 to M7, and M8 and M9 carry power only. Each hop port partition stands 2.16 um in from its own edge, and the link pins of a port lie on that edge and nowhere else, each with a port buffer of the top between it and the partition. Every other signal pin is in a strip along the south edge, west of the south partition.
 
 =====  =================================================================  =====  =====
 Edge   Pins                                                               Layer  Count
