@@ -10,7 +10,7 @@ The routed top of release 1.7 (run rel-11, `make runs/router_top_route.png`): th
 
 Release 1.7 (`doc/release.rst`, commit `6199f82`, run rel-11) is the last build that meets every target. Since then the RTL repairs three faults of that release: a `LOC_CMD` write made while the router side was in reset could be carried out after it, a link restart at five or six VCs could give the far end one credit more than a VC's free space, and a reset of one side of the register crossing cleared fields that the other side was sampling. A fault bench shows each fault on release 1.7's RTL and passes on the repaired RTL (`runs/crossing_repair.rst`).
 
-The repaired design's run rel-17 (one `make signoff` in a clean clone at commit `65e3847`) gives **SIGNOFF PASS at every level**, also with `--release` at every level (29, 29 and 30 passed). It is not a release, because three of the project's own floorplan and clock checks fail: flat clock skew at SS reads **124.0 ps** against 100 ps, since `hop_port_ns`'s own tree spreads its flops over 114.9 ps; `hop_port_ns` stands at **54.2%** utilization against 54%; and the VDD_SW region at **60.4%** against 60%. 32 of the run's 35 steps passed. Commit `fc0c09b` moves the partition tree's stray buffers back to their loads; on `hop_port_ns` alone (development run exp17-cts) it gave a spread of 79.3 ps and 53.6% with SIGNOFF PASS, but no top has been built on it. The table gives rel-17's figures, the bench's from the sign-off bench at `65e3847`.
+The repaired design's run rel-17 (one `make signoff` in a clean clone at commit `65e3847`) gives **SIGNOFF PASS at every level**, also with `--release` at every level (29, 29 and 30 passed). It is not a release, because three of the project's own floorplan and clock checks fail: flat clock skew at SS reads **124.0 ps** against 100 ps, since `hop_port_ns`'s own tree spreads its flops over 114.9 ps; `hop_port_ns` stands at **54.2%** utilization against 54%; and the VDD_SW region at **60.4%** against 60%. 32 of the run's 35 steps passed. The repaired design is therefore not signed off, and each of the three misses has a row in `signoff/pending` (`flat-timing`, `layout-hop_port_ns`, `layout-router_top`) with its figure, until its script passes. Commit `fc0c09b` moves the partition tree's stray buffers back to their loads; on `hop_port_ns` alone (development run exp17-cts) it gave a spread of 79.3 ps and 53.6% with SIGNOFF PASS, but no top has been built on it. The table gives rel-17's figures, the bench's from the sign-off bench at `65e3847`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
