@@ -73,8 +73,8 @@ set port_strip_um 2.16
 set region_util 0.60
 
 # Growth of the region's cells after synthesis
-# Scan, the region's clock tree and repair took the fence from 60% to 66.6% in run top-cts-1, and the ECO after routing added 197 cells, which took a fence sized for 12% to 60.05% (run top-route-2).
-set region_growth 0.14
+# Scan, the region's clock tree and repair took the fence from 60% to 66.6% in run top-cts-1, and the ECO after routing added 197 cells, which took a fence sized for 12% to 60.05% (run top-route-2). A fence sized for 14% ended at 59.4% in rel-16 and 60.4% in rel-17, a growth of 12.9% and 14.8%, so the fence allows 17%.
+set region_growth 0.17
 set region_name local_region
 set region_scope u_local
 set region_module local_port
