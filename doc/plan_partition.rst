@@ -91,4 +91,6 @@ The tree is built on the ``clk`` port's net alone, with BUFx12f at the root and 
 
 The four register files are taken off the clock before the tree is built, because the tree builder would otherwise give them a tree of their own, clocked well before the flops. Each register file clock pin then gets its own BUFx8 at the pin, hung from the nearest leaf, which puts the pin at the flops' depth, or one stage above that leaf where that brings the pin nearer the flops' mean arrival (one file of each partition, ``u_port.u_replay_buffer.u_flit_low``, lies far from every leaf of the plain tree). In run hpr-1 the pins hung directly on leaves of flops, and those leaves missed the 60 ps clock slew limit at the typical corner (97.8 ps). Through release 1.5 every file hung one stage above its leaf, so that the earlier clock met part of its inputs' hold; that made three files of each partition its earliest clock sinks, 12 to 16 ps before the earliest flop, where flat timing allows 100 ps of skew over the whole hierarchy (see the run record of release 1.6).
 
-Hold is repaired at the fast corner with both corners loaded and a 10 ps margin after the tree, with the kit's HB delay cells allowed. A timing ECO on the routed database then extracts the wires, repairs setup and hold again with a 4 ps hold margin, and reroutes the nets of every cell that was added, moved or resized.
+The tree builder can leave a tree buffer far from the loads that it drives: in run rel-17 two of ``hop_port_ns``'s eight third-level buffers stood east of the register files, up to 38 um from their loads west of the files, and its flops' clock arrivals spread over 114.9 ps at SS once routed. Every tree buffer more than 25 um from the centre of its loads' bounding box is therefore moved to that centre, before the flops' stage buffers are added and the cells are legalized.
+
+Hold is repaired at the fast corner with both corners loaded and a 10 ps margin after the tree, with the kit's HB delay cells allowed. A timing ECO on the routed database then runs three rounds. Each extracts the wires, repairs setup with a 5 ps margin and hold with a 6 ps margin, puts a hold cell in front of each endpoint still under 8 ps of hold at the fast corner, and reroutes the nets of every cell that was added, moved or resized. The third round mends hold to 14 ps, because flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and the reroute after a mend to 8 ps left +0.2 ps at the fast corner in development run exp17-cts.
