@@ -93,4 +93,4 @@ The four register files are taken off the clock before the tree is built, becaus
 
 The tree builder can leave a tree buffer far from the loads that it drives: in run rel-17 two of ``hop_port_ns``'s eight third-level buffers stood east of the register files, up to 38 um from their loads west of the files, and its flops' clock arrivals spread over 114.9 ps at SS once routed. Every tree buffer more than 25 um from the centre of its loads' bounding box is therefore moved to that centre, before the flops' stage buffers are added and the cells are legalized.
 
-Hold is repaired at the fast corner with both corners loaded and a 10 ps margin after the tree, with the kit's HB delay cells allowed. A timing ECO on the routed database then runs three rounds. Each extracts the wires, repairs setup with a 5 ps margin and hold with a 6 ps margin, puts a hold cell in front of each endpoint still under 8 ps of hold at the fast corner, and reroutes the nets of every cell that was added, moved or resized. The third round mends hold to 14 ps, because flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and the reroute after a mend to 8 ps left +0.2 ps at the fast corner in development run exp17-cts.
+Hold is repaired at the fast corner with both corners loaded and a 10 ps margin after the tree, with the kit's HB delay cells allowed. A timing ECO on the routed database then runs three rounds. Each extracts the wires, repairs setup with a 5 ps margin and hold with a 6 ps margin, puts a hold cell in front of each endpoint still under 8 ps of hold at the fast corner, and reroutes the nets of every cell that was added, moved or resized. The reroute after the mend can take most of those 8 ps back (+0.2 ps at the fast corner in development run exp17-cts), while flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone. A mend to 14 ps in the third round does not fit the rectangle: it added 956 hold cells to ``hop_port_ns`` and 704 to ``hop_port_ew`` and took them to 54.3% and 54.0% (run rel-18, stopped after its partitions).

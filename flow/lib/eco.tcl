@@ -52,9 +52,9 @@ repair_timing -hold -hold_margin 6 -setup_margin 5 -repair_tns 100
 # Mend the hold misses that repair left, against the partition's own constraints
 # Hold repair never buffered the nets behind the sw_out_flit port buffers, and a clean rebuild of hop_port_ns left three skid entries there 1.8 ps short of hold at FF, with 189 ps of setup to spare. The early link word of the later rounds is dropped first, because it stands for the top, and sign-off reads the partition alone.
 # The margin is 8 ps, because the reroute after the mend moves these endpoints: with 3 ps, the third round of a development run (part-11) ended with the same skid entries 4.0 ps short at FF.
-# The third round is the last, and the partition must leave the top room for hold: flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone. Its margin is therefore 14 ps, since the reroute after a mend at 8 ps left +0.2 ps at FF in development run exp17-cts (+6.1 ps in rel-17).
+# A wider margin does not fit: at 14 ps in the third round the mend put 956 cells into hop_port_ns and 704 into hop_port_ew (run rel-18, stopped), which took them to 54.3% and 54.0% of their cores, over the 54% target, and the reroute left hop_port_ns at -54.0 ps of setup.
 read_constraints
-eco_mend_hold [expr {$eco_out eq "eco3" ? 14 : 8}] HB1xp67_ASAP7_75t_R 40
+eco_mend_hold 8 HB1xp67_ASAP7_75t_R 40
 
 # Legalize the new and resized cells alone
 eco_legalize_new $placed
