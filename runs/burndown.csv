@@ -137,3 +137,8 @@ partition utilization,hop_port_ns %,54.2,54.0,rel-17,"4042 of 7464 um2 on the wi
 flat skew SS,ps,124.0,100,rel-17,"hop_port_ns's flops spread over 114.9 ps: two third-level tree buffers stood east of the register files with their loads up to 38 um west; exp17-cts: 79.3 ps in the partition"
 region utilization,VDD_SW %,60.4,60.0,rel-17,"2977 of 4928 um2 (rel-16: 59.4%); not traced"
 setup func SS,WNS ps,+14.1,0,rel-17,"top sign-off, func mode, after 6 final Vt swaps; the worst path starts at u_local.u_eject.landing, no longer at a partition's pin (rel-16: -2.6 ps from u_hop_w/sw_restart)"
+partition utilization,hop_port_ns %,53.6,54.0,rel-19,"3999 of 7464 um2; stray tree buffers moved to their loads (3 moved); the same figures as development run exp17-cts; rel-18's hold mend at 14 ps in the third ECO round had taken it to 54.3%"
+flat skew SS,ps,80.0,100,rel-19,"574.5 ps of insertion; hop_port_ns's flops spread 185.2 to 264.5 ps (rel-17: 193.4 to 308.3)"
+region utilization,VDD_SW %,57.3,60.0,rel-19,"2903 of 5065 um2 in a fence sized for 17% of growth; the region grew by 12.3% (clock tree 140.6 um2, hold repair 69.4 um2, ECO rounds 18.3 um2, scripts/region_growth.tcl)"
+flat hold FF,ps,+1.3,0,rel-19,"the write data inputs of u_flit_low in both hop_port_ns copies; hop_port_ns alone keeps +0.15 ps at FF in sign-off"
+clock slew TT,ps,64.53,60,rel-19,"5 of 7001 register clock pins, all controller registers on clkbuf_1_0__f_clk_control (BUFx12f, 20 loads); its SLVT flavour read 59.5 ps in a probe on the same wires (rel-17: 46.8 ps)"

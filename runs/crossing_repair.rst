@@ -1,7 +1,7 @@
-RTL repairs after release 1.7 (fault bench, rel-12 to rel-17)
+RTL repairs after release 1.7 (fault bench, rel-12 to rel-19)
 =============================================================
 
-Three faults of release 1.7's RTL were repaired in one change and laid out in full runs from rel-13 on. rel-17 (commit ``65e3847``) is the first run of the repaired design that gives SIGNOFF PASS at every level, but it is not a release: the top's flat clock skew at SS reads 124.0 ps against 100 ps, because ``hop_port_ns``'s own tree spreads its flops over 114.9 ps, and ``hop_port_ns`` (54.2%) and the VDD_SW region (60.4%) stand over the floorplan's utilization limits. Release 1.7 (commit ``6199f82``, run rel-11) stays the last build that meets every target. rel-13 failed at the top on a clock gate that synthesis put on the register port's read data (fixed in ``9281919``), rel-14 stopped in placement, rel-15 and rel-16 missed the top's setup by a few picoseconds at paths from the partitions' output flags (fixed by the partition budget of ``8a68826``), and the tree fix for rel-17's partition skew (``fc0c09b``) has run at the partition only (development run exp17-cts).
+Three faults of release 1.7's RTL were repaired in one change and laid out in full runs from rel-13 on. rel-19 (commit ``e378a0f``) is the last finished layout of the repaired design. Every project check passes in it, flat timing among them (clock skew at SS 80.0 ps), and both partitions give SIGNOFF PASS, also with ``--release``. The top's sign-off fails on clock slew at TT (64.53 ps against 60 ps at five controller registers), so the repaired design is not signed off. Release 1.7 (commit ``6199f82``, run rel-11) stays the last build that meets every target. rel-13 failed at the top on a clock gate that synthesis put on the register port's read data (fixed in ``9281919``). rel-14 stopped in placement. rel-15 and rel-16 missed the top's setup by a few picoseconds at paths from the partitions' output flags (fixed by the partition budget of ``8a68826``). rel-17 gave SIGNOFF PASS at every level but failed flat skew (124.0 ps) and the utilization limits of ``hop_port_ns`` and the VDD_SW region, which the tree fix ``fc0c09b`` and the fence allowance of ``e4904cb`` mend. rel-18 was stopped after its partitions, over 54% on a wider hold margin.
 
 The faults and their repairs
 ----------------------------
@@ -266,3 +266,87 @@ final (31 Vt swaps)         +3.8 ps         +0.1 ps       53.6%
 ==========================  ==============  ============  ===========
 
 The routed flops' clock spread is 185.2 to 264.5 ps (rel-17: 193.4 to 308.3 ps), and ``signoff run`` gave SIGNOFF PASS (29 passed) with setup +3.8 ps and hold +0.15 ps. The hold margin is thin: the top's flat timing read hold inside a partition 4 to 6 ps worse than the partition alone in earlier runs, and every ECO round here ended with less hold than its 8 ps repair margin after its reroute. No top has been built on this partition.
+
+rel-18
+------
+
+rel-18 is ``make signoff`` in a clean clone at commit ``e4904cb``, 7 threads, from 14:23. That commit sized the VDD_SW fence for 17% of growth (was 14%), and had the partitions' third ECO round mend hold to 14 ps at FF (was 8), for the 4 to 6 ps by which flat timing reads hold inside a partition worse than the partition alone. Both partitions matched their earlier runs through the second round (``hop_port_ns`` exp17-cts, ``hop_port_ew`` rel-17). In the third round the mend took far more cells than it could afford:
+
+==========================  ====================  ====================
+Third round and final       ``hop_port_ns``       ``hop_port_ew``
+==========================  ====================  ====================
+hold cells of the mend      956                   704
+eco3                        -54.0 / +0.8 ps       -14.5 / +8.2 ps
+final                       +8.1 / +0.8 ps        +1.5 / +8.2 ps
+                            (162 Vt swaps)        (20 Vt swaps)
+utilization                 54.3% (4,053 um2)     54.0% (3,997 um2)
+==========================  ====================  ====================
+
+Figures are setup WNS at SS and hold WNS at FF, as read by the flow. The layout check failed both partitions (``FAIL layout hop_port_ew: 1 failures, utilization 54.0%``), and the run was stopped at 15:24, as the top was starting. The reroute after the 14 ps mend kept only 0.8 ps of hold in ``hop_port_ns`` and 8.2 ps in ``hop_port_ew``, so the wider margin bought little hold for its area and setup. Commit ``e378a0f`` mends to 8 ps in every round again and keeps the fence allowance.
+
+rel-19
+------
+
+rel-19 is one ``make signoff`` in a new clean clone at commit ``e378a0f`` (the tree buffer move of ``fc0c09b``, the fence sized for 17% of growth, the partitions' hold mend at 8 ps in every round), with an empty ``build/``, at 7 threads (the ECO rounds at 4), from 15:26, and ``signoff run --release`` for each level once its recorded run had ended.
+
+==========================  ====================  ====================
+Stage                       ``hop_port_ns``       ``hop_port_ew``
+==========================  ====================  ====================
+place                       +11.4 ps, 49.7%       +10.4 ps, 50.4%
+cts                         +3.7 ps, 52.9%        +3.4 ps, 53.0%
+                            (3 buffers moved)     (none moved)
+route                       -74.1 / -1.2 ps       -28.4 / +4.1 ps
+eco                         -31.0 / +2.0 ps       -24.0 / +5.9 ps
+eco2                        -68.4 / +3.3 ps       +7.4 / +8.0 ps
+eco3                        -15.8 / +0.2 ps       +7.3 / +7.7 ps
+final                       +3.8 / +0.1 ps, 53.6% +8.8 / +7.7 ps, 53.5%
+                            (31 Vt swaps)         (0 Vt swaps)
+==========================  ====================  ====================
+
+Each figure is the flow's setup WNS at SS, with hold WNS at FF after the slash and utilization where it changed. ``hop_port_ns`` repeats development run exp17-cts stage for stage, and ``hop_port_ew`` repeats rel-17. The partitions' flops are clocked from 185.2 to 264.5 ps (``hop_port_ns``) and from 223.3 to 276.7 ps (``hop_port_ew``) at SS, by the arrival records of their views. The top read +10.5 ps at placement and -17.4 ps after repair. The first and second ECO rounds read +10.3 and +10.4 ps in sign-off's func mode after their register swaps. The flat range stood at 79.4 ps and then 81.3 ps (``flat ends 1: skew 81.3 ps, 484.9 ps at u_hop_n to 566.2 ps at u_hop_s``), and no branch move narrowed it. Every branch move of the second round landed within its estimate, so the third round is a copy of the second. The final stage made 22 Vt swaps (+13.6 ps in the flow) and left no pin over its slew limit.
+
+.. code-block:: text
+
+   SIGNOFF PASS hop_port_ns: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hop_port_ew: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL router_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/TT: 64.53 ps (at most 60), u_ctrl.quiet_count[0]$_SDFFE_PP0P_/CLK; 5 of 7001 pins over
+   PASS layout hop_port_ns: utilization 53.6%, SLVT 2.5% of 18290 cells
+   PASS layout hop_port_ew: utilization 53.5%, SLVT 4.1% of 17902 cells
+   PASS layout router_top: region 57.3%, widest channel 11.66 um, hop_port_ns 53.6%, hop_port_ew 53.5%, SLVT 5.9% of 117183 cells
+   PASS flat timing router_top func slow: setup 3.8 ps, hold 17.8 ps, clk insertion 574.5 ps, skew 80.0 ps, clock slew 121.8 ps, 21658 clk sinks, 0 nets unannotated, 0 untimed registers (65 s)
+   PASS flat timing router_top func fast: setup 139.3 ps, hold 1.3 ps, clk insertion 342.1 ps, skew 62.6 ps, clock slew 82.5 ps, 21658 clk sinks, 0 nets unannotated, 0 untimed registers (68 s)
+   PASS flat timing router_top func typical: setup 108.5 ps, hold 12.7 ps, clk insertion 428.2 ps, skew 69.8 ps, clock slew 86.3 ps, 21658 clk sinks, 0 nets unannotated, 0 untimed registers (69 s)
+   PASS handoff manifest: 40 files, commit e378a0f (clean tree), build/handoff/manifest.csv
+   failed steps: signoff-router_top
+   34 passed, 1 failed
+
+The top's sign-off keeps +17.8 ps of setup at SS and +13.9 ps of hold at SS and +6.8 ps at FF. It fails on clock slew at TT alone: five controller registers (``u_ctrl.quiet_count[0]`` to ``[2]``, ``u_ctrl.state[2]``, ``u_ctrl.drop_local``) read 61.9 to 64.53 ps against 60 ps, and 77.0 ps at SS. All five hang on ``clkbuf_1_0__f_clk_control``, a BUFx12f with 20 controller clock pins fed by ``clkbuf_0_clk_control``. The flow reads only the slow and fast corners and checks no clock slew against the specification's limit at TT. In a probe on the final database with sign-off's TT extraction and constraints, that buffer's LVT flavour gave 61.4 ps and its SLVT flavour 59.5 ps at the worst pin, on the same wires. The SLVT flavour would clock the 20 pins about 10 ps earlier at TT. rel-17's top read 46.8 ps on this check. The ``--release`` runs gave SIGNOFF PASS for both partitions (29 passed); the top's is recorded in the runs table.
+
+The three project checks that rel-17 failed pass. Flat clock skew at SS is 80.0 ps (79.5 ps in func_off) at 574.5 ps of insertion, and ``hop_port_ns`` stands at 53.6%. The VDD_SW region stands at 57.3% of its 71.064 x 71.28 um fence (2,903 of 5,065 um2).
+
+Flat hold is the thinnest figure. At FF it reads +1.3 ps, at the write data inputs of ``u_port.u_replay_buffer.u_flit_low`` in both ``hop_port_ns`` copies (``u_hop_n`` and ``u_hop_s``). The path runs from a skid entry through an OAI21, an OA21 and an SLVT ``BUFx2`` to the register file's input, which asks for 50 ps of hold. ``hop_port_ns`` alone keeps +0.15 ps at FF in sign-off. In this run flat timing reads the copies 1.2 ps better than the partition alone, not 4 to 6 ps worse as in earlier runs.
+
+The region's growth, traced on the top's stage databases with ``scripts/region_growth.tcl`` (each figure is the area inside the fence):
+
+==========  ===========  =====================================================================
+Stage       Used         What the stage added inside the fence
+==========  ===========  =====================================================================
+place       2,670 um2    register files 1,030, taps 48, ``u_local``'s 10,459 placed cells 1,592
+scan        2,674 um2    48 repair buffers (``wire*``) and a scan input buffer (4.7 um2)
+cts         2,815 um2    the region's clock tree: 382 tree buffers (90.4 um2), 235 dummy
+                         loads (26.9 um2), 206 leaf delay buffers (21.0 um2) and 17 clock
+                         buffers named in ``u_local`` (2.3 um2), such as those at the
+                         register files' clock pins
+repair      2,885 um2    952 hold buffers (69.4 um2) and 4 setup buffers
+route       2,885 um2    nothing
+eco         2,900 um2    100 repair buffers (9.7 um2), 15 slew buffers, 16 hold buffers,
+                         11 hold mend cells and 3 leaf delay buffers (14.8 um2 in all)
+eco2        2,903 um2    12 repair buffers, 7 hold mend cells and 4 others (3.5 um2)
+eco3        2,903 um2    nothing (a copy of eco2)
+final       2,903 um2    nothing; 57.3% of the fence
+==========  ===========  =====================================================================
+
+Against the 2,586 um2 that the floorplan sized the fence from (the cells at the size of their scan twins, and the register files), the region grew by 12.3%, taps included. Most of that growth comes from the region's clock tree and the hold buffers of the repair after it. rel-17's region held 2,977 um2 in a 4,928 um2 fence, 74 um2 more than rel-19's from the same synthesized region. Its stage databases are gone, so it is not known which stage added them. The top's placement stage gives one of three databases from one input (see the README), so the difference may begin there. The 17% allowance keeps the region under 60% at rel-17's growth (15.1%) as well, which is 58.8% of rel-19's fence.
+
+The tree buffer check at the top. On the top's tree-stage database, 15 of its 1,062 tree buffers stand more than 25 um from the centre of their loads. Eight drive the gated branches inside the region (8 to 10 loads each, 25.0 to 36.1 um away), three are leaves of the region's register file tree, and the others are on ``fabric_clk``, the register branch and the controller branch. The top's ECO rounds balance these branches, and flat skew passes, so the top keeps its tree as it is. The partitions' move in ``flow/lib/cts.tcl`` is not applied there.

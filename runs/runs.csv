@@ -161,3 +161,8 @@ rel-17,hop_port_ns,GDS,1.9,0,5.1,0,0,,"make signoff in a clean clone at commit 6
 rel-17,hop_port_ew,GDS,9.1,0,7.7,0,0,,"same run; 0 final Vt swaps; utilization 53.5%; flops' clock spread 223.3 to 276.7 ps; SIGNOFF PASS (29 passed with --release)"
 rel-17,router_top,GDS,14.1,0,4.5,0,0,,"same run; 6 final Vt swaps, no pin over its slew limit; SIGNOFF PASS (29 passed); flat timing fails on skew 124.0 ps at SS (limit 100; hop_port_ns's own spread of 114.9 ps); VDD_SW region 60.4% (limit 60%); 32 of 35 steps passed"
 exp17-cts,hop_port_ns,GDS,3.8,0,0.1,0,0,,"development run at commit fc0c09b (stray tree buffers moved to their loads), 4 threads, from rel-17's scan database: 3 buffers moved 27.7 to 39.9 um; flops' clock spread 185.2 to 264.5 ps routed (rel-17: 193.4 to 308.3); utilization 53.6%; 31 final Vt swaps; SIGNOFF PASS (29 passed), hold +0.15 ps"
+rel-18,hop_port_ns,GDS,8.1,0,0.8,0,0,,"make signoff in a clean clone at commit e4904cb (fence for 17% growth, third ECO round's hold mend at 14 ps), 7 threads; the mend added 956 hold cells in the third round, which ended at -54.0 ps; 162 final Vt swaps; utilization 54.3% (limit 54%); stopped after the partitions"
+rel-18,hop_port_ew,GDS,1.5,0,8.2,0,0,,"same run; the third round's mend added 704 hold cells and ended at -14.5 ps; 20 final Vt swaps; utilization 54.0% (3,997 of 7,401 um2), over the limit; stopped after the partitions"
+rel-19,hop_port_ns,GDS,3.8,0,0.1,0,0,,"make signoff in a clean clone at commit e378a0f (stray tree buffers moved, fence for 17% growth, hold mend at 8 ps), 7 threads, ECO rounds at 4; 3 tree buffers moved; 31 final Vt swaps; utilization 53.6%; flops' clock spread 185.2 to 264.5 ps; SIGNOFF PASS (28 passed; 29 with --release), hold +0.15 ps at FF"
+rel-19,hop_port_ew,GDS,9.1,0,7.7,0,0,,"same run; 0 tree buffers moved; 0 final Vt swaps; utilization 53.5%; flops' clock spread 223.3 to 276.7 ps; SIGNOFF PASS (28 passed; 29 with --release)"
+rel-19,router_top,GDS,17.8,0,6.8,0,0,,"same run; 22 final Vt swaps, no pin over its slew limit; SIGNOFF FAIL (28 passed; failed: clocks, clock slew 64.53 ps at TT against 60 at 5 controller registers on clkbuf_1_0__f_clk_control); flat timing passes at every corner and mode (skew 80.0 ps and insertion 574.5 ps at SS, hold +1.3 ps at FF); VDD_SW region 57.3%; 34 of 35 steps passed"

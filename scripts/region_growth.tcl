@@ -1,6 +1,6 @@
 # Growth of the VDD_SW region, stage by stage
 # Reads the top's stage databases named in STAGES (build/router_top/STAGE.odb, in flow order) and prints, for each, what stands inside the fence: the register files, the taps, the cells that the first stage already held, wherever they stood then (at their area then and now, so that resizing and the scan swap show), and the cells that each later stage added, by the name stem that the tool gave them. It judges nothing; a missing database or fence stops it with an error. The top's final stage renames the fenced cells into u_local, so there every added cell reads as one of u_local's, with the same area.
-# Usage: STAGES="floorplan place scan cts repair route eco eco2 eco3 final" openroad -exit -no_init scripts/region_growth.tcl
+# Usage: DESIGN=router_top STAGES="floorplan place scan cts repair route eco eco2 eco3 final" openroad -exit -no_init scripts/region_growth.tcl
 
 source [file join [file dirname [info script]] ../flow/lib/load.tcl]
 
