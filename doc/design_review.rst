@@ -59,7 +59,7 @@ Plan review
      - A 40 x 40 um quadrant of the centre had to hold 108% of its area in macros and logic.
      - serious
      - The region is sized from its contents at 60% or less, and the W and S switch-side pins sit clear of it.
-     - top floorplan at 60% with the region's gates counted (run top-fp-4); clamp search ``scripts/check_clamps.tcl``, which found the region's gates outside the fence at top-place-7 (see I-1); ``scripts/check_layout.tcl`` on the routed top: region 59.6%, W switch pins at y = 134 to 160 um and S switch pins east of x = 123 um (top-route-1); region 60.05% after the top's ECO, 0.05 points over (top-route-2); 59.7% with the fence sized for 14% of growth (top-route-3, pass); 58.8% (top-route-6, pass)
+     - top floorplan at 60% with the region's gates counted (run top-fp-4); clamp search ``scripts/check_clamps.tcl``, which found the region's gates outside the fence at top-place-7 (see I-1); ``scripts/check_layout.tcl`` on the routed top: region 59.6%, W switch pins at y = 134 to 160 um and S switch pins east of x = 123 um (top-route-1); region 60.05% after the top's ECO, 0.05 points over (top-route-2); 59.7% with the fence sized for 14% of growth (top-route-3, pass); 58.8% (top-route-6, pass); 60.4% in the repaired design's rel-17, 0.4 points over; 57.3% with the fence sized for 17% of growth (rel-19, pass; its growth traced stage by stage with ``scripts/region_growth.tcl``)
    * - DR-10
      - One bump fed all of VDD_SW and dropped about 3.3%.
      - serious
@@ -74,7 +74,7 @@ Plan review
      - The partition rectangle was sized before scan and repair, which raise 54% to about 58%.
      - minor
      - The rectangle is sized so that the final layout is at 54%.
-     - utilization check on the final layouts: 53.9% (``hop_port_ns``) and 54.4% (``hop_port_ew``, over the limit after its pins moved to M4), run hpr-6; release 1.7 (rel-11): 53.9% and 54.0%; the repaired design (rel-17): 54.2% (``hop_port_ns``, over the limit on its wider die) and 53.5%, and 53.6% for ``hop_port_ns`` with its tree's stray buffers moved (development run exp17-cts)
+     - utilization check on the final layouts: 53.9% (``hop_port_ns``) and 54.4% (``hop_port_ew``, over the limit after its pins moved to M4), run hpr-6; release 1.7 (rel-11): 53.9% and 54.0%; the repaired design (rel-17): 54.2% (``hop_port_ns``, over the limit on its wider die) and 53.5%, and 53.6% for ``hop_port_ns`` with its tree's stray buffers moved (development run exp17-cts); rel-19: 53.6% and 53.5%
    * - DR-13
      - The cell ceiling was stated loosely.
      - minor

@@ -6,7 +6,7 @@ The top is a near-square die with the four hop port partitions in a pinwheel aro
 Die and partitions
 ------------------
 
-The partition outlines are read from the partition LEF views, which are written from the routed partitions. In run rel-17 they were 154.656 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
+The partition outlines are read from the partition LEF views, which are written from the routed partitions. In run rel-19 they were 154.656 x 49.68 um for ``hop_port_ns`` and 49.68 x 153.36 um for ``hop_port_ew``.
 
 Each partition stands a port strip in from the die edge that its link pins face, so that every link port has a buffer of the top between the PHY and the partition pin:
 
@@ -19,7 +19,7 @@ u_hop_s     hop_port_ns  MX           (63.504, 2.16)     south strip, east edge
 u_hop_w     hop_port_ew  R180         (2.16, 7.56)       west strip, on the pin strip
 ==========  ===========  ===========  =================  ============================
 
-The positions are those of run rel-17.
+The positions are those of run rel-19.
 
 The die width starts from the width of one north-south partition, the depth of one east-west partition, one channel and one port strip, rounded down to the site grid. The height is found the same way and rounded down to the row grid.
 
@@ -27,7 +27,7 @@ Every pin of a partition must then fall on a routing track of the top. A copy tu
 
 The west copy must be turned, because mirrored (MY, run top-cts-2) its switch pins faced the W-S channel below the centre. The channel then carried them beside the 386 nets of the pin strip, and global routing overflowed by 21,194, nearly all of it in gcells over the west and south copies. ``hop_port_ew`` therefore puts every pin on M4, whose tracks a turned copy keeps at 1.08 um plus a multiple of 2.16 um from the die edge. M6 pins could never be on track there as well, since the M4 and M6 track offsets differ by a quarter of the M6 pitch. The floorplan steps the south copy left by sites and the west copy up or down by rows to the nearest position with every pin layer on track, and stops with an error if there is none. At run top-fp-6 every pin of every copy is on track.
 
-This gives 218.16 x 216.0 um (47,123 um2, against the outline goal of 48,400 um2) in run rel-17, with every channel at most 12 um:
+This gives 218.16 x 216.0 um (47,123 um2, against the outline goal of 48,400 um2) in run rel-19, with every channel at most 12 um:
 
 =======  ===========  ========================================================
 Channel  Width (um)   Use
@@ -38,7 +38,7 @@ E-S      10.80        free
 W-N      3.24         free, and the 7.56 um under W is the pin strip
 =======  ===========  ========================================================
 
-The centre, bounded by the inner edges of the four partitions, is 115.34 x 114.48 um at ``top-fp-6``. The crossbar is given no placement constraint, because its buses run to the switch-side pin segments on all four inner edges and pull it to the centre.
+The centre, bounded by the inner edges of the four partitions, is 114.48 x 112.32 um in run rel-19. The crossbar is given no placement constraint, because its buses run to the switch-side pin segments on all four inner edges and pull it to the centre.
 
 Port strips
 -----------
@@ -151,16 +151,16 @@ The insertion-delay budget from the ``clk`` pin is 595 ps at the slow corner to 
 VDD_SW region
 -------------
 
-The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%, with each flop counted at the size of its scan twin, because the swap comes after the fence is drawn. It also allows 14% of growth for the region's clock tree, repair and the ECO after routing, which took a fence sized for 12% to 60.05% (run top-route-2). It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
+The region is an exclusive fence that holds every cell of ``u_local`` and its four macros. Its size comes from its contents at a utilization of at most 60%, with each flop counted at the size of its scan twin, because the swap comes after the fence is drawn. It also allows 17% of growth for the region's clock tree, repair and the ECO after routing: a fence sized for 12% ended at 60.05% (run top-route-2), and one sized for 14% at 59.4% and 60.4% (rel-16 and rel-17). In run rel-19 the region grew by 12.3% of the area it was sized from, taps included: its clock tree added 140.6 um2, the hold repair after it 69.4 um2, and the ECO rounds 18.3 um2. It ended at 57.3% of the fence (traced stage by stage with ``scripts/region_growth.tcl``). It is at least one bump pitch plus one pad wide, so that it holds two VDD_SW bump sites, and at least the tallest macro plus 5.94 um tall, so that the rows above and below the macros stay clear of their halos.
 
 =============================================  ==================  ==========
 Item                                           Value               Run
 =============================================  ==================  ==========
-``u_local`` cells                              9,269               top-fp-7
-``u_local`` cells and macros, scan flops       2,505 um2           top-fp-7
-Fence at 60% with 14% growth                   4,759 um2           top-fp-7
-Fence placed                                   69.12 x 69.12 um    top-fp-7
-Fence corner                                   (51.84, 51.84)      top-fp-7
+``u_local`` cells                              10,459              rel-19
+``u_local`` cells and macros, scan flops       2,586 um2           rel-19
+Fence at 60% with 17% growth                   5,042 um2           rel-19
+Fence placed                                   71.064 x 71.28 um   rel-19
+Fence corner                                   (54.0, 54.0)        rel-19
 =============================================  ==================  ==========
 
 Synthesis keeps ``local_port`` a module of its own until every cell is mapped, and names its cells before the last flatten, so that every cell of the region carries ``u_local`` and no logic is merged across the region's edge. Before run top-fp-4 the top was mapped flat, the region's gates lost the instance name, and only 2,323 of its cells were fenced (review row I-1).

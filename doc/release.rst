@@ -4,7 +4,7 @@ Releases
 After release 1.7
 -----------------
 
-The RTL after release 1.7 repairs three of its faults: a ``LOC_CMD`` write sampled before the router side leaves reset is discarded, a poisoned tail written after a link is back in RUN is charged to its VC's waiting-credit count, and neither reset clears a crossing field that the other side may still sample. The repaired design's run rel-17 (one ``make signoff`` in a clean clone at commit ``65e3847``) gives SIGNOFF PASS at every level, and with ``--release`` for both partitions; the top's ``--release`` run passed too (30 passed). It is not released: flat clock skew at SS reads 124.0 ps against 100 ps, because ``hop_port_ns``'s tree spreads its flops over 114.9 ps, and ``hop_port_ns`` (54.2%) and the VDD_SW region (60.4%) stand over their utilization limits. Release 1.7 remains the build that meets every target. The run record is ``runs/crossing_repair.rst``.
+The RTL after release 1.7 repairs three of its faults: a ``LOC_CMD`` write sampled before the router side leaves reset is discarded, a poisoned tail written after a link is back in RUN is charged to its VC's waiting-credit count, and neither reset clears a crossing field that the other side may still sample. The repaired design's last finished layout is run rel-19 (one ``make signoff`` in a clean clone at commit ``e378a0f``). Every project check passes in it: flat timing at every corner and mode (clock skew at SS 80.0 ps, insertion 574.5 ps), ``hop_port_ns`` at 53.6%, and the VDD_SW region at 57.3%. Both partitions give SIGNOFF PASS, also with ``--release``. The top's sign-off fails on clock slew at TT: 64.53 ps against 60 ps at five controller registers on one leaf of the controller branch. The repaired design is therefore not signed off and not released, and release 1.7 remains the build that meets every target. The run record is ``runs/crossing_repair.rst``.
 
 Release 1.7
 -----------
