@@ -321,7 +321,7 @@ Each figure is the flow's setup WNS at SS, with hold WNS at FF after the slash a
    failed steps: signoff-router_top
    34 passed, 1 failed
 
-The top's sign-off keeps +17.8 ps of setup at SS and +13.9 ps of hold at SS and +6.8 ps at FF. It fails on clock slew at TT alone: five controller registers (``u_ctrl.quiet_count[0]`` to ``[2]``, ``u_ctrl.state[2]``, ``u_ctrl.drop_local``) read 61.9 to 64.53 ps against 60 ps, and 77.0 ps at SS. All five hang on ``clkbuf_1_0__f_clk_control``, a BUFx12f with 20 controller clock pins fed by ``clkbuf_0_clk_control``. The flow reads only the slow and fast corners and checks no clock slew against the specification's limit at TT. In a probe on the final database with sign-off's TT extraction and constraints, that buffer's LVT flavour gave 61.4 ps and its SLVT flavour 59.5 ps at the worst pin, on the same wires. The SLVT flavour would clock the 20 pins about 10 ps earlier at TT. rel-17's top read 46.8 ps on this check. The ``--release`` runs gave SIGNOFF PASS for both partitions (29 passed); the top's is recorded in the runs table.
+The top's sign-off keeps +17.8 ps of setup at SS and +13.9 ps of hold at SS and +6.8 ps at FF. It fails on clock slew at TT alone: five controller registers (``u_ctrl.quiet_count[0]`` to ``[2]``, ``u_ctrl.state[2]``, ``u_ctrl.drop_local``) read 61.9 to 64.53 ps against 60 ps, and 77.0 ps at SS. All five hang on ``clkbuf_1_0__f_clk_control``, a BUFx12f with 20 controller clock pins fed by ``clkbuf_0_clk_control``. The flow reads only the slow and fast corners and checks no clock slew against the specification's limit at TT. In a probe on the final database with sign-off's TT extraction and constraints, that buffer's LVT flavour gave 61.4 ps and its SLVT flavour 59.5 ps at the worst pin, on the same wires. The SLVT flavour would clock the 20 pins about 10 ps earlier at TT. rel-17's top read 46.8 ps on this check. The ``--release`` runs gave SIGNOFF PASS for both partitions (29 passed) and SIGNOFF FAIL for the top (29 passed; failed: clocks, on the same pins).
 
 The three project checks that rel-17 failed pass. Flat clock skew at SS is 80.0 ps (79.5 ps in func_off) at 574.5 ps of insertion, and ``hop_port_ns`` stands at 53.6%. The VDD_SW region stands at 57.3% of its 71.064 x 71.28 um fence (2,903 of 5,065 um2).
 

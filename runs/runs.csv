@@ -165,4 +165,4 @@ rel-18,hop_port_ns,GDS,8.1,0,0.8,0,0,,"make signoff in a clean clone at commit e
 rel-18,hop_port_ew,GDS,1.5,0,8.2,0,0,,"same run; the third round's mend added 704 hold cells and ended at -14.5 ps; 20 final Vt swaps; utilization 54.0% (3,997 of 7,401 um2), over the limit; stopped after the partitions"
 rel-19,hop_port_ns,GDS,3.8,0,0.1,0,0,,"make signoff in a clean clone at commit e378a0f (stray tree buffers moved, fence for 17% growth, hold mend at 8 ps), 7 threads, ECO rounds at 4; 3 tree buffers moved; 31 final Vt swaps; utilization 53.6%; flops' clock spread 185.2 to 264.5 ps; SIGNOFF PASS (28 passed; 29 with --release), hold +0.15 ps at FF"
 rel-19,hop_port_ew,GDS,9.1,0,7.7,0,0,,"same run; 0 tree buffers moved; 0 final Vt swaps; utilization 53.5%; flops' clock spread 223.3 to 276.7 ps; SIGNOFF PASS (28 passed; 29 with --release)"
-rel-19,router_top,GDS,17.8,0,6.8,0,0,,"same run; 22 final Vt swaps, no pin over its slew limit; SIGNOFF FAIL (28 passed; failed: clocks, clock slew 64.53 ps at TT against 60 at 5 controller registers on clkbuf_1_0__f_clk_control); flat timing passes at every corner and mode (skew 80.0 ps and insertion 574.5 ps at SS, hold +1.3 ps at FF); VDD_SW region 57.3%; 34 of 35 steps passed"
+rel-19,router_top,GDS,17.8,0,6.8,0,0,,"same run; 22 final Vt swaps, no pin over its slew limit; SIGNOFF FAIL (28 passed; failed: clocks, clock slew 64.53 ps at TT against 60 at 5 controller registers on clkbuf_1_0__f_clk_control; with --release 29 passed, failed: clocks); flat timing passes at every corner and mode (skew 80.0 ps and insertion 574.5 ps at SS, hold +1.3 ps at FF); VDD_SW region 57.3%; 34 of 35 steps passed"

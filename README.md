@@ -19,7 +19,7 @@ The repaired design's last finished layout is run rel-19 (one `make signoff` in 
 | Single-VC rate at `NUM_VCS` = 4 | 861, derived in the specification | 860 | bench `test=single_vc`, rel-19 |
 | Fault bench at six VCs | pass | 4 of 4 runs pass (release 1.7's RTL: 4 of 4 fail) | `scripts/fault_bench.sh`, rel-19 |
 | Sign-off, `hop_port_ns` and `hop_port_ew` | SIGNOFF PASS | PASS and PASS, both also with `--release` (29 passed) | rel-19 |
-| Sign-off, `router_top` | SIGNOFF PASS | **FAIL** (28 passed; failed: clocks, on clock slew at TT) | rel-19 |
+| Sign-off, `router_top` | SIGNOFF PASS | **FAIL** (28 passed; failed: clocks, on clock slew at TT); with `--release` FAIL (29 passed; failed: clocks) | rel-19 |
 | Outline | at most 7,700 um2 a partition, 48,400 um2 the top | 7,683 and 7,619 um2, 47,123 um2 (218.16 x 216.0 um) | rel-19 |
 | Setup and hold, partitions, every mode and corner | met | setup +3.8 and +9.1 ps, hold +0.15 and +7.7 ps | rel-19 |
 | Setup and hold, top, sign-off | met | setup +17.8 ps at SS, hold +13.9 ps at SS and +6.8 ps at FF | rel-19 |
